@@ -172,6 +172,231 @@ At ``PIXELS_PER_CYCLE = 1``, which the statement of work accepts if trial
 synthesis calls for it, the input alone takes 1,296 cycles and a tile takes
 about 1,350 cycles.
 
+Memories
+--------
+
+Each lane holds ten macros, each behind a wrapper that contains its BIST
+collar.
+
+=====================  =====================  =====  =============  ===========  ======================
+Use                    Macro                  Count  Size (um)      Words used   Wrapper
+=====================  =====================  =====  =============  ===========  ======================
+level 0                ``fakeram_256x64``     4      16.72 x 42.0   256 of 256   ``pyr_sram_256x64``
+levels 1 to 3          ``fakeram7_128x64``    4      16.72 x 21.6   84 of 128    ``pyr_sram_128x64``
+level-0 line buffer    ``fakeregfile_32x46``  2      6.08 x 16.8    18 of 32     ``pyr_rf_32x46``
+=====================  =====================  =====  =============  ===========  ======================
+
+The 256x64 and 128x64 macros are single-port (1RW) and the register files have
+one read and one write port. Level 0 has 32 x 32 = 1,024 pixels, which fill the
+four 256-word banks. Levels 1 to 3 have 256, 64 and 16 pixels, so each upper
+bank holds 64 + 16 + 4 = 84 words. A line-buffer word holds two pixels of two
+earlier rows (40 of its 46 bits), the two register files together give the four
+rows above the current one, and a row of 36 pixels takes 18 words. The macros
+cover 4 x 702.2 + 4 x 361.2 + 2 x 102.1 = 4,458 um2 in a lane and 17,830 um2
+in the unit.
+
+Level 0 uses bank ``{y[0], x[0]}``, so any quad reads one word from each bank.
+The upper levels share their four banks, and the map must keep every quad of
+each level conflict-free and also keep apart the writes of different levels
+that fall in one build cycle. Their bank index is an XOR of coordinate and
+level bits, found by coloring the conflict graph of the fixed write schedule,
+following the multi-bank storage scheme of "Research on Reconfigurable NTT
+Arithmetic Unit and Efficient Scheduling Algorithm for Lattice Post-Quantum
+Cryptography" (Acta Electronica Sinica, 2025), section 5, the multi-bank
+storage scheme based on the coloring algorithm. The schedule and the map are
+given with the lane below. The reference model proves the map over every quad
+and every cycle of a tile, and the testbench asserts that no two writes reach
+one bank in one cycle.
+
+The collar multiplexes address, data and enables between the functional path
+and the BIST command, registers read data straight from the macro pins, and
+compares it with the expected value in the next cycle. The read data pins feed
+that register and nothing else.
+
+The kit's simulation models cannot be used. The 256x64 model ORs each write
+into the old word and starts as X, so a second tile is stored as the OR of both
+and every macro fails March C-. Neither it nor the 32x46 register file's model
+parses in Icarus or Yosys, and the 128x64 model is empty. The project therefore
+has its own model of each macro, written from its Liberty pins. It overwrites
+the word, returns the old word during a write, gives X after a cycle without a
+read and holds X at power-up. The macros' Liberty is typical only (TT, 0.7 V,
+25 C). Every result that rests on these models or on that timing is an
+estimate and is marked so.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1. The four lanes form a 2 x 2 array and the
+gather fills the centre column between them. Every lane has its ports on the
+short edge that faces the gather, which is reached by mirroring one lane
+design.
+
+======  ==========  ===========  ============================================
+Lane    Position    Orientation  Macro row
+======  ==========  ===========  ============================================
+0       north-west  ``MX``       along the north edge
+1       north-east  ``R180``     along the north edge
+2       south-west  ``R0``       along the south edge
+3       south-east  ``MY``       along the south edge
+======  ==========  ===========  ============================================
+
+::
+
+                north: clk_core, clk_ring, resets, ring_, test_mode, scan_en, scan_
+   +---------------------------+   +------+   +---------------------------+
+   | [macro row]        lane 0 |   |      |   | lane 1        [macro row] |
+   |  logic            ports > | c |gather| c | < ports            logic  |
+   +---------------------------+ h |      | h +---------------------------+
+   |  logic            ports > | a |      | a | < ports            logic  |
+   | [macro row]        lane 2 | n |      | n | lane 3        [macro row] |
+   +---------------------------+   +------+   +---------------------------+
+                south: tile_, warp0 request, warp0 response, warp1 request, warp1 response
+
+Inside a lane the ten macros stand in one row along the lane's outer long
+edge: the four level-0 banks, two stacked pairs of upper banks and the stacked
+pair of register files. Each level-0 bank stands next to the upper bank of the
+same index, because the read select pairs them. The row is 4 x 16.72 + 2 x
+16.72 + 6.08 = 106.4 um wide and 2 x 21.6 = 43.2 um deep. Along the lane's
+152 um edge this leaves about 45 um, so the six gaps are about 7 um wide with
+a small margin at the ends. All macro pins are on one edge, on M4, and M1 to
+M4 are blocked over a macro. The gaps open onto the logic, so no macro net
+crosses another macro. The collars and the read port are placed on the logic
+side of the row.
+
+The two channels between the lanes and the gather are at most 12 um wide. They
+hold the bus stations, the BIST controllers next to their lanes, the splitter
+and the ring node, so that the top's own cells fill them. Narrow bands along
+the north and south edges hold the top's port buffers and are the only places
+where top-level signals cross the centre column sideways, because a partition
+leaves only M7, which runs north and south, to the top.
+
+The south edge carries, from west to east, the tile stream, the ``warp0``
+request, the ``warp0`` response, the ``warp1`` request and the ``warp1``
+response, each group in the warp engine's order. The order is kept in the
+pin-order file of the top. A warp port has 40 request and 88 response pins, so
+the two ports have 256 pins, which need 256 x 2 x 48 nm = 24.6 um of the
+gather's south edge at every second M5 track. The lane's 392 pins need
+392 x 2 x 48 nm = 37.6 um of its 86 um short edge at every second M4 track.
+``clk_core``, ``clk_ring``, the resets, the ring ports and the test pins are on
+the north edge near the channels.
+
+=========  ================  ==================  ================================
+Level      Signal layers     Supply layers       Note
+=========  ================  ==================  ================================
+lane       M1 to M6          M6                  M1 to M4 blocked over macros
+gather     M1 to M6          M6
+top        M1 to M7          M8 and M9           crosses partitions on M7 only
+=========  ================  ==================  ================================
+
+The outline is sized from 54% utilization at every level, counting cells and
+macros, with 0.12 um2 a cell after scan, clock tree and repair. The top's
+utilization counts its cells over the core area outside the partitions,
+channels and bands included. The areas below are first cuts. They are
+replaced by the areas of the first synthesis, and the outline is fixed at RTL
+freeze.
+
+======  =======  ==============  ===========================  =================
+Level   Cells    Macros (um2)    Area at 54% (um2)            Shape (um)
+======  =======  ==============  ===========================  =================
+lane    22,000   4,458           (2,640 + 4,458) / 0.54
+                                 = 13,144                     about 152 x 86
+gather  22,000   0               2,640 / 0.54 = 4,889         about 29 x 173
+top     10,000   0               1,200 / 0.54 = 2,222         two channels of
+                                                              about 6.5 um
+die     120,000  17,830          4 x 13,144 + 4,889 + 2,222
+                                 = 59,689                     about 346 x 173
+======  =======  ==============  ===========================  =================
+
+At 2:1 the die height is the square root of 59,689 / 2, which is 172.8 um, so
+the die is about 346 x 173 um. Two lanes of 86 um fill the height, and two
+lanes of 152 um and a gather of 29 um leave 346 - 304 - 29 = 13 um, two
+channels of about 6.5 um against the limit of 12 um. The first cut puts the
+whole area of the top into the channels. The bands are sized from the top's
+port buffers when the outline is fixed, and the gather is shortened by their
+height.
+
+Power
+-----
+
+``VDD`` and ``VSS`` enter through a flip-chip bump array, each rail on a 50 um
+pitch, which puts about 7 x 3 bumps of each rail over the die. For IR drop
+each bump is modelled as its 16 um pad, with source points on the M9 straps
+under it. The top carries the supplies on M8 and M9, which hold no signals,
+down to the partitions, which bring their supplies out on M6.
+
+Static IR drop is held within 3% of the supply on each rail. The drops of the
+levels add, so the limit is split into 0.5% inside each partition and 2.5% at
+the top (3.5 mV and 17.5 mV at the typical corner's 0.7 V). The top's share is
+the larger because the macro load, concentrated in the macro rows, is carried
+from the bumps through the top's grid. The drop is first checked at the
+floorplan with the macro load alone.
+
+The macro load is an estimate of 3 mW for each active 256x64 macro and 2 mW for
+each smaller one. A lane draws 4 x 3 + 6 x 2 = 24 mW, and the 40 macros draw
+4 x 24 = 96 mW, about 137 mA at 0.7 V. The power of the logic comes from the
+activity of the sustained workload run.
+
+Test
+----
+
+Every flop is on a scan chain of at most 800 flops, and no chain leaves its
+level. The number of chains of a level is the flop count at its first synthesis
+divided by 800 and rounded up. The port tables below reserve 8 chains for a
+lane and 6 for the gather, room for 6,400 and 4,800 flops. Each partition
+chain has its own pair of ``scan_in`` and ``scan_out`` pins at the top, which
+with these counts makes 38 pairs for the partitions and one more for each
+chain of the top. Scan is inserted after synthesis by the project's own script
+on the database, which swaps every ``DFFHQNx*`` for the ``SDFH*`` cell of the
+same drive and stitches the chains. The ``SDFH*`` cells have no reset pin, so
+no flop has an asynchronous reset. Chains shift at 5 ns, and the test pins are
+timed with half that period, 2.5 ns, outside.
+
+Clock gates are ``ICGx*`` cells behind the wrapper ``pyr_clock_gate``, with
+``SE`` tied to ``scan_en``, so that every gated flop shifts. They gate the data
+registers of the bus stations, the line buffers of levels 1 to 3 and the
+interpolation pipeline.
+
+Memory BIST runs March C- with a solid background on every selected macro, ten
+operations a word, one operation a cycle. A lane has one sequencer for each
+macro size, and all of them run in parallel, as do the four lanes. The
+256-word banks set the time at 10 x 256 = 2,560 cycles plus the drain of the
+read pipeline and the command and compare registers, about 2,600 cycles
+against the limit of 6,000. The 128-word banks take 1,280 cycles and the
+register files 320. A start and every done and fail bit go over the register
+ring, per macro.
+
+Budgets
+-------
+
+=====================  ==========================================  ==================================
+Item                   Budget                                      Derivation
+=====================  ==========================================  ==================================
+core clock             888.9 ps at SS, 0.63 V, 100 C, 5% OCV,      1 / 1.125 GHz, 863.9 ps after
+                       25 ps setup uncertainty, hold at SS and     uncertainty
+                       FF with 10 ps
+macro read             218 ps clock to data, plus 10% for the      218 x 1.10 = 240 ps
+                       typical-only view
+warp ports             355 ps outside, in and out                  888.9 - 355 - 25 = 509 ps inside
+tile stream            445 ps outside                              888.9 - 445 - 25 = 419 ps inside
+ring pins              5 ns outside, against ``clk_ring``          half of 10 ns
+test pins              2.5 ns outside in ``shift``                 half of 5 ns
+partition ports        port to its register within 25% of the      0.25 x 888.9 = 222 ps inside,
+                       period inside the partition                 667 ps for the top
+crossings              at most one core period (0.889 ns) on any   without clock latency
+                       path between ``clk_ring`` and ``clk_core``
+SLVT                   at most 35% of the cells of each level
+utilization            54% at each level                           sets the outline
+channels               at most 12 um                               first cut 6.5 um
+IR drop                3% per rail, 0.5% in a partition and 2.5%   3.5 mV and 17.5 mV at 0.7 V
+                       at the top
+macro power            3 mW per 256x64, 2 mW per smaller macro     96 mW for 40 macros, an estimate
+scan                   at most 800 flops a chain
+BIST                   all 40 macros within 6,000 cycles           about 2,600 cycles
+build                  700 cycles a tile at                        S + 645 + D
+                       ``PIXELS_PER_CYCLE = 2``
+gather latency         16 cycles without contention                17 registers
+=====================  ==========================================  ==================================
+
 Partition ports
 ---------------
 
