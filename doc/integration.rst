@@ -127,12 +127,11 @@ beat leaves two ``clk_ring`` cycles after it arrived.
 Estimates
 ---------
 
-These figures are estimates and must be read as such:
+The figures below are estimates and are marked so wherever they are reported.
 
-- the timing of the SRAM macros, which have a typical view only and are
-  derated by 10% at every corner;
-- the power of the macros, 3 mW for each active 256x64 macro and 2 mW for each
-  smaller one, 96 mW for all 40, which is also the load of the IR-drop
-  analysis;
-- simulation results, which rest on the project's own models of the macros;
-- the outline and the areas of the levels until they are fixed at RTL freeze.
+- The timing of the SRAM macros, which have a typical view only and are
+  derated by 10% at every corner.
+- The power of the macros, 3 mW for each active 256x64 macro and 2 mW for each
+  smaller one, 96 mW for all 40. It is also the load of the IR-drop analysis.
+- Simulation results, which rest on the project's own models of the macros.
+- The outline and the areas of the levels, until they are fixed at RTL freeze.
