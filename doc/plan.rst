@@ -46,12 +46,13 @@ Clocks, resets and modes
 ------------------------
 
 =============  ======  ================================  =======================
-Clock          Level   Period                            Relation
+Clock          Level   Period                            Domain
 =============  ======  ================================  =======================
-``clk_core``   all     888.9 ps (1.125 GHz) in ``func``  source of every
-                       and ``bist``, 5 ns in ``shift``   partition register
-``clk_ring``   top     10 ns in ``func`` and ``bist``,   asynchronous to
-                       5 ns in ``shift``                 ``clk_core``
+``clk_core``   all     888.9 ps (1.125 GHz) in ``func``  every partition and the
+                       and ``bist``, 5 ns in ``shift``   top's core logic
+``clk_ring``   top     10 ns in ``func`` and ``bist``,   the ring node,
+                       5 ns in ``shift``                 asynchronous to
+                                                         ``clk_core``
 =============  ======  ================================  =======================
 
 Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
@@ -75,8 +76,8 @@ In test mode each synchronizer output is replaced by its pin. The minimum
 length of each reset is given in the interface specification, section "Reset
 behaviour".
 
-The unit is signed off in three modes, set by case analysis on the pins below.
-The ring domain lives in the top alone, so each partition has the one clock
+The unit is signed off in three modes. Each mode sets the clock periods and
+the case values below. The ring domain lives in the top alone, so each partition has the one clock
 ``clk_core``.
 
 =========  ==============  ==============  =============  ===========  =================
@@ -227,9 +228,9 @@ Floorplan
 ---------
 
 The die is a rectangle of about 2:1. The four lanes form a 2 x 2 array and the
-gather fills the centre column between them. Every lane has its ports on the
-short edge that faces the gather, which is reached by mirroring one lane
-design.
+gather fills the centre column between them. The one lane design is mirrored
+or turned so that every copy has its ports on the short edge that faces the
+gather.
 
 ======  ==========  ===========  ============================================
 Lane    Position    Orientation  Macro row
