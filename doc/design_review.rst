@@ -127,7 +127,8 @@ of the revised plan.
    * - R12
      - The kit's macro models OR each write into the old word and start as X,
        so every macro failed March C- and a second tile was stored as the OR of
-       both. The 32x46 model does not parse and the 128x64 model is empty.
+       both. Neither the 256x64 nor the 32x46 model parses in Icarus or Yosys,
+       and the 128x64 model is empty.
      - high
      - The project's own model of each macro, written from its Liberty pins,
        overwrites, returns the old word during a write, gives X after a cycle
