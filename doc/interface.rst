@@ -291,14 +291,20 @@ and 0 after reset. Macro index m of a lane is: 0 to 3 the level-0 banks 0 to 3,
 and 1.
 
 Status registers are sampled in the core domain and passed to the ring domain
-by a handshake, so a read shows the core state of a few ring cycles earlier.
+by a handshake. A read of ``LANE_STATE``, ``TILE_TAG`` or ``BIST_STATUS_n``
+returns the values that the core presented on one ``clk_core`` edge between 13
+and 2 ``clk_ring`` cycles before the edge that samples the header. A discarded
+beat sets its bit in ``ERROR`` within 14 ``clk_ring`` cycles. A write to
+``ERROR`` clears the bits written as 1, except a bit whose discard is reported
+in the same cycle.
 
 BIST
 ----
 
 A write of 1 to bit n of ``BIST_START`` starts BIST on lane n, on the macros
 selected in ``BIST_SELECT_n`` at that moment. A start on a lane whose BIST is
-running is ignored. On a start the lane's done and fail bits clear, its build
+running, or whose previous start is still crossing to the core, is ignored.
+On a start the lane's done and fail bits clear, its build
 is aborted (its tile is lost), ``running`` is set, and ``bist_mode`` rises at
 the lane. From then on requests to the lane return status 2 and its beats are
 discarded. After the read pipeline has drained, each selected macro is tested
@@ -328,5 +334,121 @@ No bank is read and written in one cycle.
 Reset behaviour
 ---------------
 
-To be completed with the top-level design: the effect of each reset alone, its
-minimum length, and the first access after it.
+Both reset pins are active low and asynchronous. Every register behind them is
+reset synchronously, so each clock must run while its reset is low. Below,
+edge k is the k-th rising edge of the named clock after the pin changes, with
+the pin changing away from a rising edge. The figures are those of simulation,
+where a synchronizer takes exactly two edges. In silicon a synchronizer can
+resolve one edge later, which moves the events of that reset by one edge.
+
+In test mode the synchronizers are bypassed. The partitions then see
+``rst_core_n`` on the first ``clk_core`` edge after the pin and the top's core
+logic on the second, and the ring node follows ``rst_ring_n`` without delay.
+
+Core reset
+~~~~~~~~~~
+
+=============================  ================================================
+``clk_core`` edge              Event
+=============================  ================================================
+4 after ``rst_core_n`` falls   ``tile_ready`` and ``warpN_req_ready`` are 0 after
+                               this edge. A transfer on this edge is still taken
+5 after it falls               every ``clk_core`` register of the lanes, the
+                               gather and the top is reset on this edge and on
+                               every following one up to edge 4 after the pin
+                               rises
+4 after ``rst_core_n`` rises   ``tile_ready`` and ``warpN_req_ready`` are 1 after
+                               this edge
+5 after it rises               first edge of normal operation. A beat or a
+                               request offered in the cycle before it is taken
+=============================  ================================================
+
+A core reset alone has these effects:
+
+- Every lane becomes ``EMPTY`` with resident tag 0 and waits for a first beat.
+  The stream register, the lane FIFOs, the pixel pairs and the bus stations are
+  cleared, so every beat taken before edge 5 is lost.
+- A warp request is answered only if its response is due on edge 4 or
+  earlier. Later responses are lost, and ``warpN_rsp_valid`` is 0 from edge 5
+  until the response to the first request taken after the reset.
+- A running BIST is aborted. ``bist_mode`` falls and the done, fail and
+  ``running`` bits clear.
+- The ring node keeps serving frames, and ``BIST_SELECT_n`` and ``ERROR`` keep
+  their values. The ring-side copies of the core status are cleared when the
+  reset reaches the ring domain, so a read whose header is sampled on the
+  third ``clk_ring`` edge after core edge 4, or later, returns the reset state
+  (all lanes ``EMPTY``, tags 0, ``BIST_STATUS_n`` 0). After the reset the
+  status follows the core with the delay given under `Register ring`_.
+- No BIST runs after the reset unless it is started by a write whose last beat
+  is sampled on the second ``clk_ring`` edge after core edge 4 of the release,
+  or later. An earlier start is lost, or aborted by the reset if it had begun.
+- A discard that has not reached ``ERROR`` when the reset takes effect is lost.
+  This can happen to discards in the 14 ``clk_ring`` cycles before edge 5.
+
+Ring reset
+~~~~~~~~~~
+
+=============================  ================================================
+``clk_ring`` edge              Event
+=============================  ================================================
+1 after ``rst_ring_n`` falls   a beat sampled on this edge is answered normally
+2 after it falls               beats sampled on this edge or later are lost
+3 after it falls               the ring node is reset on this edge and on every
+                               following one up to edge 2 after the pin rises.
+                               ``ring_out_valid`` is 0 after this edge
+3 after ``rst_ring_n`` rises   first edge of normal operation. A beat sampled on
+                               this edge is taken as a header and served
+=============================  ================================================
+
+A ring reset alone has these effects:
+
+- ``BIST_SELECT_n`` return to 0x3ff and ``ERROR`` to 0. A frame with a beat
+  sampled on edge 2 or later is lost. A frame must not straddle the end of the
+  reset, because the node takes the first beat that it serves as a header.
+- The status copies are cleared, and status reads return 0 until the first
+  status transfer after the reset. That transfer has arrived for a header
+  sampled on edge 6 after the pin rises or later.
+- The core keeps running. Builds, warp reads and a running BIST go on, and the
+  tile stream and warp ports are not affected.
+- A BIST start whose last beat was sampled on the second ``clk_ring`` edge
+  before ``rst_ring_n`` falls, or earlier, is executed, provided that no other
+  start was still crossing to the core. A later start is lost.
+- Discards before the reset are not reported. A discard on the third
+  ``clk_core`` edge after ring edge 2 of the release, or later, is reported.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+===============  ==========================================  ==================
+Pin              Minimum time low                            Nominal clocks
+===============  ==========================================  ==================
+``rst_core_n``   4 ``clk_ring`` periods + 6 ``clk_core``     45.3 ns, 52
+                 periods                                     ``clk_core`` cycles
+``rst_ring_n``   5 ``clk_ring`` periods + 5 ``clk_core``     54.4 ns, 6
+                 periods                                     ``clk_ring`` cycles
+===============  ==========================================  ==================
+
+The handshakes between the two domains set both lengths. The lane and gather
+pipelines need a single reset edge. Each side of a handshake is also held in
+reset while the reset of the other domain, synchronized into its own, is
+asserted, so a reset of one domain clears both sides.
+
+A core reset must keep the core side of the command handshake in reset until
+the ring side has dropped any request it had raised, and until that drop has
+passed the core's synchronizer. Otherwise the core could take the withdrawn
+command after its reset. The core's local reset reaches the ring within three
+``clk_ring`` edges, the ring drops its request on the next one, and the core
+sees the drop within three ``clk_core`` edges, so the local reset must last
+4 ``clk_ring`` + 3 ``clk_core`` periods. The pin synchronizer can shorten the
+local reset by up to two ``clk_core`` periods, and one more period covers the
+setup and hold windows.
+
+A ring reset is the mirror case for the status handshake. It reaches the core
+within three ``clk_core`` edges, the core drops its request on the next one,
+and the ring sees the drop within three ``clk_ring`` edges, which takes
+3 ``clk_ring`` + 4 ``clk_core`` periods of local reset. The pin synchronizer
+can shorten it by two ``clk_ring`` periods, and one ``clk_core`` period is
+margin.
+
+The two resets may overlap in any way, and each must meet its own minimum.
+After power-up both are applied once with both clocks running.

@@ -525,3 +525,208 @@ or level 1 with level 3), and the bank map is:
              level 3: 80 + {y[1], x[1]}
 
 The build ends on the edge of the last write, build cycle ``645 + D``.
+
+Top
+---
+
+The top's own logic sits in the channels beside the gather and holds the tile
+splitter, eight bus stations, four BIST controllers, the register ring node
+with the two bridges between the clock domains, and the reset synchronizers.
+All of it runs on ``clk_core`` except the ring node, the ring side of the
+bridges and the synchronizers that feed them.
+
+=======================  ======  ==============================================
+Module                   Copies  Content
+=======================  ======  ==============================================
+``pyr_tile_splitter``    1       stream register, ``tile_ready`` and lane
+                                 select
+``pyr_pixel_feed``       4       two-beat FIFO, pair serializer and build
+                                 tracking of one lane
+``pyr_bus_station``      8       one register stage, data on a gated clock
+``pyr_bist_controller``  4       start, drain, sequencers, done and fail of one
+                                 lane
+``pyr_march_sequencer``  12      March C- for one macro size
+``pyr_ring_node``        1       frame handling and ring registers
+``pyr_status_sampler``   1       core status and discards for the ring
+``pyr_cdc_handshake``    2       status to the ring, start commands to the core
+``pyr_reset_sync``       4       reset synchronizer with its test bypass
+=======================  ======  ==============================================
+
+The first synthesis of the top with the lanes and the gather as black boxes
+(Yosys and ABC at 888 ps on the slow libraries) gives 10,001 cells, of which
+3,099 are flops, so the top has four scan chains (``scan_in[41:38]``).
+
+Tile splitter
+~~~~~~~~~~~~~
+
+The stream register takes a beat on an edge where ``tile_valid`` and
+``tile_ready`` are 1. In the following cycle the beat leaves for its lane. It
+is discarded if the lane's ``bist_mode`` is 1, or if the lane waits for a first
+beat and the beat is not one. Otherwise it is written into the lane's FIFO
+when the FIFO has room, and it stays in the stream register when the FIFO is
+full.
+
+``tile_ready`` is a register computed one cycle ahead. It is 1 when the beat
+that the stream register will hold in the next cycle, if any, will find room
+in its lane's FIFO, so the stream register is never overwritten. A beat that
+would be discarded can cost one cycle when its lane's FIFO is full. When a
+beat is taken, its lane comes from ``tile_data[81:80]``, so the stream's input
+delay reaches the ``tile_ready`` register through one 4:1 multiplexer and a
+few gates.
+
+Each lane's FIFO holds two beats. The head beat is serialized in place: the
+pair register loads pair i (pixels 2i and 2i+1) of the head whenever it is
+empty or the lane takes its pair, and the head leaves with its fourth pair. A
+beat taken on edge E is in the FIFO after edge E+1 and its first pair is at
+the lane after edge E+2. A lane at full rate takes a pair every cycle and a
+beat every four cycles, so it never starves when each beat is taken at least
+two cycles before its first pair is due. Four cameras interleaved beat by beat
+keep every lane at full rate and the stream at a beat every cycle.
+
+A lane waits for a first beat after reset and while and after BIST. A first
+beat starts a build, and the build's input ends with its 162nd beat, after
+which the lane waits again. ``pix_first`` marks pair 0 of a first beat,
+``pix_last`` pair 3 of a last beat, and ``pix_tag`` carries the beat's tag on
+every pair. While ``bist_mode`` is 1, the FIFO, the serializer and the pair
+register of that lane are held empty.
+
+Bus stations
+~~~~~~~~~~~~
+
+Each lane has a request station (12 bits of level, x and y) and a read-data
+station (266 bits of status, tile tag and data). The valid bit is a plain
+register under the local reset. The data register is clocked through
+``pyr_clock_gate`` with the input valid as enable and ``scan_en`` on ``SE``,
+so it loads only with a transfer and shifts in scan.
+
+Ring node
+~~~~~~~~~
+
+The node registers ``ring_in_valid`` and ``ring_in_data``, counts the beats of
+a frame and registers the answer beat, so every beat leaves two ``clk_ring``
+cycles after it arrived. A header for node 10 with kind 1 or 2 leaves with
+kind 3. A read takes its 32-bit value when the header is in the input
+register, so both halves come from one snapshot. A write takes effect on the
+edge after its high beat is in the input register. A cycle without a beat ends
+a frame, so the node finds the next header after a cut frame.
+
+``BIST_SELECT_n`` and ``ERROR`` are reset by the ring reset alone. A write of
+``BIST_START`` sets a pending start for each lane written as 1, together with
+a copy of that lane's ``BIST_SELECT_n``. The pending starts leave through the
+command bridge as soon as it is free, and a start of a lane that is already
+pending merges with it.
+
+Clock-domain bridges
+~~~~~~~~~~~~~~~~~~~~
+
+Both bridges are four-phase handshakes. The source loads its data into a hold
+register without reset and raises a request. The destination synchronizes the
+request in ``pyr_sync``, loads the hold register into its own and raises an
+acknowledge, which the source synchronizes before it drops the request. The
+source is free again when it sees the acknowledge low. The hold register
+changes only when a new request is raised, and the destination loads it at
+least two of its own cycles after the request reaches its synchronizer, so the
+data path needs no more than the one core period of its maximum delay.
+
+=========  =========  =====  ==================================================
+Bridge     Direction  Bits   Content
+=========  =========  =====  ==================================================
+status     core to    128    [7:0] lane states, [39:8] resident tags, [79:40]
+           ring              BIST done, [119:80] BIST fail, [123:120] BIST
+                             running, [127:124] lanes with a discard since the
+                             previous transfer
+command    ring to    44     [3:0] start of each lane, [43:4] the selects of
+           core              lanes 0 to 3, 10 bits each
+=========  =========  =====  ==================================================
+
+The status bridge sends a new snapshot whenever it is free. One transfer takes
+at most 8 ``clk_ring`` and 8 ``clk_core`` periods with the synchronizers at
+their slowest, which sets the bounds on the age of a status read. The ring
+side of the status bridge holds the status copies, which ring reads use.
+
+BIST controllers
+~~~~~~~~~~~~~~~~
+
+Each lane has a controller with one sequencer for the four 256-word banks, one
+for the four 128-word banks and one for the two 32-word register files. A
+sequencer runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up
+r0) with one command a cycle, and registers its operation, address and
+background bit before they leave for the lane.
+
+======  ======================  ================================================
+Step    Cycles                  Action
+======  ======================  ================================================
+start   1                       ``bist_mode`` rises, the select is taken, done
+                                and fail clear, ``running`` is set
+drain   16                      no command, so that quad reads and writes in
+                                flight in the lane finish
+march   10 N + 1                one command a cycle, N = 256, 128 or 32
+flush   8                       waits for the compare of the last read, four
+                                edges after its command leaves the top
+end     1                       done and fail of a size group are taken from
+                                ``bist_fail`` when its sequencer ends.
+                                ``bist_mode`` falls when all have ended
+======  ======================  ================================================
+
+With the 256-word banks selected ``bist_mode`` is high for 2,585 cycles. A
+sequencer whose macros are all unselected does not run. A start with no macro
+selected still raises ``bist_mode`` for the drain and aborts the lane's build.
+
+When no other start is crossing, ``bist_mode`` rises about 2 ``clk_ring`` and 5
+``clk_core`` cycles after the high beat of the ``BIST_START`` write is
+sampled. A start that waits for the command bridge waits at most another 8
+``clk_ring`` and 8 ``clk_core`` periods.
+
+Resets
+~~~~~~
+
+=======================  ==========  ==========================================
+Signal                   Clock       Source and use
+=======================  ==========  ==========================================
+``rst_partition_n``      clk_core    pin through ``pyr_reset_sync`` and one
+                                     register, to ``rst_core_n`` of the lanes
+                                     and the gather
+``rst_local_n``          clk_core    ``rst_partition_n`` through one register,
+                                     the top's own core logic
+``ring_reset_n``         clk_ring    pin through ``pyr_reset_sync``, the ring
+                                     node
+``ring_reset_core_n``    clk_core    ``ring_reset_n`` through
+                                     ``pyr_reset_sync``, the core side of both
+                                     bridges
+``core_reset_ring_n``    clk_ring    ``rst_local_n`` through
+                                     ``pyr_reset_sync``, the ring side of both
+                                     bridges
+=======================  ==========  ==========================================
+
+Each side of a bridge is reset by its local reset and by the other domain's
+reset synchronized into its own. On the core side that covers the status
+sampler, the status request and the command acknowledge, and on the ring side
+the status copies, the pending starts, the command request and the status
+acknowledge. ``rst_ring_n`` therefore reaches the core side of the bridges as
+well as the ring node. A reset of one domain clears the whole handshake, and
+the minimum reset lengths of the interface specification make sure that
+neither side leaves reset while it can still see a request or acknowledge from
+before the reset.
+
+``tile_ready`` is computed from ``rst_partition_n``, one cycle ahead of the
+splitter's own reset. It falls one cycle before the splitter enters reset and
+rises in the last cycle of it, so the stream is never accepted into logic in
+reset, and the first cycle after the reset takes a beat. The gather does the
+same for ``warpN_req_ready`` from its ``rst_core_n`` input.
+
+Crossings
+~~~~~~~~~
+
+=========================================  =============  =====================
+From                                       Scheme         Into
+=========================================  =============  =====================
+``rst_core_n`` pin                         reset          ``u_core_reset_sync``
+``rst_ring_n`` pin                         reset          ``u_ring_reset_sync``
+``rst_local_n``                            synchronizer   ``u_core_reset_ring_sync``
+``ring_reset_n``                           synchronizer   ``u_ring_reset_core_sync``
+request of each bridge                     synchronizer   ``u_request_sync``
+acknowledge of each bridge                 synchronizer   ``u_acknowledge_sync``
+hold register of each bridge               qualified      destination data,
+                                                          enabled by the
+                                                          synchronized request
+=========================================  =============  =====================

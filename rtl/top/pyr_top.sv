@@ -58,7 +58,6 @@ module pyr_top (
   logic          core_reset_sync_n;
   logic          rst_partition_n;
   logic          rst_local_n;
-  logic          ring_reset_sync_n;
   logic          ring_reset_n;
   logic          ring_reset_core_n;
   logic          core_reset_ring_n;
@@ -140,12 +139,8 @@ module pyr_top (
     .test_mode    (test_mode),
     .reset_n      (rst_ring_n),
     .test_reset_n (rst_ring_n),
-    .reset_sync_n (ring_reset_sync_n)
+    .reset_sync_n (ring_reset_n)
   );
-
-  always_ff @(posedge clk_ring) begin
-    ring_reset_n <= ring_reset_sync_n;
-  end
 
   // bridge resets
   // each side of a handshake is also held in reset while the other domain's
