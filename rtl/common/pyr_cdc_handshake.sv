@@ -40,8 +40,8 @@ module pyr_cdc_handshake #(
       request <= 1'b0;
   end
 
-  // hold has no reset: it changes only at a launch, so it is stable whenever
-  // the destination can see the request high
+  // hold has no reset, because it may change only at a launch and must stay
+  // stable while the destination can see the request
   always_ff @(posedge src_clk) begin
     if (launch)
       hold <= src_data;

@@ -47,7 +47,7 @@ module pyr_pixel_feed (
   assign pop = pix_load && (pair_index == 2'd3);
 
   assign count_next = count + {1'b0, push} - {1'b0, pop};
-  assign space_next = !rst_n || bist_mode || (count_next != 2'd2);
+  assign space_next = bist_mode || (count_next != 2'd2);
 
   // fifo
   always_ff @(posedge clk) begin

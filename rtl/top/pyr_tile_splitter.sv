@@ -55,10 +55,9 @@ module pyr_tile_splitter (
   end
 
   // ready for the next cycle
-  // the beat held in the next cycle must be able to leave in that cycle, so
-  // the lane's fifo occupancy after this edge decides. The early reset copy
-  // makes tile_ready fall one cycle before the splitter enters reset and rise
-  // in the cycle after it leaves reset.
+  // tile_ready is 1 only if the beat held in the next cycle can leave in that
+  // cycle, and it takes the reset one cycle early so that it is 0 throughout
+  // the splitter's reset and 1 in the first cycle after it
   assign next_valid = accept || (beat_valid && !beat_taken);
   assign next_lane = accept ? tile_data[81:80] : beat_lane;
 
