@@ -1,0 +1,43 @@
+include = "signoff/pyr_gather.limits.toml"
+design = "designs/pyr_gather.json"
+patience = 3
+
+[files]
+synth = "build/pyr_gather/1_synth.v"
+odb = "build/pyr_gather/8_final.odb"
+gds = "build/pyr_gather/8_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pyr_gather.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pyr_gather.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pyr_gather.sdc"]
+
+# partition ports: a quarter of the period inside, the rest belongs to the top
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.6667]
+output_ns = [0.0, 0.6667]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement by the project's own script"

@@ -1,0 +1,55 @@
+include = "signoff/pyr_lane.limits.toml"
+design = "designs/pyr_lane.json"
+patience = 3
+
+[files]
+synth = "build/pyr_lane/1_synth.v"
+odb = "build/pyr_lane/8_final.odb"
+gds = "build/pyr_lane/8_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pyr_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pyr_lane.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pyr_lane.sdc"]
+
+# partition ports: a quarter of the period inside, the rest belongs to the top
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.6667]
+output_ns = [0.0, 0.6667]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement by the project's own script"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/sim/fakeregfile_32x46.sv"]
