@@ -48,13 +48,12 @@ module pyr_bank_command (
   logic [3:0][1:0] upper_source;
 
   // bank and word of each write
-  always_comb
-    for (int bank = 0; bank < 4; bank++) begin
-      level0_hit[bank] = level0_write && level0_y[0] == bank[1];
-      level1_hit[bank] = level1_write && {level1_y[0], level1_x[0]} == 2'(bank);
-      level2_hit[bank] = level2_write && {level2_y[0], !level2_x[0]} == 2'(bank);
-      level3_hit[bank] = level3_write && {level3_y[0], level3_x[0]} == 2'(bank);
-    end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_hit
+    assign level0_hit[bank] = level0_write && level0_y[0] == bank[1];
+    assign level1_hit[bank] = level1_write && {level1_y[0], level1_x[0]} == 2'(bank);
+    assign level2_hit[bank] = level2_write && {level2_y[0], !level2_x[0]} == 2'(bank);
+    assign level3_hit[bank] = level3_write && {level3_y[0], level3_x[0]} == 2'(bank);
+  end
 
   assign upper_hit = level1_hit | level2_hit | level3_hit;
   assign level0_write_address = {level0_y[4:1], level0_x_half};
@@ -76,8 +75,8 @@ module pyr_bank_command (
       upper_write_enable <= upper_hit;
     end
 
-  always_ff @(posedge clk)
-    for (int bank = 0; bank < 4; bank++) begin
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    always_ff @(posedge clk) begin
       level0_address[bank] <= level0_hit[bank] ? level0_write_address : level0_read_address[bank];
       if (level1_hit[bank]) begin
         upper_address[bank] <= level1_address;
@@ -93,22 +92,18 @@ module pyr_bank_command (
       end
     end
 
-  // write data, level 0 by column parity, upper banks by source level
-  always_comb
-    for (int bank = 0; bank < 4; bank++) begin
-      level0_data[bank] = bank[0] ? level0_word_odd : level0_word_even;
-      case (upper_source[bank])
-        2'd1:    upper_data[bank] = level1_word;
-        2'd2:    upper_data[bank] = level2_word;
-        default: upper_data[bank] = level3_word;
-      endcase
-    end
+    // write data, level 0 by column parity, upper banks by source level
+    assign level0_data[bank] = bank[0] ? level0_word_odd : level0_word_even;
+    assign upper_data[bank] = upper_source[bank] == 2'd1 ? level1_word
+                            : upper_source[bank] == 2'd2 ? level2_word
+                            : level3_word;
+  end
 
   // one write per bank, no read beside a write, no write outside a build
-  always_ff @(posedge clk)
+  always @(posedge clk)
     if (!reset) begin
-      assert (!(level1_write && level2_write && {level1_y[0], level1_x[0]} == {level2_y[0], !level2_x[0]}));
-      assert (!(level1_write && level3_write && {level1_y[0], level1_x[0]} == {level3_y[0], level3_x[0]}));
+      assert ((level1_hit & level2_hit) == 4'd0);
+      assert ((level1_hit & level3_hit) == 4'd0);
       assert (!(level2_write && level3_write));
       assert ((level0_hit & level0_read) == 4'd0);
       assert ((upper_hit & upper_read) == 4'd0);

@@ -64,21 +64,19 @@ module pyr_read_port (
   assign tile = state == EMPTY ? 8'd0 : tile_tag;
 
   // bank addresses of the quad, pixel (qx+i, qy+j) in the bank of its parities
-  always_comb
-    for (int bank = 0; bank < 4; bank++) begin
-      logic       x_parity;
-      logic [3:0] x_half;
-      logic [3:0] y_half;
-      x_parity = request_level == 2'd0 ? bank[0] : bank[0] ^ !request_level[0];
-      x_half = request_x[4:1] + 4'(request_x[0] && !x_parity);
-      y_half = request_y[4:1] + 4'(request_y[0] && !bank[1]);
-      level0_address[bank] = {y_half, x_half};
-      case (request_level)
-        2'd1:    upper_address[bank] = {1'b0, y_half[2:0], x_half[2:0]};
-        2'd2:    upper_address[bank] = {3'b100, y_half[1:0], x_half[1:0]};
-        default: upper_address[bank] = {5'b10100, y_half[0], x_half[0]};
-      endcase
-    end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic       x_parity;
+    logic [3:0] x_half;
+    logic [3:0] y_half;
+
+    assign x_parity = request_level == 2'd0 ? bank[0] : bank[0] ^ !request_level[0];
+    assign x_half = request_x[4:1] + 4'(request_x[0] && !x_parity);
+    assign y_half = request_y[4:1] + 4'(request_y[0] && !bank[1]);
+    assign level0_address[bank] = {y_half, x_half};
+    assign upper_address[bank] = request_level == 2'd1 ? {1'b0, y_half[2:0], x_half[2:0]}
+                               : request_level == 2'd2 ? {3'b100, y_half[1:0], x_half[1:0]}
+                               : {5'b10100, y_half[0], x_half[0]};
+  end
 
   assign level0_read = {4{granted && request_level == 2'd0}};
   assign upper_read = {4{granted && request_level != 2'd0}};
@@ -125,8 +123,9 @@ module pyr_read_port (
       rd_rsp_tile <= valid_7 ? tile_7 : 8'd0;
     end
 
-  always_ff @(posedge clk)
-    for (int bank = 0; bank < 4; bank++)
+  for (genvar bank = 0; bank < 4; bank++) begin : g_data
+    always_ff @(posedge clk)
       rd_rsp_data[64*bank +: 64] <= !data_7 ? 64'd0 : level0_7 ? level0_data[bank] : upper_data[bank];
+  end
 
 endmodule
