@@ -553,8 +553,8 @@ Module                   Copies  Content
 =======================  ======  ==============================================
 
 The first synthesis of the top with the lanes and the gather as black boxes
-(Yosys and ABC at 888 ps on the slow libraries) gives 10,001 cells, of which
-3,099 are flops, so the top has four scan chains (``scan_in[41:38]``).
+(Yosys and ABC at 888 ps on the slow libraries) gives 9,978 cells, of which
+3,098 are flops, so the top has four scan chains (``scan_in[41:38]``).
 
 Tile splitter
 ~~~~~~~~~~~~~
@@ -572,7 +572,9 @@ in its lane's FIFO, so the stream register is never overwritten. A beat that
 would be discarded can cost one cycle when its lane's FIFO is full. When a
 beat is taken, its lane comes from ``tile_data[81:80]``, so the stream's input
 delay reaches the ``tile_ready`` register through one 4:1 multiplexer and a
-few gates.
+few gates. The data of the stream register loads whenever ``tile_ready`` is 1,
+and a free FIFO entry loads the beat on offer whether or not it is pushed, so
+that neither ``tile_valid`` nor the admission logic drives a wide enable.
 
 Each lane's FIFO holds two beats. The head beat is serialized in place: the
 pair register loads pair i (pixels 2i and 2i+1) of the head whenever it is

@@ -50,8 +50,10 @@ module pyr_pixel_feed (
   assign space_next = bist_mode || (count_next != 2'd2);
 
   // fifo
+  // the free entry takes the offered beat whether or not it is pushed, which
+  // keeps the admission logic off the wide enable
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (count != 2'd2) begin
       entry_pixels[write_pointer] <= beat_pixels;
       entry_first[write_pointer]  <= beat_first;
       entry_last[write_pointer]   <= beat_last;
@@ -85,7 +87,7 @@ module pyr_pixel_feed (
   end
 
   always_ff @(posedge clk) begin
-    if (pix_load) begin
+    if (!pix_valid || pix_ready) begin
       pix_data  <= entry_pixels[read_pointer][20*pair_index +: 20];
       pix_first <= entry_first[read_pointer] && (pair_index == 2'd0);
       pix_last  <= entry_last[read_pointer] && (pair_index == 2'd3);

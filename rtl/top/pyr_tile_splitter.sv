@@ -44,8 +44,10 @@ module pyr_tile_splitter (
       beat_valid <= 1'b0;
   end
 
+  // the data loads whenever tile_ready is 1, because the beat held then leaves
+  // in the same cycle, and this keeps tile_valid off the wide enable
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (tile_ready) begin
       beat_pixels <= tile_data[79:0];
       beat_lane   <= tile_data[81:80];
       beat_first  <= tile_data[82];
