@@ -341,9 +341,9 @@ the pin changing away from a rising edge. The figures are those of simulation,
 where a synchronizer takes exactly two edges. In silicon a synchronizer can
 resolve one edge later, which moves the events of that reset by one edge.
 
-In test mode the synchronizers are bypassed. The partitions then see
-``rst_core_n`` on the first ``clk_core`` edge after the pin and the top's core
-logic on the second, and the ring node follows ``rst_ring_n`` without delay.
+In test mode the synchronizers are bypassed. Every level then takes
+``rst_core_n`` into its reset register on the second ``clk_core`` edge after
+the pin changes, and the ring node follows ``rst_ring_n`` without delay.
 
 Core reset
 ~~~~~~~~~~
@@ -413,8 +413,9 @@ A ring reset alone has these effects:
 - A BIST start whose last beat was sampled on the second ``clk_ring`` edge
   before ``rst_ring_n`` falls, or earlier, is executed, provided that no other
   start was still crossing to the core. A later start is lost.
-- Discards before the reset are not reported. A discard on the third
-  ``clk_core`` edge after ring edge 2 of the release, or later, is reported.
+- ``ERROR`` holds no discard from before the end of the reset. A discard on
+  the third ``clk_core`` edge after ring edge 2 of the release, or later, is
+  reported.
 
 Reset lengths
 ~~~~~~~~~~~~~
