@@ -230,15 +230,15 @@ x = size-1, ``gx = 2 * (I(size-1, y) - I(size-2, y))``; alike for y.
 Pixel word
 ~~~~~~~~~~
 
-=========  ===================================
-Bits       Field
-=========  ===================================
-``[9:0]``     intensity, unsigned
-``[21:10]``   ``gx``, two's complement
-``[33:22]``   ``gy``, two's complement
-``[56:34]``   ``mag``, unsigned
-``[63:57]``   0
-=========  ===================================
+===========  ===================================
+Bits         Field
+===========  ===================================
+``[9:0]``    intensity, unsigned
+``[21:10]``  ``gx``, two's complement
+``[33:22]``  ``gy``, two's complement
+``[56:34]``  ``mag``, unsigned
+``[63:57]``  0
+===========  ===================================
 
 Register ring
 -------------

@@ -71,7 +71,10 @@ registered copy. The top's own core logic takes its reset one register later
 as well, so every level enters and leaves reset on the same ``clk_core`` edge.
 Every ``ready`` and every accepting register is held by its local reset, so no
 port takes a transfer while the logic behind it is in reset. ``rst_ring_n``
-passes a two-stage synchronizer on ``clk_ring`` and reaches the ring node only.
+passes a two-stage synchronizer on ``clk_ring`` and resets the ring node. Each
+reset, synchronized into the other domain, also holds that domain's side of
+the two clock-domain handshakes, so a reset of one domain alone leaves no
+transfer half done.
 In test mode each synchronizer output is replaced by its pin. The minimum
 length of each reset is given in the interface specification, section "Reset
 behaviour".
