@@ -5,7 +5,6 @@ module pyr_gather_blend #(
   parameter int OUT_WIDTH = 21,
   parameter int ROUND = 0
 ) (
-  input  logic                        clk,
   input  logic [BASE_WIDTH-1:0]       base,
   input  logic signed [STEP_WIDTH-1:0] step,
   input  logic [4:0][2:0]             digits,
@@ -20,8 +19,8 @@ module pyr_gather_blend #(
   row_t                       low_bits;
   row_t [4:0]                 partial;
   row_t                       base_row;
-  row_t [3:0]                 stage_sum;
-  row_t [3:0]                 stage_carry;
+  row_t [2:0]                 stage_sum;
+  row_t [2:0]                 stage_carry;
 
   // booth partial products, digit k is {negative, two, one}
   assign step_wide = row_t'(step);
@@ -50,13 +49,8 @@ module pyr_gather_blend #(
     stage_carry[1] = ((partial[3] & partial[4]) | (partial[3] & base_row) | (partial[4] & base_row)) << 1;
     stage_sum[2] = stage_sum[0] ^ stage_carry[0] ^ stage_sum[1];
     stage_carry[2] = ((stage_sum[0] & stage_carry[0]) | (stage_sum[0] & stage_sum[1]) | (stage_carry[0] & stage_sum[1])) << 1;
-    stage_sum[3] = stage_sum[2] ^ stage_carry[2] ^ stage_carry[1];
-    stage_carry[3] = ((stage_sum[2] & stage_carry[2]) | (stage_sum[2] & stage_carry[1]) | (stage_carry[2] & stage_carry[1])) << 1;
-  end
-
-  always_ff @(posedge clk) begin
-    sum <= stage_sum[3];
-    carry <= stage_carry[3];
+    sum = stage_sum[2] ^ stage_carry[2] ^ stage_carry[1];
+    carry = ((stage_sum[2] & stage_carry[2]) | (stage_sum[2] & stage_carry[1]) | (stage_carry[2] & stage_carry[1])) << 1;
   end
 
 endmodule

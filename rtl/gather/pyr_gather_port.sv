@@ -28,24 +28,25 @@ module pyr_gather_port (
   output logic [7:0]  issue_tag
 );
 
-  logic        head_valid;
-  logic [12:0] head_x;
-  logic [12:0] head_y;
-  logic [1:0]  head_level;
-  logic [1:0]  head_cam;
-  logic [7:0]  head_tag;
+  logic [1:0]        slot_full;
+  logic [1:0][12:0]  slot_x;
+  logic [1:0][12:0]  slot_y;
+  logic [1:0][1:0]   slot_level;
+  logic [1:0][1:0]   slot_cam;
+  logic [1:0][7:0]   slot_tag;
+  logic              read_slot;
+  logic              write_slot;
 
-  logic        spare_valid;
-  logic [12:0] spare_x;
-  logic [12:0] spare_y;
-  logic [1:0]  spare_level;
-  logic [1:0]  spare_cam;
-  logic [7:0]  spare_tag;
+  logic              head_valid;
+  logic [12:0]       head_x;
+  logic [12:0]       head_y;
+  logic [1:0]        head_level;
+  logic [1:0]        head_cam;
+  logic [7:0]        head_tag;
 
-  logic        accept;
-  logic        pop;
-  logic        head_valid_next;
-  logic        spare_valid_next;
+  logic              accept;
+  logic              pop;
+  logic [1:0]        slot_full_next;
 
   logic [4:0]  last_index;
   logic        in_range;
@@ -58,6 +59,14 @@ module pyr_gather_port (
   logic        swap_x;
   logic        nearest_x;
   logic        nearest_y;
+
+  // skid buffer head
+  assign head_valid = slot_full[read_slot];
+  assign head_x = slot_x[read_slot];
+  assign head_y = slot_y[read_slot];
+  assign head_level = slot_level[read_slot];
+  assign head_cam = slot_cam[read_slot];
+  assign head_tag = slot_tag[read_slot];
 
   // range check and edge rule
   assign last_index = 5'd31 >> head_level;
@@ -89,49 +98,47 @@ module pyr_gather_port (
 
   // skid buffer
   assign accept = req_valid && req_ready;
-  assign head_valid_next = spare_valid || accept || (head_valid && !pop);
-  assign spare_valid_next = (spare_valid || (accept && head_valid)) && !pop;
+
+  always_comb begin
+    slot_full_next = slot_full;
+    if (pop) begin
+      slot_full_next[read_slot] = 1'b0;
+    end
+    if (accept) begin
+      slot_full_next[write_slot] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      slot_full <= '0;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      spare_valid <= spare_valid_next;
+      slot_full <= slot_full_next;
+      read_slot <= read_slot ^ pop;
+      write_slot <= write_slot ^ accept;
     end
   end
 
+  // an empty slot follows the request pins, so that the pop decision never
+  // reaches the data enables
   always_ff @(posedge clk_core) begin
-    if (pop && spare_valid) begin
-      head_x <= spare_x;
-      head_y <= spare_y;
-      head_level <= spare_level;
-      head_cam <= spare_cam;
-      head_tag <= spare_tag;
-    end else if (accept && (!head_valid || pop)) begin
-      head_x <= req_x;
-      head_y <= req_y;
-      head_level <= req_level;
-      head_cam <= req_cam;
-      head_tag <= req_tag;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!slot_full[slot]) begin
+        slot_x[slot] <= req_x;
+        slot_y[slot] <= req_y;
+        slot_level[slot] <= req_level;
+        slot_cam[slot] <= req_cam;
+        slot_tag[slot] <= req_tag;
+      end
     end
   end
 
+  // ready falls with the reset pin one cycle ahead, so that no request is taken
+  // while the registered reset holds the buffer empty
   always_ff @(posedge clk_core) begin
-    if (!spare_valid) begin
-      spare_x <= req_x;
-      spare_y <= req_y;
-      spare_level <= req_level;
-      spare_cam <= req_cam;
-      spare_tag <= req_tag;
-    end
-  end
-
-  // ready is forced low by the reset pin one cycle ahead, so that no request is
-  // taken while the registered reset holds the buffer empty
-  always_ff @(posedge clk_core) begin
-    req_ready <= rst_core_n && (reset || !spare_valid_next);
+    req_ready <= rst_core_n && (reset || !(&slot_full_next));
   end
 
   // decode register
@@ -156,6 +163,6 @@ module pyr_gather_port (
     issue_tag <= head_tag;
   end
 
-  assert property (@(posedge clk_core) disable iff (reset) !accept || !spare_valid);
+  assert property (@(posedge clk_core) disable iff (reset) !accept || !slot_full[write_slot]);
 
 endmodule
