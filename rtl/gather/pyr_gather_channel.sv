@@ -12,20 +12,18 @@ module pyr_gather_channel #(
   output logic [WIDTH+3:0]             value
 );
 
-  typedef logic [WIDTH+8:0] row_t;
-
-  logic [1:0][WIDTH-1:0]   near_x;
-  logic [1:0][WIDTH:0]     step_x;
-  row_t [1:0]              blend_sum;
-  row_t [1:0]              blend_carry;
-  row_t                    partial_sum;
-  row_t                    partial_carry;
-  row_t                    difference_sum;
-  row_t                    difference_carry;
+  logic [WIDTH-1:0]        near;
+  logic [WIDTH:0]          step;
+  logic [WIDTH:0]          rise;
+  logic [WIDTH+1:0]        rise_step;
+  logic [WIDTH+7:0]        near_blend_sum;
+  logic [WIDTH+7:0]        near_blend_carry;
+  logic [WIDTH+8:0]        rise_blend_sum;
+  logic [WIDTH+8:0]        rise_blend_carry;
   logic [WIDTH+7:0]        near_sum;
   logic [WIDTH+7:0]        near_carry;
-  row_t                    step_sum;
-  row_t                    step_carry;
+  logic [WIDTH+8:0]        step_sum;
+  logic [WIDTH+8:0]        step_carry;
   logic [WIDTH+7:0]        near_y;
   logic [WIDTH+8:0]        step_y;
   logic [WIDTH+15:0]       final_sum;
@@ -35,42 +33,46 @@ module pyr_gather_channel #(
   logic                    carry_low;
   logic [WIDTH+3:0]        high;
   logic [WIDTH+3:0]        high_plus;
+  logic signed [WIDTH+1:0] wide [2][2];
 
   // x, first cycle
-  always_ff @(posedge clk_12) begin
+  // the y step needs the difference of the two x results, which is the x
+  // interpolation of the vertical differences, so that one is formed here
+  always_comb begin
     for (int j = 0; j < 2; j++) begin
-      near_x[j] <= quad[j][0];
-      step_x[j] <= {SIGNED & quad[j][1][WIDTH-1], quad[j][1]} - {SIGNED & quad[j][0][WIDTH-1], quad[j][0]};
+      for (int i = 0; i < 2; i++) begin
+        wide[j][i] = {{2{SIGNED & quad[j][i][WIDTH-1]}}, quad[j][i]};
+      end
     end
+  end
+
+  always_ff @(posedge clk_12) begin
+    near <= quad[0][0];
+    step <= (WIDTH+1)'(wide[0][1] - wide[0][0]);
+    rise <= (WIDTH+1)'(wide[1][0] - wide[0][0]);
+    rise_step <= wide[1][1] - wide[0][1] - wide[1][0] + wide[0][0];
   end
 
   // x, second cycle
   // the rounding constant of the y result (2048) is added here as 8, because
   // the y step multiplies its base by 256
-  for (genvar j = 0; j < 2; j++) begin : g_row
-    pyr_gather_blend #(
-      .BASE_WIDTH(WIDTH), .BASE_SIGNED(SIGNED), .STEP_WIDTH(WIDTH + 1), .OUT_WIDTH(WIDTH + 9), .ROUND(8)
-    ) u_blend (
-      .base(near_x[j]), .step(step_x[j]), .digits(digits_x), .sum(blend_sum[j]), .carry(blend_carry[j])
-    );
-  end
+  pyr_gather_blend #(
+    .BASE_WIDTH(WIDTH), .BASE_SIGNED(SIGNED), .STEP_WIDTH(WIDTH + 1), .OUT_WIDTH(WIDTH + 8), .ROUND(8)
+  ) u_near (
+    .base(near), .step(step), .digits(digits_x), .sum(near_blend_sum), .carry(near_blend_carry)
+  );
 
-  // row 1 minus row 0 in carry-save form, the two free carry bits add the 2
-  // that completes both complements
-  always_comb begin
-    partial_sum = blend_sum[1] ^ blend_carry[1] ^ ~blend_sum[0];
-    partial_carry = ((blend_sum[1] & blend_carry[1]) | (blend_sum[1] & ~blend_sum[0]) | (blend_carry[1] & ~blend_sum[0])) << 1;
-    partial_carry[0] = 1'b1;
-    difference_sum = partial_sum ^ partial_carry ^ ~blend_carry[0];
-    difference_carry = ((partial_sum & partial_carry) | (partial_sum & ~blend_carry[0]) | (partial_carry & ~blend_carry[0])) << 1;
-    difference_carry[0] = 1'b1;
-  end
+  pyr_gather_blend #(
+    .BASE_WIDTH(WIDTH + 1), .BASE_SIGNED(1'b1), .STEP_WIDTH(WIDTH + 2), .OUT_WIDTH(WIDTH + 9), .ROUND(0)
+  ) u_rise (
+    .base(rise), .step(rise_step), .digits(digits_x), .sum(rise_blend_sum), .carry(rise_blend_carry)
+  );
 
   always_ff @(posedge clk_13) begin
-    near_sum <= blend_sum[0][WIDTH+7:0];
-    near_carry <= blend_carry[0][WIDTH+7:0];
-    step_sum <= difference_sum;
-    step_carry <= difference_carry;
+    near_sum <= near_blend_sum;
+    near_carry <= near_blend_carry;
+    step_sum <= rise_blend_sum;
+    step_carry <= rise_blend_carry;
   end
 
   // y, first cycle

@@ -32,9 +32,11 @@ module pyr_gather_response (
 
   logic [LAST:FIRST]      delay_valid;
   logic [LAST:FIRST]      delay_in_range;
-  logic [LAST:FIRST][1:0] delay_lane;
-  logic [LAST:FIRST][1:0] delay_swap;
-  logic [LAST:FIRST][1:0] delay_nearest;
+  logic [LAST-1:FIRST][1:0] delay_lane;
+  logic [LAST-1:FIRST][1:0] delay_swap;
+  logic [LAST-1:FIRST][1:0] delay_nearest;
+  logic [3:0]             lane_select;
+  logic [4:0][3:0]        bank_select;
   logic [LAST:FIRST][8:0] delay_weight_x;
   logic [LAST:FIRST][8:0] delay_weight_y;
   logic [LAST:FIRST][7:0] delay_tag;
@@ -42,7 +44,7 @@ module pyr_gather_response (
   logic [15:11]           valid;
   logic [15:11]           clock;
 
-  logic [3:0][56:0]       bank_word;
+  logic [4:0][56:0]       picked;
   logic [1:0]             status_read;
   logic [7:0]             tile_read;
 
@@ -111,9 +113,9 @@ module pyr_gather_response (
 
   always_ff @(posedge clk_core) begin
     delay_in_range <= {delay_in_range[LAST-1:FIRST], issue_in_range};
-    delay_lane <= {delay_lane[LAST-1:FIRST], issue_lane};
-    delay_swap <= {delay_swap[LAST-1:FIRST], issue_swap};
-    delay_nearest <= {delay_nearest[LAST-1:FIRST], issue_nearest};
+    delay_lane <= {delay_lane[LAST-2:FIRST], issue_lane};
+    delay_swap <= {delay_swap[LAST-2:FIRST], issue_swap};
+    delay_nearest <= {delay_nearest[LAST-2:FIRST], issue_nearest};
     delay_weight_x <= {delay_weight_x[LAST-1:FIRST], issue_weight_x};
     delay_weight_y <= {delay_weight_y[LAST-1:FIRST], issue_weight_y};
     delay_tag <= {delay_tag[LAST-1:FIRST], issue_tag};
@@ -140,20 +142,47 @@ module pyr_gather_response (
   pyr_clock_gate u_gate_14 (.clk(clk_core), .enable(valid[13]), .scan_en(scan_en), .clk_gated(clock[14]));
   pyr_clock_gate u_gate_15 (.clk(clk_core), .enable(valid[14]), .scan_en(scan_en), .clk_gated(clock[15]));
 
+  // one-hot selects for the lane and for the bank of each quad pixel, so that
+  // no encoded select has to fan out over the whole lane word
+  always_ff @(posedge clk_core) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_select[lane] <= delay_lane[LAST-1] == 2'(lane);
+    end
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_select[pixel][bank] <= (delay_swap[LAST-1] ^ 2'(pixel)) == 2'(bank);
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_select[4][bank] <= delay_nearest[LAST-1] == 2'(bank);
+    end
+  end
+
   // lane select and realignment to quad order
-  assign bank_word = lane_data[delay_lane[LAST]];
-  assign status_read = lane_status[delay_lane[LAST]];
-  assign tile_read = lane_tile[delay_lane[LAST]];
+  always_comb begin
+    picked = '0;
+    status_read = '0;
+    tile_read = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int pixel = 0; pixel < 5; pixel++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          picked[pixel] = picked[pixel] | ({57{lane_select[lane] && bank_select[pixel][bank]}} & lane_data[lane][57*bank +: 57]);
+        end
+      end
+      status_read = status_read | ({2{lane_select[lane]}} & lane_status[lane]);
+      tile_read = tile_read | ({8{lane_select[lane]}} & lane_tile[lane]);
+    end
+  end
 
   always_ff @(posedge clock[11]) begin
     for (int j = 0; j < 2; j++) begin
       for (int i = 0; i < 2; i++) begin
-        quad_int[j][i] <= bank_word[delay_swap[LAST] ^ {1'(j), 1'(i)}][9:0];
-        quad_gx[j][i] <= bank_word[delay_swap[LAST] ^ {1'(j), 1'(i)}][21:10];
-        quad_gy[j][i] <= bank_word[delay_swap[LAST] ^ {1'(j), 1'(i)}][33:22];
+        quad_int[j][i] <= picked[2*j+i][9:0];
+        quad_gx[j][i] <= picked[2*j+i][21:10];
+        quad_gy[j][i] <= picked[2*j+i][33:22];
       end
     end
-    mag_11 <= bank_word[delay_nearest[LAST]][56:34];
+    mag_11 <= picked[4][56:34];
     if (!delay_in_range[LAST]) begin
       status_11 <= 2'd1;
       tile_11 <= 8'd0;
