@@ -735,3 +735,182 @@ hold register of each bridge               qualified      destination data,
                                                           enabled by the
                                                           synchronized request
 =========================================  =============  =====================
+
+Gather
+------
+
+The gather holds the two warp ports with their buffers and decode, the lane
+arbitration, the request output register and input register of each lane, and
+one response pipeline for each port. All of it runs on ``clk_core``.
+
+=========================  ======  ============================================
+Module                     Copies  Content
+=========================  ======  ============================================
+``pyr_gather_port``        2       skid buffer, range check, edge rule and
+                                   decode register of one warp port
+``pyr_gather_response``    2       request record, lane select, realignment,
+                                   field pipeline and response register of one
+                                   port
+``pyr_gather_channel``     6       interpolation of intensity, ``gx`` or
+                                   ``gy`` for one port
+``pyr_gather_blend``       18      Booth partial products and carry-save sum
+                                   of one weighted step
+``pyr_clock_gate``         14      lane input registers and interpolation
+                                   stages
+=========================  ======  ============================================
+
+Pipeline
+~~~~~~~~
+
+The gather's registers follow the latency table above. Edges 3 to 9 lie
+outside the gather, and the request record carries each port's fields across
+them.
+
+=======  =====================  ================================================
+Edge     Register               Content
+=======  =====================  ================================================
+0        buffer slot            the request as it stands at the pins
+1        decode register        range status, lane, quad origin, bank order,
+                                bank of the nearest pixel, both weights, tag
+2        request output         valid, level, ``qx`` and ``qy`` of each lane
+2 to 10  request record         the decode fields of each port, one stage an
+                                edge
+10       lane input, selects    answer of each lane, one-hot lane and bank
+                                selects of each port
+11       quad                   four pixels in quad order, magnitude of the
+                                nearest pixel, status, tile tag, Booth digits of
+                                both weights
+12       x, first cycle         ``P00``, ``P10 - P00``, ``P01 - P00`` and
+                                ``(P11 - P01) - (P10 - P00)`` of each field
+13       x, second cycle        ``a0`` and ``a1 - a0`` in carry-save form
+14       y, first cycle         ``a0`` and ``a1 - a0`` as binary numbers
+15       y, second cycle        ``b + 2048`` in carry-save form
+16       response               the response, with all fields 0 between
+                                responses
+=======  =====================  ================================================
+
+Ports and arbitration
+~~~~~~~~~~~~~~~~~~~~~
+
+Each port buffers requests in two slots with a read and a write pointer. An
+empty slot loads the request pins on every edge, and the slot named by the write
+pointer becomes full on the edge that accepts a request. The arbitration
+therefore only moves the read pointer and never reaches the 38 data bits of a
+slot. ``warpN_req_ready`` is a register that is 1 unless both slots will be
+full after the edge. It also takes the ``rst_core_n`` input directly, one edge
+ahead of the registered reset, so it is 0 in every cycle in which the gather is
+in reset and 1 in the first cycle after it.
+
+The decode stage applies the range check and the edge rule of the interface
+specification to the request at the head of the buffer. A head in range asks
+for the lane of its camera. When both heads ask for one lane, the port named by
+a priority bit wins and the bit passes to the other port. The bit names port 0
+after reset. A head out of range leaves the buffer without a lane on the same
+edge and is answered with status 1 in its place in the port's order. A head
+leaves the buffer on the edge that loads it into the decode register.
+
+Lane answers and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input register of lane n loads only on edges where ``lane_rsp_valid[n]``
+is 1, through a clock gate whose enable is that input. The gather does not
+otherwise rely on ``lane_rsp_valid``. It knows from its own request record
+which lane answers each port on edge 10, and an assertion checks that the
+lanes answer exactly then. Bits 63 to 57 of each bank word are not read.
+
+Quad pixel ``(qx+i, qy+j)`` is held in bank ``{qy[0] ^ j, qx[0] ^ c ^ i}`` with
+``c = 1`` at level 2 and ``c = 0`` at the other levels, as the bank map of the
+lane gives. The decode register keeps ``{qy[0], qx[0] ^ c}`` and the bank of the
+nearest pixel, and on edge 10 these and the lane are decoded into one-hot
+selects. Each quad pixel and the magnitude are then an AND-OR of sixteen words
+(four lanes, four banks), so no encoded select has to fan out over the lane
+words in the cycle of edge 11.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Each weight is recoded on edge 11 into five radix-4 Booth digits from -2 to 2,
+so every product of a sample difference with a weight is five partial
+products. The x step forms
+
+::
+
+   a0      = 256 P00 + wx (P10 - P00) + 8
+   a1 - a0 = 256 (P01 - P00) + wx ((P11 - P01) - (P10 - P00))
+
+as carry-save sums of the five partial products and a base row, so no
+carry-propagate add follows the Booth rows in the same cycle. The negation
+carries of negative digits and the constant 8 sit in the low byte of the base
+row, which is otherwise 0. The y step adds the two rows of ``a0`` and of
+``a1 - a0`` and forms
+
+::
+
+   b + 2048 = 256 a0 + wy (a1 - a0)
+
+again in carry-save form. The constant 8 of the x step is the rounding term
+2048 of the interface specification divided by 256. The response takes bits 12
+and up of ``b + 2048``. That add is split at bit 12, and the carry out of the
+low twelve bits selects between the sum and the sum plus one of the high bits.
+
+Every value is kept modulo two to the power of its width below, which is exact
+because the true value always fits that width. The longest carry-propagate add
+in any cycle is 21 bits (edge 14), and no stage has more than about twelve
+cells in series.
+
+============================  ===================  ===================
+Value                         Intensity (bits)     Gradient (bits)
+============================  ===================  ===================
+sample                        10, unsigned         12, signed
+``P10 - P00``, ``P01 - P00``  11, signed           13, signed
+second difference             12, signed           14, signed
+``a0``                        18, unsigned         20, signed
+``a1 - a0``                   19, signed           21, signed
+``b + 2048``                  26, unsigned         28, signed
+response field                14, unsigned         16, signed
+============================  ===================  ===================
+
+Responses
+~~~~~~~~~
+
+The status is 1 for a request out of range, and otherwise the status of the
+lane answer. The tile tag is the lane's for status 0 and 2 and 0 otherwise,
+and intensity, gradients and magnitude are 0 unless the status is 0. Every
+response field is 0 in a cycle in which ``warpN_rsp_valid`` is 0, including
+the cycles of a reset, so a held value can never be taken for an answer.
+
+Reset clears the slot state and pointers, the priority bit, the valid bits of
+the decode register, the lane requests, the request record and the field
+pipeline. No data register is reset.
+
+Clock gates and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===========================  ========================
+Gated registers            Enable                       Gates
+=========================  ===========================  ========================
+lane input of lane n       ``lane_rsp_valid[n]``        4
+edge 11 of a port          record valid at edge 10      2
+edges 12 to 15 of a port   valid of the stage before    8
+=========================  ===========================  ========================
+
+The valid bits, the buffers, the decode register, the request record, the
+selects and the request output and response registers run on the free clock.
+
+====================================================  ==========================
+Assertion                                             Module
+====================================================  ==========================
+no lane is given to both ports on one edge            ``pyr_gather``
+``lane_rsp_valid`` equals the answers the record      ``pyr_gather``
+expects
+a lane request has ``qx`` and ``qy`` at most          ``pyr_gather``
+``size - 2``
+no request is accepted into a full slot               ``pyr_gather_port``
+====================================================  ==========================
+
+A first synthesis of the gather (Yosys and ABC at 888.9 ps on the slow low-Vt
+libraries) gives about 19,400 cells, of which 4,190 are flops, so the six scan
+chains of the port table hold it. After global placement with estimated wires
+and no clock tree, the worst internal setup slack at the slow corner is about
+75 ps, with the ports timed at the quarter-period budget. These figures are
+estimates until the flow of the gather runs.
