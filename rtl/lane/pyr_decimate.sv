@@ -17,22 +17,32 @@ module pyr_decimate #(
 );
 
   logic        partial_clk;
-  logic [13:0] partial [WIDTH];
+  logic [13:0] partial_near;
+  logic [10:0] partial_far;
+  logic [13:0] partial [1:WIDTH-1];
   logic [13:0] partial_head;
-  logic [13:0] partial_next;
+  logic [9:0]  row_2;
+  logic [9:0]  row_1;
   logic [9:0]  below;
-  logic [13:0] vertical;
+  logic [13:0] vertical_sum;
+  logic [13:0] vertical_carry;
   logic [13:0] column_sum;
   logic [13:0] window [4];
-  logic [14:0] outer;
-  logic [14:0] inner;
-  logic [13:0] middle;
+  logic [15:0] outer_sum;
+  logic [15:0] outer_carry;
+  logic [15:0] inner_sum;
+  logic [15:0] inner_carry;
+  logic [15:0] outer;
+  logic [15:0] inner;
+  logic [17:0] total_sum;
+  logic [17:0] total_carry;
 
-  // running sums of the upper three rows of each output row, edge rows replicated
+  // Running sums of the upper three rows of each output row, kept in a ring of
+  // one entry per column. The first entry holds two addends so that no stage
+  // adds more than three terms; the first row is replicated upwards.
+  assign row_2 = first_row ? pixel : above2;
+  assign row_1 = first_row ? pixel : above;
   assign partial_head = partial[WIDTH-1];
-  assign partial_next = first_row ? 14'd11 * 14'(pixel) : 14'(above2) + 14'd4 * 14'(above) + 14'd6 * 14'(pixel);
-  assign below = last_row ? pixel : above;
-  assign vertical = partial_head + 14'd4 * 14'(below) + 14'(pixel);
 
   pyr_clock_gate u_partial_gate (
     .clk       (clk),
@@ -42,11 +52,29 @@ module pyr_decimate #(
   );
 
   always_ff @(posedge partial_clk) begin
-    partial[0] <= partial_row ? partial_next : partial_head;
-    for (int k = 1; k < WIDTH; k++)
+    if (partial_row) begin
+      partial_near <= 14'(row_2) + 14'({pixel, 1'b0});
+      partial_far <= 11'(row_1) + 11'(pixel);
+    end else begin
+      partial_near <= partial_head;
+      partial_far <= 11'd0;
+    end
+    partial[1] <= partial_near + 14'({partial_far, 2'd0});
+    for (int k = 2; k < WIDTH; k++)
       partial[k] <= partial[k-1];
-    column_sum <= vertical;
+    column_sum <= vertical_sum + vertical_carry;
   end
+
+  // column sums 1 4 6 4 1, the last row replicated downwards
+  assign below = last_row ? pixel : above;
+
+  pyr_carry_save #(.WIDTH(14)) u_vertical (
+    .a     (partial_head),
+    .b     ({2'd0, below, 2'd0}),
+    .c     (14'(pixel)),
+    .sum   (vertical_sum),
+    .carry (vertical_carry)
+  );
 
   // horizontal window, the last column repeated by one step without a new sum
   always_ff @(posedge clk)
@@ -57,15 +85,39 @@ module pyr_decimate #(
       window[3] <= window[2];
     end
 
+  pyr_carry_save #(.WIDTH(16)) u_outer (
+    .a     (16'(clamp ? window[1] : window[3])),
+    .b     (16'(column_sum)),
+    .c     ({1'b0, window[1], 1'b0}),
+    .sum   (outer_sum),
+    .carry (outer_carry)
+  );
+
+  pyr_carry_save #(.WIDTH(16)) u_inner (
+    .a     (16'(clamp ? window[1] : window[2])),
+    .b     (16'(window[0])),
+    .c     (16'(window[1])),
+    .sum   (inner_sum),
+    .carry (inner_carry)
+  );
+
   always_ff @(posedge clk)
     if (build_en) begin
-      outer <= 15'(clamp ? window[1] : window[3]) + 15'(column_sum);
-      inner <= 15'(clamp ? window[1] : window[2]) + 15'(window[0]);
-      middle <= window[1];
+      outer <= outer_sum + outer_carry;
+      inner <= inner_sum + inner_carry;
     end
+
+  // outer + 4 inner + rounding, the first step 1 4 6 4 1 as (1 2 1) + 4 (1 1 1)
+  pyr_carry_save #(.WIDTH(18)) u_total (
+    .a     (18'(outer)),
+    .b     ({inner, 2'd0}),
+    .c     (18'd128),
+    .sum   (total_sum),
+    .carry (total_carry)
+  );
 
   always_ff @(posedge clk)
     if (build_en)
-      result <= 10'((18'(outer) + 18'd4 * 18'(inner) + 18'd6 * 18'(middle) + 18'd128) >> 8);
+      result <= 10'((total_sum + total_carry) >> 8);
 
 endmodule

@@ -89,8 +89,6 @@ module pyr_lane (
   logic             level3_right;
   logic             level3_top;
   logic             level3_bottom;
-  logic             level2_late;
-  logic             level3_late;
   logic             level1_write;
   logic [3:0]       level1_y;
   logic [3:0]       level1_x;
@@ -211,8 +209,6 @@ module pyr_lane (
     .level3_right       (level3_right),
     .level3_top         (level3_top),
     .level3_bottom      (level3_bottom),
-    .level2_late        (level2_late),
-    .level3_late        (level3_late),
     .level1_write       (level1_write),
     .level1_y           (level1_y),
     .level1_x           (level1_x),
@@ -292,7 +288,6 @@ module pyr_lane (
     .right    (level1_right),
     .top      (level1_top),
     .bottom   (level1_bottom),
-    .late     (1'b0),
     .above    (level1_above),
     .above2   (level1_above2),
     .word     (level1_word)
@@ -324,7 +319,6 @@ module pyr_lane (
     .right    (level2_right),
     .top      (level2_top),
     .bottom   (level2_bottom),
-    .late     (level2_late),
     .above    (level2_above),
     .above2   (level2_above2),
     .word     (level2_word)
@@ -356,7 +350,6 @@ module pyr_lane (
     .right    (level3_right),
     .top      (level3_top),
     .bottom   (level3_bottom),
-    .late     (level3_late),
     // verilator lint_off PINCONNECTEMPTY
     .above    (),
     .above2   (),

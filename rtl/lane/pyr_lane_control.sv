@@ -24,26 +24,31 @@ module pyr_lane_control (
 
   logic       accept;
   logic       starts;
-  logic       continues;
-  logic       last_pair;
-  logic       input_active;
+  logic       expect_last;
   logic       hold;
   logic       hold_next;
+  logic       hold_kept;
+  logic       last_armed;
+  logic [1:0] state_next;
+  logic       accepted;
+  logic       accepted_first;
+  logic       input_active;
   logic [5:0] take_row;
-  logic       take_first;
+  logic [5:0] next_row;
+  logic [4:0] next_column;
+  logic       take_last;
   logic       pipe_valid;
   logic       pipe_first;
   logic       step_valid;
-  logic [1:0] state_next;
 
   always_ff @(posedge clk)
     reset <= !rst_core_n;
 
-  // acceptance at the port
-  assign accept = pix_valid && pix_ready && !bist_mode;
+  // Acceptance at the port. Only the state, the tag and the ready flag are
+  // decided from the port signals, and BIST overrides all three; all counting
+  // starts from the input register.
+  assign accept = pix_valid && pix_ready;
   assign starts = accept && pix_first;
-  assign continues = accept && !pix_first && input_active;
-  assign last_pair = continues && take_row == 6'd35 && take_column == 5'd16;
 
   always_comb begin
     state_next = state;
@@ -68,48 +73,60 @@ module pyr_lane_control (
   always_ff @(posedge clk)
     if (reset)
       tile_tag <= 8'd0;
-    else if (starts)
+    else if (starts && !bist_mode)
       tile_tag <= pix_tag;
 
-  // input phase and the wait for the last write
-  always_ff @(posedge clk)
-    if (reset || bist_mode)
-      input_active <= 1'b0;
-    else if (starts)
-      input_active <= 1'b1;
-    else if (last_pair)
-      input_active <= 1'b0;
-
-  assign hold_next = !reset && !bist_mode && (last_pair || (hold && !build_end));
+  // ready falls on the edge that takes pair 647 and rises with READY, with the
+  // register terms formed first to keep the port path short
+  assign hold_kept = !reset && hold && !build_end;
+  assign last_armed = !reset && pix_ready && expect_last;
+  assign hold_next = !bist_mode && (hold_kept || (last_armed && pix_valid && !pix_first));
 
   always_ff @(posedge clk)
     hold <= hold_next;
 
   always_ff @(posedge clk)
-    pix_ready <= rst_core_n && !bist_mode && !hold_next;
+    pix_ready <= rst_core_n && !bist_mode && !hold_kept && !(last_armed && pix_valid && !pix_first);
 
-  // position of the pair in the input register
+  // input register
   always_ff @(posedge clk)
-    if (reset || starts) begin
-      take_row <= 6'd0;
-      take_column <= 5'd0;
-    end else if (continues) begin
+    if (reset)
+      accepted <= 1'b0;
+    else
+      accepted <= accept && !bist_mode;
+
+  always_ff @(posedge clk)
+    accepted_first <= pix_first;
+
+  // pair position, row and column of 18 pairs
+  assign take = accepted && (accepted_first || input_active);
+  assign take_row = accepted_first ? 6'd0 : next_row;
+  assign take_column = accepted_first ? 5'd0 : next_column;
+  assign take_last = take_row == 6'd35 && take_column == 5'd17;
+
+  always_ff @(posedge clk)
+    if (reset || state == BIST)
+      input_active <= 1'b0;
+    else if (take)
+      input_active <= !take_last;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      next_row <= 6'd0;
+      next_column <= 5'd0;
+    end else if (take) begin
       if (take_column == 5'd17) begin
-        take_row <= take_row + 6'd1;
-        take_column <= 5'd0;
+        next_row <= take_row + 6'd1;
+        next_column <= 5'd0;
       end else begin
-        take_column <= take_column + 5'd1;
+        next_row <= take_row;
+        next_column <= take_column + 5'd1;
       end
     end
 
-  always_ff @(posedge clk)
-    if (reset)
-      take <= 1'b0;
-    else
-      take <= starts || continues;
-
-  always_ff @(posedge clk)
-    take_first <= pix_first;
+  // the next pair of this build is pair 647
+  assign expect_last = take ? take_row == 6'd35 && take_column == 5'd16
+                            : input_active && next_row == 6'd35 && next_column == 5'd17;
 
   // two cycles to the build stage, matching the line-buffer read
   always_ff @(posedge clk)
@@ -122,7 +139,7 @@ module pyr_lane_control (
     end
 
   always_ff @(posedge clk)
-    pipe_first <= take_first;
+    pipe_first <= accepted_first;
 
   assign start = pipe_valid && pipe_first;
   assign pair_step = step_valid && building;

@@ -35,8 +35,6 @@ module pyr_lane_schedule (
   output logic       level3_right,
   output logic       level3_top,
   output logic       level3_bottom,
-  output logic       level2_late,
-  output logic       level3_late,
   output logic       level1_write,
   output logic [3:0] level1_y,
   output logic [3:0] level1_x,
@@ -227,10 +225,6 @@ module pyr_lane_schedule (
       level3_right <= level3_column == 5'd12;
       level3_top <= level3_row == 6'd24;
       level3_bottom <= level3_row == 6'd35;
-
-      // odd pixels of levels 2 and 3 are written one slot late
-      level2_late <= level3_column[0];
-      level3_late <= level3_column[1];
 
       level1_y <= write_row == 6'd35 ? 4'd15 : 4'(write_row[5:1] - 5'd3);
       level1_x <= write_column[3:0];

@@ -21,10 +21,10 @@ module pyr_level0_gradient (
   logic [10:0] dx_odd;
   logic [9:0]  intensity_even;
   logic [9:0]  intensity_odd;
-  logic [11:0] gx_even;
-  logic [11:0] gx_odd;
-  logic [11:0] gy_even;
-  logic [11:0] gy_odd;
+  logic [10:0] folded_dx_even;
+  logic [10:0] folded_dx_odd;
+  logic [10:0] folded_dy_even;
+  logic [10:0] folded_dy_odd;
 
   // centre row r-1 and vertical differences of the current pair
   always_ff @(posedge clk)
@@ -48,18 +48,20 @@ module pyr_level0_gradient (
     if (build_en) begin
       intensity_even <= center_even_2;
       intensity_odd <= center_odd_2;
-      gx_even <= {dx_even[10], dx_even};
-      gx_odd <= {dx_odd[10], dx_odd};
-      gy_even <= {dy_even_2[10], dy_even_2};
-      gy_odd <= {dy_odd_2[10], dy_odd_2};
+      folded_dx_even <= {dx_even[10], dx_even[9:0] ^ {10{dx_even[10]}}};
+      folded_dx_odd <= {dx_odd[10], dx_odd[9:0] ^ {10{dx_odd[10]}}};
+      folded_dy_even <= {dy_even_2[10], dy_even_2[9:0] ^ {10{dy_even_2[10]}}};
+      folded_dy_odd <= {dy_odd_2[10], dy_odd_2[9:0] ^ {10{dy_odd_2[10]}}};
     end
 
   pyr_magnitude u_magnitude_even (
     .clk       (clk),
     .step      (build_en),
     .intensity (intensity_even),
-    .gx        (gx_even),
-    .gy        (gy_even),
+    .dx_folded (folded_dx_even),
+    .dy_folded (folded_dy_even),
+    .double_x  (1'b0),
+    .double_y  (1'b0),
     .word      (word_even)
   );
 
@@ -67,8 +69,10 @@ module pyr_level0_gradient (
     .clk       (clk),
     .step      (build_en),
     .intensity (intensity_odd),
-    .gx        (gx_odd),
-    .gy        (gy_odd),
+    .dx_folded (folded_dx_odd),
+    .dy_folded (folded_dy_odd),
+    .double_x  (1'b0),
+    .double_y  (1'b0),
     .word      (word_odd)
   );
 

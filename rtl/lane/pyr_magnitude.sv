@@ -2,68 +2,110 @@ module pyr_magnitude (
   input  logic        clk,
   input  logic        step,
   input  logic [9:0]  intensity,
-  input  logic [11:0] gx,
-  input  logic [11:0] gy,
+  input  logic [10:0] dx_folded,
+  input  logic [10:0] dy_folded,
+  input  logic        double_x,
+  input  logic        double_y,
   output logic [63:0] word
 );
 
   logic [9:0]  intensity_1;
-  logic [11:0] gx_1;
-  logic [11:0] gy_1;
-  logic [33:0] parts_x_1;
-  logic [33:0] parts_y_1;
-  logic [11:0] correction_x_1;
-  logic [11:0] correction_y_1;
+  logic [10:0] dx_1;
+  logic [10:0] dy_1;
+  logic        double_x_1;
+  logic        double_y_1;
+  logic [29:0] parts_x_1;
+  logic [29:0] parts_y_1;
+  logic [10:0] correction_x_1;
+  logic [10:0] correction_y_1;
+  logic [19:0] sum_x;
+  logic [19:0] carry_x;
+  logic [19:0] sum_y;
+  logic [19:0] carry_y;
   logic [9:0]  intensity_2;
-  logic [11:0] gx_2;
-  logic [11:0] gy_2;
-  logic [21:0] square_x_2;
-  logic [21:0] square_y_2;
+  logic [10:0] dx_2;
+  logic [10:0] dy_2;
+  logic        double_x_2;
+  logic        double_y_2;
+  logic [19:0] square_x_2;
+  logic [19:0] square_y_2;
+  logic [22:0] scaled_x;
+  logic [22:0] scaled_y;
 
-  // |g| = u + s with u = g xor s, so g*g = u*u + s*(2u + 1)
-  function automatic logic [33:0] square_parts(input logic [11:0] value);
-    logic [10:0] magnitude;
-    logic [4:0]  high;
-    logic [5:0]  low;
-    magnitude = value[10:0] ^ {11{value[11]}};
-    high = magnitude[10:6];
-    low = magnitude[5:0];
-    square_parts = {10'(high * high), 12'(low * low), 12'(high * low)};
+  // A folded difference {s, u} has u = d xor s, so |d| = u + s and
+  // d*d = u*u + s*(2u + 1), with u*u taken from 5-bit halves.
+  function automatic logic [29:0] square_parts(input logic [9:0] folded);
+    logic [4:0] high;
+    logic [4:0] low;
+    high = folded[9:5];
+    low = folded[4:0];
+    square_parts = {10'(high * high), 10'(low * low), 10'(high * low)};
   endfunction
 
-  function automatic logic [11:0] square_correction(input logic [11:0] value);
-    square_correction = value[11] ? {~value[10:0], 1'b1} : 12'd0;
+  function automatic logic [10:0] square_correction(input logic [10:0] folded);
+    square_correction = folded[10] ? {folded[9:0], 1'b1} : 11'd0;
   endfunction
 
-  function automatic logic [21:0] square_sum(input logic [33:0] parts, input logic [11:0] correction);
-    square_sum = parts[33:12] + {3'd0, parts[11:0], 7'd0} + {10'd0, correction};
+  function automatic logic [11:0] unfold(input logic [10:0] folded, input logic double);
+    logic [10:0] value;
+    value = {folded[10], folded[9:0] ^ {10{folded[10]}}};
+    unfold = double ? {value, 1'b0} : {value[10], value};
   endfunction
 
   // partial products
   always_ff @(posedge clk)
     if (step) begin
       intensity_1 <= intensity;
-      gx_1 <= gx;
-      gy_1 <= gy;
-      parts_x_1 <= square_parts(gx);
-      parts_y_1 <= square_parts(gy);
-      correction_x_1 <= square_correction(gx);
-      correction_y_1 <= square_correction(gy);
+      dx_1 <= dx_folded;
+      dy_1 <= dy_folded;
+      double_x_1 <= double_x;
+      double_y_1 <= double_y;
+      parts_x_1 <= square_parts(dx_folded[9:0]);
+      parts_y_1 <= square_parts(dy_folded[9:0]);
+      correction_x_1 <= square_correction(dx_folded);
+      correction_y_1 <= square_correction(dy_folded);
     end
 
   // squares
+  pyr_carry_save #(.WIDTH(20)) u_square_x (
+    .a     (parts_x_1[29:10]),
+    .b     ({4'd0, parts_x_1[9:0], 6'd0}),
+    .c     ({9'd0, correction_x_1}),
+    .sum   (sum_x),
+    .carry (carry_x)
+  );
+
+  pyr_carry_save #(.WIDTH(20)) u_square_y (
+    .a     (parts_y_1[29:10]),
+    .b     ({4'd0, parts_y_1[9:0], 6'd0}),
+    .c     ({9'd0, correction_y_1}),
+    .sum   (sum_y),
+    .carry (carry_y)
+  );
+
   always_ff @(posedge clk)
     if (step) begin
       intensity_2 <= intensity_1;
-      gx_2 <= gx_1;
-      gy_2 <= gy_1;
-      square_x_2 <= square_sum(parts_x_1, correction_x_1);
-      square_y_2 <= square_sum(parts_y_1, correction_y_1);
+      dx_2 <= dx_1;
+      dy_2 <= dy_1;
+      double_x_2 <= double_x_1;
+      double_y_2 <= double_y_1;
+      square_x_2 <= sum_x + carry_x;
+      square_y_2 <= sum_y + carry_y;
     end
 
-  // sum and pack
+  // a doubled edge difference has four times the square
+  assign scaled_x = double_x_2 ? {1'b0, square_x_2, 2'd0} : {3'd0, square_x_2};
+  assign scaled_y = double_y_2 ? {1'b0, square_y_2, 2'd0} : {3'd0, square_y_2};
+
   always_ff @(posedge clk)
     if (step)
-      word <= {7'd0, 23'(square_x_2 + square_y_2), gy_2, gx_2, intensity_2};
+      word <= {
+        7'd0,
+        scaled_x + scaled_y,
+        unfold(dy_2, double_y_2),
+        unfold(dx_2, double_x_2),
+        intensity_2
+      };
 
 endmodule
