@@ -415,10 +415,14 @@ Port                   Dir    Bits  Description
                                     once inside the lane
 ``pix_valid``          in     1     a pixel pair is offered
 ``pix_ready``          out    1     the pair is taken on this edge, from a
-                                    register
+                                    register; 0 in reset, while ``bist_mode``
+                                    is 1, and from the edge that takes pair 647
+                                    until the lane is ``READY``
 ``pix_data``           in     20    [9:0] the even column, [19:10] the odd one
-``pix_first``          in     1     first pair of a tile
-``pix_last``           in     1     last pair of a tile
+``pix_first``          in     1     first pair of a tile; always starts a new
+                                    build and abandons one in progress
+``pix_last``           in     1     last pair of a tile; not used, the lane
+                                    counts 648 pairs
 ``pix_tag``            in     8     tile tag, taken with the first pair
 ``rd_req_valid``       in     1     a quad read
 ``rd_req_level``       in     2     level
@@ -426,10 +430,13 @@ Port                   Dir    Bits  Description
 ``rd_req_y``           in     5     quad origin ``qy``, at most ``size - 2``
 ``rd_rsp_valid``       out    1     answer, four cycles after the request
                                     enters the lane's input register
-``rd_rsp_status``      out    2     0, 2 or 3 as at the warp ports
-``rd_rsp_data``        out    256   the word of bank b in [64b+63:64b]
-``rd_rsp_tile``        out    8     resident tile tag, with status 0 and 2
-``bist_mode``          in     1     the collars own the macros
+``rd_rsp_status``      out    2     0, 2 or 3 as at the warp ports, 0 without
+                                    an answer
+``rd_rsp_data``        out    256   the word of bank b in [64b+63:64b] with
+                                    status 0, otherwise 0
+``rd_rsp_tile``        out    8     resident tile tag with status 0 and 2,
+                                    otherwise 0
+``bist_mode``          in     1     the lane is in BIST; a rise aborts a build
 ``bist_select``        in     10    macros under test, index m as in the ring
                                     registers
 ``bist_l0_op``         in     2     0 idle, 1 write, 2 read, for the four
@@ -443,19 +450,33 @@ Port                   Dir    Bits  Description
 ``bist_lb_op``         in     2     the same for the two 32x46 register files
 ``bist_lb_addr``       in     5
 ``bist_lb_data``       in     1
-``bist_fail``          out    10    sticky fail of macro m, cleared on the edge
-                                    after ``bist_mode`` rises
+``bist_fail``          out    10    sticky fail of macro m, from a register
 ``stat_state``         out    2     0 empty, 1 building, 2 ready, 3 BIST
-``stat_tile``          out    8     resident tile tag
-``test_mode``          in     1
-``scan_en``            in     1
+``stat_tile``          out    8     resident tile tag, kept through BIST and
+                                    0 after reset
+``test_mode``          in     1     not used in the lane
+``scan_en``            in     1     test pin of the line-buffer clock gates
 ``scan_in``            in     8     chain inputs (count set at first synthesis)
 ``scan_out``           out    8     chain outputs, tied low in the RTL
 =====================  =====  ====  ============================================
 
-A BIST command is registered at the lane's input and reaches the macro pins
-through the collar one cycle later. Read data is registered at the macro and
-compared with the expected background in the following cycle.
+Every input enters a register at the port and every output leaves one. Only
+the state, the resident tag and ``pix_ready`` are computed from port signals,
+through at most two gates. A request is checked against the state once, in the
+cycle after it enters the input register. Only in ``READY`` are the four banks
+of its level read. Otherwise no macro is read and the answer has status 2 with
+the resident tag (building or BIST) or status 3 with tag 0 (empty).
+
+The lane registers ``bist_mode`` and enters state ``BIST`` on the same edge.
+Each collar takes its macro one edge later, so that a read granted in the last
+cycle before still reaches the macro, and clears its fail bit on that edge.
+Let ``bist_mode`` be 1 at the port from the cycle after edge E. A BIST command
+may then be at the port from the cycle after edge E+1 on, while ``bist_mode``
+is 1. A command at the port in the cycle after edge C is registered on C+1 and
+reaches the macro pins on C+2. The read data register loads on C+3, the compare
+sets the collar's fail bit on C+4, and ``bist_fail`` shows it from C+5. An
+unselected macro is neither written, read nor compared. When ``bist_mode``
+falls the lane becomes ``EMPTY`` on the next edge and waits for a first pair.
 
 ``pyr_gather``
 ~~~~~~~~~~~~~~
@@ -491,12 +512,28 @@ tile. Pair p (row ``r = p / 18``, pair column ``q = p mod 18``, tile columns
 2q and 2q+1) is processed in build cycle ``n = p``. After pair 647 the enable
 stays on, without input, until the last write of the build.
 
+The line-buffer register files return data only in the cycle after a read, and
+the pixel input may stall. A pair taken on edge A is read from the line buffer
+on edge A+1, and the register behind each macro loads on edge A+2 and then
+holds. The build enable is the acceptance delayed by two cycles, so the cycle
+after edge A+2 is the pair's build cycle. Every stage after the line-buffer
+register, the line-buffer write-back and all bank writes included, advances on
+that enable, and the pixel pair is delayed to match. The schedule below is
+therefore counted in build cycles and does not depend on stalls.
+
+A bank write of build cycle n is registered at the end of that cycle and
+reaches the macro on the next edge. The lane's write delay is ``D = 20``. The
+last write belongs to build cycle ``645 + D = 665``, and the lane turns
+``READY`` on the edge on which that write reaches the macro. Without stalls
+this is 669 edges after the edge that takes the first pair.
+
 Level 0
 ~~~~~~~
 
 Level-0 pixel (x, y) is written to bank ``{y[0], x[0]}`` at address
 ``{y[4:1], x[4:1]}``. The two pixels of a pair share y and differ in x[0],
-so their writes never share a bank.
+so their writes never share a bank. Pixels x = 2q - 4 and 2q - 3 of row
+y = r - 3 are written in build cycle ``18 r + q + 4``.
 
 Levels 1 to 3
 ~~~~~~~~~~~~~
@@ -527,7 +564,24 @@ or level 1 with level 3), and the bank map is:
              level 2: 64 + {y[2:1], x[2:1]}
              level 3: 80 + {y[1], x[1]}
 
-The build ends on the edge of the last write, build cycle ``645 + D``.
+A quad read at level l reads quad pixel ``(qx+i, qy+j)`` from bank
+``{(qy+j)[0], (qx+i)[0] ^ ~l[0]}`` and bank b answers in
+``rd_rsp_data[64b+63:64b]``. At level 0 the bank is ``{(qy+j)[0], (qx+i)[0]}``.
+
+D is set by level 3. Pixel x of a level-3 row leaves the level-3 blur in build
+cycle ``18 R + 4 x + 18`` of the period R in which the row above it is written,
+and the gradient and squared magnitude of the row above take three more cycles,
+which gives slot ``4 x + 1`` with ``D = 20``. Level 1 and level 2 finish
+earlier and wait in delay lines of 11 and 6 cycles, placed after the gradient
+where the data is narrowest (34 bits). At levels 2 and 3 the gradient register
+holds a pixel until the next one, at least two cycles, so an odd pixel is
+written one slot after its even neighbour without a further register.
+
+Assertions in the lane check in every cycle that no two writes reach one bank,
+that no bank is read and written in the same cycle, and that no bank is
+written while the lane is ``READY`` or ``EMPTY``. They run in every simulation
+of the lane and are the check of these rules, because the testbench sees only
+the ports.
 
 Top
 ---

@@ -76,17 +76,19 @@ module pyr_decimate #(
     .carry (vertical_carry)
   );
 
-  // horizontal window, the last column repeated by one step without a new sum
+  // Horizontal window. The first column is replicated to the left when the
+  // window takes the third sum, and the last one to the right by one step
+  // without a new sum.
   always_ff @(posedge clk)
     if (build_en && window_step) begin
       window[0] <= column_sum;
       window[1] <= window[0];
-      window[2] <= window[1];
-      window[3] <= window[2];
+      window[2] <= clamp ? window[0] : window[1];
+      window[3] <= clamp ? window[0] : window[2];
     end
 
   pyr_carry_save #(.WIDTH(16)) u_outer (
-    .a     (16'(clamp ? window[1] : window[3])),
+    .a     (16'(window[3])),
     .b     (16'(column_sum)),
     .c     ({1'b0, window[1], 1'b0}),
     .sum   (outer_sum),
@@ -94,7 +96,7 @@ module pyr_decimate #(
   );
 
   pyr_carry_save #(.WIDTH(16)) u_inner (
-    .a     (16'(clamp ? window[1] : window[2])),
+    .a     (16'(window[2])),
     .b     (16'(window[0])),
     .c     (16'(window[1])),
     .sum   (inner_sum),

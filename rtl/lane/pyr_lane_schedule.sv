@@ -210,7 +210,7 @@ module pyr_lane_schedule (
       level1_first_row <= level1_row == 6'd4;
       level1_partial_row <= level1_row[1:0] == 2'd0 && level1_row <= 6'd32;
       level1_last_row <= level1_row == 6'd34;
-      level2_clamp <= level1_column == 5'd3;
+      level2_clamp <= level1_column == 5'd2;
 
       level2_left <= level2_column == 5'd0;
       level2_right <= level2_column == 5'd14;
@@ -219,7 +219,7 @@ module pyr_lane_schedule (
       level2_first_row <= level2_row == 6'd8;
       level2_partial_row <= level2_row[2:0] == 3'd0 && level2_row <= 6'd32;
       level2_last_row <= level2_row == 6'd34;
-      level3_clamp <= level2_column == 5'd5;
+      level3_clamp <= level2_column == 5'd4;
 
       level3_left <= level3_column == 5'd0;
       level3_right <= level3_column == 5'd12;
