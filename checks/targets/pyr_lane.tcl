@@ -1,0 +1,29 @@
+# outline
+set utilization 0.54
+set aspect_ratio settings
+set aspect_tolerance 0.02
+set floorplan_tolerance 1.0
+set placed_band {50.0 65.0}
+
+# macro row along the south edge
+set macro_count 10
+set level0_master fakeram_256x64
+set upper_master fakeram7_128x64
+set macro_pin_layer M4
+set row_depth 43.2
+set gap_tolerance 0.1
+set stack_tolerance 0.5
+
+# ports
+set pin_sides {
+  * east
+}
+set pin_order {}
+
+# scan
+set chain_limit 800
+set sync_first_stage {*stage1*}
+
+# layers
+set max_routing_layer M6
+set supply_pin_layer M6
