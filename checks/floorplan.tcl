@@ -1,9 +1,8 @@
-set all_levels {pyr_lane pyr_gather pyr_top}
 if {[info exists ::env(LEVELS)]} {
   set levels $::env(LEVELS)
 } else {
   set levels {}
-  foreach level $all_levels {
+  foreach level {pyr_lane pyr_gather pyr_top} {
     if {[file exists build/$level/5_place.odb]} {
       lappend levels $level
     }
@@ -16,10 +15,10 @@ proc report {target pass figure} {
   global level passed failed
   if {$pass} {
     incr passed
-    puts "PASS $level $target: $figure"
+    puts "PASS $level $target: [string trim $figure]"
   } else {
     incr failed
-    puts "FAIL $level $target: $figure"
+    puts "FAIL $level $target: [string trim $figure]"
   }
 }
 
@@ -171,7 +170,7 @@ proc bus_index {name} {
 }
 
 foreach level $levels {
-  puts "$level"
+  puts $level
   if {[catch {read_values checks/targets/$level.tcl} targets]} {
     report targets 0 "checks/targets/$level.tcl can't be read, $targets"
     continue
@@ -182,15 +181,22 @@ foreach level $levels {
   }
 
   set placed_path build/$level/5_place.odb
-  set floorplan_path build/$level/3_scan.odb
   if {[info exists ::env(PLACED_DB)]} {
     set placed_path $::env(PLACED_DB)
   }
+  if {[catch {load_block $placed_path} loaded]} {
+    report database 0 $loaded
+    continue
+  }
+  lassign $loaded db block
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+
+  # utilization at the floorplan, on the scan database whose flops have their final size
+  set floorplan_path build/$level/3_scan.odb
   if {[info exists ::env(FLOORPLAN_DB)]} {
     set floorplan_path $::env(FLOORPLAN_DB)
   }
-
-  # utilization at the floorplan, on the scan database whose flops have their final size
   check utilization_setting {
     set value [setting utilization]
     list [expr {abs($value - [target utilization]) < 1e-6}] "settings give $value, target [target utilization]"
@@ -203,15 +209,6 @@ foreach level $levels {
     list [expr {abs($percent - $goal) <= [target floorplan_tolerance]}] \
       [format "%.1f%% in [file tail $floorplan_path], target %.1f%% +/- %.1f" $percent $goal [target floorplan_tolerance]]
   }
-
-  if {[catch {load_block $placed_path} loaded]} {
-    report database 0 $loaded
-    continue
-  }
-  lassign $loaded db block
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-
   check utilization_placed {
     set percent [utilization $block]
     lassign [target placed_band] low high
@@ -397,7 +394,7 @@ foreach level $levels {
         }
       }
       list [expr {[dict size $orientations] == 1 && ![llength $faults]}] \
-        "orientations [dict keys $orientations], [llength $faults] macros whose [target macro_pin_layer] pin edge is not open [lrange $faults 0 2]"
+        "orientations [dict keys $orientations], [expr {[llength $macros] - [llength $faults]}] of [llength $macros] macros with their [target macro_pin_layer] pins facing an open gap [join [lrange $faults 0 2] {, }]"
     }
   }
 
@@ -483,64 +480,59 @@ foreach level $levels {
     }
   }
   set scan_inputs [lmap entry [lsort -integer -index 0 $scan_inputs] {lindex $entry 1}]
-  set on_chain {}
-  set chains {}
-  foreach scan_input $scan_inputs {
-    set net [[$block findBTerm $scan_input] getNet]
-    set length 0
-    set last ""
-    set end ""
-    set fault ""
-    while {$fault eq "" && $end eq ""} {
-      if {$net eq "NULL"} {
-        set fault "$scan_input stops at an open net after $length flops"
-        break
-      }
-      set stops [scan_stops $net]
-      if {[llength $stops] != 1} {
-        set fault "$scan_input reaches [llength $stops] scan inputs after $length flops"
-        break
-      }
-      lassign [lindex $stops 0] kind object
-      switch $kind {
-        port {
-          set end $object
+
+  check chain_trace {
+    set on_chain {}
+    set chains {}
+    foreach scan_input $scan_inputs {
+      set net [[$block findBTerm $scan_input] getNet]
+      set length 0
+      set last ""
+      set end ""
+      set fault ""
+      while {$end eq ""} {
+        if {$net eq "NULL"} {
+          set fault "$scan_input stops at an open net after $length flops"
+          break
         }
-        partition {
-          set pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
-          set net [[[$object getInst] findITerm $pin] getNet]
+        set stops [scan_stops $net]
+        if {![llength $stops]} {
+          set fault "$scan_input is open after $length flops"
+          break
         }
-        flop {
-          if {[dict exists $on_chain [$object getName]]} {
-            set fault "$scan_input meets [$object getName] a second time"
-            break
+        if {[llength $stops] > 1} {
+          set fault "$scan_input forks to [llength $stops] scan inputs after $length flops"
+          break
+        }
+        lassign [lindex $stops 0] kind object
+        switch $kind {
+          port {
+            set end $object
           }
-          dict set on_chain [$object getName] $scan_input
-          incr length
-          set last $object
-          set net NULL
-          foreach iterm [$object getITerms] {
-            if {[$iterm isOutputSignal]} {
-              set net [$iterm getNet]
+          partition {
+            set pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
+            set net [[[$object getInst] findITerm $pin] getNet]
+          }
+          flop {
+            if {[dict exists $on_chain [$object getName]]} {
+              set fault "$scan_input meets [$object getName] a second time"
+              break
+            }
+            dict set on_chain [$object getName] $scan_input
+            incr length
+            set last $object
+            set net NULL
+            foreach iterm [$object getITerms] {
+              if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+              }
             }
           }
         }
       }
+      lappend chains [list $scan_input $end $length $last $fault]
     }
-    lappend chains [list $scan_input $end $length $last $fault]
-  }
 
-  check chain_count {
-    set count 0
-    foreach chain $chains {
-      if {[lindex $chain 1] ne ""} {
-        incr count
-      }
-    }
-    list [expr {[llength $scan_inputs] && $count == [llength $scan_inputs] && $count == [llength $scan_outputs]}] \
-      "$count complete chains, [llength $scan_inputs] scan_in and [llength $scan_outputs] scan_out pins"
-  }
-  check chain_trace {
     set faults {}
     foreach chain $chains {
       lassign $chain scan_input end length last fault
@@ -551,6 +543,16 @@ foreach level $levels {
       }
     }
     list [expr {![llength $faults]}] "[expr {[llength $chains] - [llength $faults]}] of [llength $chains] chains reach their own scan_out [join [lrange $faults 0 2] {, }]"
+  }
+  check chain_count {
+    set count 0
+    foreach chain $chains {
+      if {[lindex $chain 1] ne ""} {
+        incr count
+      }
+    }
+    list [expr {[llength $scan_inputs] && $count == [llength $scan_inputs] && $count == [llength $scan_outputs]}] \
+      "$count complete chains, [llength $scan_inputs] scan_in and [llength $scan_outputs] scan_out pins"
   }
   check chain_coverage {
     set flops 0
@@ -609,20 +611,16 @@ foreach level $levels {
         "settings give [setting supply_pin_layer], target [target supply_pin_layer]"
     }
     check supply_pins {
-      set shapes 0
-      set wrong {}
+      set layers {}
       foreach bterm $supply_ports {
         foreach bpin [$bterm getBPins] {
           foreach box [$bpin getBoxes] {
-            incr shapes
-            if {[[$box getTechLayer] getName] ne [target supply_pin_layer]} {
-              lappend wrong "[$bterm getName] on [[$box getTechLayer] getName]"
-            }
+            dict incr layers [[$box getTechLayer] getName]
           }
         }
       }
-      list [expr {$shapes && ![llength $wrong]}] \
-        "[llength $supply_ports] supply ports, [expr {$shapes - [llength $wrong]}] of $shapes shapes on [target supply_pin_layer] [lrange $wrong 0 2]"
+      list [expr {[dict size $layers] == 1 && [dict exists $layers [target supply_pin_layer]]}] \
+        "[llength $supply_ports] supply ports, pin shapes by layer: $layers"
     }
   }
 
