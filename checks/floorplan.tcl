@@ -74,7 +74,8 @@ proc load_block {path} {
   return [list $db $block]
 }
 
-# cells and macros over the core outside the partitions, taps and fill left out
+# cells and macros over the core outside the partitions
+# taps and fill are left out because the outline was sized without them
 set physical_cells {TAPCELL* FILLER* DECAP*}
 proc utilization {block} {
   global physical_cells

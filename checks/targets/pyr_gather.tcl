@@ -8,7 +8,7 @@ set placed_band {50.0 65.0}
 set macro_count 0
 
 # ports
-# lane n takes the n-th field of every packed lane vector
+# a list of sides gives the side of each lane's field of a packed lane vector
 set pin_sides {
   warp* south
   lane_req_* {west east west east}
