@@ -37,6 +37,9 @@ module pyr_lane_control (
   logic [5:0] next_row;
   logic [4:0] next_column;
   logic       take_last;
+  logic       active_next;
+  logic [5:0] row_next;
+  logic [4:0] column_next;
   logic       pipe_valid;
   logic       pipe_first;
   logic       step_valid;
@@ -104,29 +107,49 @@ module pyr_lane_control (
   assign take_column = accepted_first ? 5'd0 : next_column;
   assign take_last = take_row == 6'd35 && take_column == 5'd17;
 
+  always_comb begin
+    active_next = input_active;
+    row_next = next_row;
+    column_next = next_column;
+    if (take) begin
+      active_next = !take_last;
+      if (take_column == 5'd17) begin
+        row_next = take_row + 6'd1;
+        column_next = 5'd0;
+      end else begin
+        row_next = take_row;
+        column_next = take_column + 5'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk)
     if (reset || state == BIST)
       input_active <= 1'b0;
-    else if (take)
-      input_active <= !take_last;
+    else
+      input_active <= active_next;
 
   always_ff @(posedge clk)
     if (reset) begin
       next_row <= 6'd0;
       next_column <= 5'd0;
-    end else if (take) begin
-      if (take_column == 5'd17) begin
-        next_row <= take_row + 6'd1;
-        next_column <= 5'd0;
-      end else begin
-        next_row <= take_row;
-        next_column <= take_column + 5'd1;
-      end
+    end else begin
+      next_row <= row_next;
+      next_column <= column_next;
     end
 
-  // the next pair of this build is pair 647
-  assign expect_last = take ? take_row == 6'd35 && take_column == 5'd16
-                            : input_active && next_row == 6'd35 && next_column == 5'd17;
+  // The next pair of this build is pair 647. It is registered, with the port
+  // signals choosing between two precomputed terms, to keep the port path of
+  // the ready flag short.
+  always_ff @(posedge clk)
+    if (reset || state == BIST)
+      expect_last <= 1'b0;
+    else if (accept && pix_first)
+      expect_last <= 1'b0;
+    else if (accept)
+      expect_last <= active_next && row_next == 6'd35 && column_next == 5'd16;
+    else
+      expect_last <= active_next && row_next == 6'd35 && column_next == 5'd17;
 
   // two cycles to the build stage, matching the line-buffer read
   always_ff @(posedge clk)
