@@ -92,14 +92,14 @@ module pyr_bank_command (
       end
     end
 
-    // write data, level 0 by column parity, upper banks by source level
+    // write data by bank
     assign level0_data[bank] = bank[0] ? level0_word_odd : level0_word_even;
     assign upper_data[bank] = upper_source[bank] == 2'd1 ? level1_word
                             : upper_source[bank] == 2'd2 ? level2_word
                             : level3_word;
   end
 
-  // one write per bank, no read beside a write, no write outside a build
+  // bank access rules
   always @(posedge clk)
     if (!reset) begin
       assert ((level1_hit & level2_hit) == 4'd0);

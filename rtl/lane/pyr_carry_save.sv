@@ -10,7 +10,7 @@ module pyr_carry_save #(
 
   logic [WIDTH-2:0] majority;
 
-  // three addends to two, a + b + c = sum + carry within WIDTH bits
+  // three addends to two
   assign sum = a ^ b ^ c;
   assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
   assign carry = {majority, 1'b0};

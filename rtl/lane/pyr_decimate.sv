@@ -37,9 +37,9 @@ module pyr_decimate #(
   logic [17:0] total_sum;
   logic [17:0] total_carry;
 
-  // Running sums of the upper three rows of each output row, kept in a ring of
-  // one entry per column. The first entry holds two addends so that no stage
-  // adds more than three terms; the first row is replicated upwards.
+  // running sums of the upper three rows of each output row, in a ring of one
+  // entry per column; the first entry holds two addends so that no stage adds
+  // more than three terms, and the first row is replicated upwards
   assign row_2 = first_row ? pixel : above2;
   assign row_1 = first_row ? pixel : above;
   assign partial_head = partial[WIDTH-1];
@@ -76,9 +76,9 @@ module pyr_decimate #(
     .carry (vertical_carry)
   );
 
-  // Horizontal window. The first column is replicated to the left when the
-  // window takes the third sum, and the last one to the right by one step
-  // without a new sum.
+  // horizontal window; the first column is replicated to the left when the
+  // window takes the third sum, the last one to the right by a step without a
+  // new sum
   always_ff @(posedge clk)
     if (build_en && window_step) begin
       window[0] <= column_sum;
@@ -109,7 +109,7 @@ module pyr_decimate #(
       inner <= inner_sum + inner_carry;
     end
 
-  // outer + 4 inner + rounding, the first step 1 4 6 4 1 as (1 2 1) + 4 (1 1 1)
+  // taps 1 4 6 4 1 as (1 2 1) + 4 (1 1 1), rounded
   pyr_carry_save #(.WIDTH(18)) u_total (
     .a     (18'(outer)),
     .b     ({inner, 2'd0}),

@@ -220,7 +220,7 @@ module pyr_lane (
     .level3_x           (level3_x)
   );
 
-  // level-0 line buffer, rows r-1 and r-2 in one macro and r-3 and r-4 in the other
+  // level-0 line buffer, rows r-1 to r-4
   pyr_rf_32x46 u_lb0 (
     .clk           (clk),
     .reset         (reset),

@@ -47,9 +47,8 @@ module pyr_lane_control (
   always_ff @(posedge clk)
     reset <= !rst_core_n;
 
-  // Acceptance at the port. Only the state, the tag and the ready flag are
-  // decided from the port signals, and BIST overrides all three; all counting
-  // starts from the input register.
+  // acceptance at the port; only the state, the tag and the ready flag follow
+  // the port signals directly, and all counting starts from the input register
   assign accept = pix_valid && pix_ready;
   assign starts = accept && pix_first;
 
@@ -79,8 +78,7 @@ module pyr_lane_control (
     else if (starts && !bist_mode)
       tile_tag <= pix_tag;
 
-  // ready falls on the edge that takes pair 647 and rises with READY, with the
-  // register terms formed first to keep the port path short
+  // ready falls on the edge that takes pair 647 and rises with READY
   assign hold_kept = !reset && hold && !build_end;
   assign last_armed = !reset && pix_ready && expect_last;
   assign hold_next = !bist_mode && (hold_kept || (last_armed && pix_valid && !pix_first));
@@ -138,9 +136,8 @@ module pyr_lane_control (
       next_column <= column_next;
     end
 
-  // The next pair of this build is pair 647. It is registered, with the port
-  // signals choosing between two precomputed terms, to keep the port path of
-  // the ready flag short.
+  // the next pair is pair 647; registered from two precomputed terms so that
+  // the port path of the ready flag stays two gates long
   always_ff @(posedge clk)
     if (reset || state == BIST)
       expect_last <= 1'b0;

@@ -74,9 +74,9 @@ module pyr_lane_schedule (
   logic       level2_slot_q;
   logic       level3_slot_q;
 
-  // Positions of build cycle n - k in tile rows of 18 pairs. Each decode below
-  // reads the counter one cycle behind its stage and is registered, so that the
-  // strobes leave flip-flops.
+  // positions of build cycle n - k in tile rows of 18 pairs; each decode reads
+  // the counter one cycle behind its stage and is registered, so that the
+  // strobes leave flip-flops
   pyr_lane_position #(.OFFSET(0)) u_build_position (
     .clk    (clk),
     .reset  (reset),
@@ -150,23 +150,25 @@ module pyr_lane_schedule (
     else
       build_end <= build_en && last_write_cycle;
 
-  // level 0, pair columns 2q-2 and 2q-1 of tile row r-1 at build cycle 18 r + q + 4
+  // level-0 writes
   assign level0_slot = level0_row >= 6'd3 && level0_row <= 6'd34 && level0_column >= 5'd2;
 
-  // level 1, row k at tile row 2k+4, virtual row 16 at tile row 35
+  // level 1, row k from tile row 2k+4; the pass in tile row 35 and the ones it
+  // starts at levels 2 and 3 carry no new row, they take the gradients of the
+  // last row of each level
   assign level1_row_valid = (!level1_row[0] && level1_row >= 6'd4 && level1_row <= 6'd34) || level1_row == 6'd35;
   assign level1_pixel = level1_row_valid && level1_column <= 5'd15;
 
-  // level 2, row j at tile row 4j+8, row 7 at tile row 34, virtual row 8 at 35
+  // level 2, row j from tile row 4j+8
   assign level2_row_valid = (level2_row[1:0] == 2'd0 && level2_row >= 6'd8 && level2_row <= 6'd32)
                             || level2_row == 6'd34 || level2_row == 6'd35;
   assign level2_pixel = level2_row_valid && !level2_column[0] && level2_column <= 5'd14;
 
-  // level 3, rows from tile rows 16, 24, 32, 34 and the virtual row from 35
+  // level 3
   assign level3_row_valid = level3_row == 6'd16 || level3_row == 6'd24 || level3_row == 6'd32
                             || level3_row == 6'd34 || level3_row == 6'd35;
 
-  // upper-level write slots at build cycle 18 R + 20 + s
+  // upper-level write slots
   assign level1_slot = write_column <= 5'd15
                        && ((!write_row[0] && write_row >= 6'd6 && write_row <= 6'd34) || write_row == 6'd35);
   assign level2_slot = write_column <= 5'd15 && write_column[1] == write_column[0]

@@ -32,8 +32,8 @@ module pyr_magnitude (
   logic [22:0] scaled_x;
   logic [22:0] scaled_y;
 
-  // A folded difference {s, u} has u = d xor s, so |d| = u + s and
-  // d*d = u*u + s*(2u + 1), with u*u taken from 5-bit halves.
+  // a folded difference {s, u} has u = d xor s, so |d| = u + s and
+  // d*d = u*u + s*(2u + 1), with u*u taken from 5-bit halves
   function automatic logic [29:0] square_parts(input logic [9:0] folded);
     logic [4:0] high;
     logic [4:0] low;

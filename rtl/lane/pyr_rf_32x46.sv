@@ -31,8 +31,8 @@ module pyr_rf_32x46 (
   logic        expected_pending;
   logic        expected;
 
-  // The collar takes the macro one cycle after the lane enters BIST, so that a
-  // read granted in the last cycle before still reaches the macro.
+  // the collar takes the macro one cycle after the lane enters BIST, so that a
+  // read granted in the last cycle before still reaches the macro
   always_ff @(posedge clk)
     if (reset)
       bist_own <= 1'b0;

@@ -44,7 +44,7 @@ module pyr_upper_level #(
   assign above = line[WIDTH-1];
   assign above2 = line[2*WIDTH-1];
 
-  // central differences of the row above, one-sided at the edges and doubled later
+  // central differences of the row above, one-sided at the edges
   assign center = line[WIDTH-1];
   assign east = right ? center : line[WIDTH-2];
   assign west = left ? center : line[WIDTH];
@@ -54,8 +54,8 @@ module pyr_upper_level #(
   assign dx = {1'b0, east} - {1'b0, west};
   assign dy = {1'b0, south} - {1'b0, north};
 
-  // The difference is held from its pixel to the next one, at least two cycles
-  // at levels 2 and 3, so that an odd pixel can be written one slot late.
+  // the difference is held from its pixel to the next one, two cycles or more
+  // at levels 2 and 3, so that an odd pixel can be written one slot late
   always_ff @(posedge clk)
     if (build_en && strobe)
       gradient[0] <= {
