@@ -1,0 +1,46 @@
+# synthesis
+set top_module pyr_lane
+set blackbox_modules {}
+set partition_modules {}
+set clock_period 888.9
+
+# floorplan
+set utilization 0.54
+set aspect_ratio 0.566
+set macro_gap 7.0
+set macro_halo 1.0
+set macro_index_pattern {([0-9]+)\.u_macro$}
+
+# macro row along the south edge, west to east, each column stacked upward
+set macro_columns {
+  {fakeregfile_32x46 0 fakeregfile_32x46 1}
+  {fakeram_256x64 0}
+  {fakeram7_128x64 0 fakeram7_128x64 1}
+  {fakeram_256x64 1}
+  {fakeram_256x64 2}
+  {fakeram7_128x64 2 fakeram7_128x64 3}
+  {fakeram_256x64 3}
+}
+
+# east edge, south to north
+set port_order {
+  pix_* rd_req_* rd_rsp_valid rd_rsp_status* rd_rsp_tile* rd_rsp_data*
+  clk_core rst_core_n bist_* stat_* test_mode scan_en scan_in* scan_out*
+}
+set port_layer M4
+
+# scan
+set scan_keep_off_chain_end {}
+
+# power grid, rails on M1 and M2 and straps up to the supply pins
+set supply_pin_layer M6
+set pdn_straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
+
+# placement
+set max_routing_layer M6
+set place_density 0.60
+set place_repair_timing 1

@@ -1,0 +1,50 @@
+source flow/scripts/setup.tcl
+load_design $out_dir/3_scan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach strap $pdn_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach pair $pdn_connects {
+  add_pdn_connect -grid core -layers $pair
+}
+
+# macros take their supply from M4 rails under the M5 straps
+set macro_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ni $macro_masters} {
+    lappend macro_masters $master
+  }
+}
+if {[llength $macro_masters]} {
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {1 1 1 1}
+  add_pdn_connect -grid macros -layers {M4 M5}
+}
+
+pdngen
+
+# supplies leave the block on their pin layer alone
+foreach name {VDD VSS} {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_db $out_dir/4_pdn.odb
