@@ -302,6 +302,94 @@
     drain();
     if (pyramid_reference::ramp_mismatches(pyramids[ramp_tag], 3, 5) != 0)
       fail("the ramp tile has an uneven gradient");
+
+    check_case_file("tests/cases/random_tile.case");
+  endtask
+
+  // The case file holds the reference model's view of one tile, made by
+  //   python3 model/pyramid.py --case tests/cases/random_tile.case --kind random --seed 11 --cam 1 --tag 200
+  //     --requests 600
+  // Its words and answers must equal this bench's reference before the tile is read back from the unit.
+  task automatic check_case_file(string path);
+    int file;
+    string line;
+    string kind;
+    int camera;
+    int tag;
+    int index;
+    int level;
+    int x;
+    int y;
+    int bank;
+    int address;
+    int fields [11];
+    logic [95:0] data;
+    logic [63:0] word;
+    logic [95:0] beats [TILE_BEATS];
+    logic [63:0] words [int];
+    int requests [$][11];
+    tile_image tile;
+    pyramid_words pyramid;
+    sample_t sample;
+    int mismatches;
+    int tags [$];
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    camera = -1;
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "%s", kind) != 1)
+        continue;
+      if (kind == "tile")
+        void'($sscanf(line, "%s %d %d", kind, camera, tag));
+      else if (kind == "beat" && $sscanf(line, "%s %d %h", kind, index, data) == 3)
+        beats[index] = data;
+      else if (kind == "word" && $sscanf(line, "%s %d %d %d %d %d %h", kind, level, x, y, bank, address, word) == 7)
+        words[(level << 10) | (y << 5) | x] = word;
+      else if (kind == "request"
+               && $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d", kind, fields[0], fields[1], fields[2],
+                          fields[3], fields[4], fields[5], fields[6], fields[7], fields[8], fields[9], fields[10]) == 12)
+        requests.push_back(fields);
+    end
+    $fclose(file);
+    if (camera < 0 || words.size() != 1360 || requests.size() == 0) begin
+      fail($sformatf("%s is incomplete", path));
+      return;
+    end
+
+    tile = new();
+    for (int pixel = 0; pixel < TILE_SIDE * TILE_SIDE; pixel++)
+      tile.pixel[pixel / TILE_SIDE][pixel % TILE_SIDE] = int'(beats[pixel / 8][10 * (pixel % 8) +: 10]);
+    pyramid = pyramid_reference::build(tile);
+    mismatches = 0;
+    foreach (words[key])
+      if (pyramid.word[key >> 10][(key >> 5) & 31][key & 31] !== words[key])
+        mismatches++;
+    foreach (requests[index]) begin
+      if (!in_range(requests[index][2], requests[index][0], requests[index][1]))
+        mismatches += (requests[index][5] != 1);
+      else begin
+        sample = pyramid_reference::interpolate(pyramid, requests[index][2], requests[index][0], requests[index][1]);
+        if (requests[index][5] != 0 || sample.intensity != requests[index][6] || sample.gx != requests[index][7]
+            || sample.gy != requests[index][8] || sample.mag != requests[index][9])
+          mismatches++;
+      end
+    end
+    if (mismatches != 0)
+      fail($sformatf("%0d words or answers of %s differ from the bench reference", mismatches, path));
+
+    // the same tile through the unit
+    add_tile(camera, tag, tile);
+    for (int beat_index = 0; beat_index < TILE_BEATS; beat_index++)
+      push_beat(camera, beats[beat_index], 4, 0);
+    tags.push_back(tag);
+    wait_tiles(tags, 1500);
+    foreach (requests[index])
+      push_request(index % 2, camera, requests[index][2], requests[index][0], requests[index][1], 0);
+    drain();
   endtask
 
   // replacing tiles under a request stream
