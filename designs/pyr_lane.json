@@ -10,8 +10,8 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": ["+test=workload", "+test=contention", "+test=seams", "+test=tiles", "+test=stalls", "+test=bist", "+test=bist_fault +macro_fault=[2].u_lane.u_up_bank1.u_macro", "+test=resets", "+test=reset_sweep"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pyramid.py",

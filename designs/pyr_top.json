@@ -14,7 +14,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=contention", "+test=seams", "+test=tiles", "+test=stalls", "+test=bist", "+test=bist_fault +macro_fault=[2].u_lane.u_up_bank1.u_macro", "+test=resets", "+test=reset_sweep"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pyramid.py",
