@@ -583,6 +583,83 @@ written while the lane is ``READY`` or ``EMPTY``. They run in every simulation
 of the lane and are the check of these rules, because the testbench sees only
 the ports.
 
+Derivation of the upper-level map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Levels 1 to 3 share four 128x64 banks, and the bank index must meet two
+constraints. The four pixels of any quad of one level must lie in four
+different banks, so that a read takes one word from each. Two pixels that the
+write schedule writes in one build cycle must also lie in different banks,
+because each bank has a single port. The map is found as in "Research on
+Reconfigurable NTT Arithmetic Unit and Efficient Scheduling Algorithm for
+Lattice Post-Quantum Cryptography", section 5 (the multi-bank storage scheme
+based on the colouring algorithm): the access conflicts form a graph, and a
+colouring of that graph with four colours is a bank map.
+
+The vertices are write classes. A class holds the pixels of one level with one
+value of ``y[0]`` and of ``x[0]``, which gives twelve classes. Within a level
+every quad touches all four classes, so the classes of a level form a complete
+graph. Two classes of different levels are joined when the schedule writes a
+pixel of each in the same build cycle. This happens only when a row of level 1
+and a row of level 2 or 3 share a write period and their slots coincide. The
+slots of level 2 (``2x + x[0]``) and of level 3 (``4x + 1 + x[0]``) never
+coincide, so levels 2 and 3 are never joined. A level-1 pixel in slot s has
+``x[0] = s[0]``. A level-2 pixel in the same slot has the same ``x[0]``, and a
+level-3 pixel has the opposite one. Of the 256 build cycles with an
+upper-level write, 80 hold two (64 with level 2 and 16 with level 3) and none
+holds three.
+
+The graph is coloured by backtracking with one, two, three and then four
+colours, the vertices taken in the order of the table below. A colour is
+written as the two-bit bank ``{row, column}``. The complete graphs rule out
+fewer than four colours, and the first four-colouring found is the one in the
+table. Level 1 takes the level-0 map ``{y[0], x[0]}``. Levels 2 and 3 then
+follow from their joins to level 1, and the result is
+
+::
+
+   bank = {y[0], x[0] ^ ~level[0]}
+
+============  ====  ============================================================
+Class         Bank  Joined by the schedule to (write periods)
+============  ====  ============================================================
+L1 y0 x0      0     L2 y0 x0 (34), L3 y0 x1 (34)
+L1 y0 x1      1     L2 y0 x1 (34), L3 y0 x0 (34)
+L1 y1 x0      2     L2 y0 x0 (12, 20, 28), L2 y1 x0 (16, 24, 32, 35),
+                    L3 y0 x1 (24), L3 y1 x1 (32, 35)
+L1 y1 x1      3     L2 y0 x1 (12, 20, 28), L2 y1 x1 (16, 24, 32, 35),
+                    L3 y0 x0 (24), L3 y1 x0 (32, 35)
+L2 y0 x0      1     L1 y0 x0 (34), L1 y1 x0 (12, 20, 28)
+L2 y0 x1      0     L1 y0 x1 (34), L1 y1 x1 (12, 20, 28)
+L2 y1 x0      3     L1 y1 x0 (16, 24, 32, 35)
+L2 y1 x1      2     L1 y1 x1 (16, 24, 32, 35)
+L3 y0 x0      0     L1 y0 x1 (34), L1 y1 x1 (24)
+L3 y0 x1      1     L1 y0 x0 (34), L1 y1 x0 (24)
+L3 y1 x0      2     L1 y1 x1 (32, 35)
+L3 y1 x1      3     L1 y1 x0 (32, 35)
+============  ====  ============================================================
+
+The class graph assumes that the bank depends on the level and on ``x[0]`` and
+``y[0]`` alone. To cover maps that also use higher coordinate bits, the family
+``bank = {y[0] ^ a, x[0] ^ c}`` was searched, where a and c are each the XOR of
+any subset of 1, ``level[0]``, ``level[1]``, ``x[1]`` to ``x[3]`` and ``y[1]``
+to ``y[3]``. Each of the 262,144 maps was tested against the 1,262 conflicts
+between single pixels (1,182 from quads and 80 from shared cycles). 144 maps
+are valid, and 16 of them use level bits alone. The cheapest valid maps use one
+level bit. There are four, which differ only by inverting a bank bit. Only one
+of them keeps level 1 on the level-0 map, and it is the map above, so the read
+path selects banks for levels 0 and 1 in the same way. Because a and c never
+involve ``x[0]`` or ``y[0]``, the word address of the plan stays unique within
+each bank for every map of the family.
+
+The reference model proves the chosen map exhaustively. Every quad of levels 0
+to 3 (961, 225, 49 and 9 quads) lies in four banks. The 1,024 level-0 words and
+the 336 upper-level words (84 in each bank) have addresses in range and
+distinct. In every build cycle from 0 to ``645 + D``, for every D from 0 to 24,
+no two writes share a bank. The map ``{y[0], x[0]}`` at every level fails the
+same proof, first in build cycle ``288 + D`` (period 16, slot 0), where level 1
+pixel (0, 5) and level 2 pixel (0, 1) both go to bank 2.
+
 Top
 ---
 
