@@ -55,9 +55,12 @@ of the revised plan.
      - At an edge of levels 1 to 3 the gradient is twice the one-sided
        difference. ``gx`` and ``gy`` widen to 12 bits and ``mag`` to 23 bits,
        in the same 64-bit word.
-     - The reference model's edge rule, and a testbench run with a linear ramp
-       tile whose gradient must be equal at every pixel of every level (run
-       name not yet fixed).
+     - The reference model's edge rule, and ``+test=seams``, which sends a
+       linear ramp tile. Its gradient is equal at every pixel of levels 0 and
+       1, and at every pixel of levels 2 and 3 whose blur reads no replicated
+       edge. Nearer the edge the blur of the replicated level above bends the
+       ramp (level 2 ``gx`` from 18 to 24 for slopes 3 and 5), so there every
+       word is compared with the reference instead.
    * - R5
      - Level-1 rows 14 and 15 wait for the last apron row and are written one
        pixel a cycle, so they could end after the last level-3 write, which
@@ -66,7 +69,7 @@ of the revised plan.
      - The build ends on the last write of any level, build cycle 645 + D.
      - A testbench assertion in every run that no bank write follows the end
        of a build, and a testbench run that polls a lane every cycle across the
-       end of its build (run name not yet fixed).
+       end of its build (``+test=tiles``).
    * - R6
      - Four columns of stacked macros in an 82 um lane left 4.4 um gaps, and
        about 980 pins of the outer columns had to cross the inner column on
