@@ -409,10 +409,18 @@ A ring reset alone has these effects:
   status transfer after the reset. That transfer has arrived for a header
   sampled on edge 6 after the pin rises or later.
 - The core keeps running. Builds, warp reads and a running BIST go on, and the
-  tile stream and warp ports are not affected.
+  tile stream and warp ports are not affected. The done and fail bits are not
+  cleared, so once the first status transfer has arrived ``BIST_STATUS_n``
+  again shows the result of the last test of lane n. Whether a start was lost
+  can therefore only be told from ``running`` or from done bits that differ
+  from those of the previous test.
 - A BIST start whose last beat was sampled on the second ``clk_ring`` edge
   before ``rst_ring_n`` falls, or earlier, is executed, provided that no other
-  start was still crossing to the core. A later start is lost.
+  start was still crossing to the core. A later start is lost. In silicon a
+  start whose last beat was sampled on the edge just before the fall, or on
+  edge 1 after it, can also be executed, because its command request and the
+  reset then reach the core's synchronizers together. A start whose last beat
+  was sampled on edge 2 or later is always lost.
 - ``ERROR`` holds no discard from before the end of the reset. A discard on
   the third ``clk_core`` edge after ring edge 2 of the release, or later, is
   reported.

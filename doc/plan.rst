@@ -844,6 +844,15 @@ the minimum reset lengths of the interface specification make sure that
 neither side leaves reset while it can still see a request or acknowledge from
 before the reset.
 
+A pending start is cleared with the ring node, and the command request is not
+raised while ``ring_reset_n`` is low. A request raised on the edge where
+``ring_reset_n`` falls is dropped on the next edge. Its synchronizer and
+``u_ring_reset_core_sync`` then change on the same ``clk_core`` edge, so the
+core side is reset before it can capture the command, and the start is lost.
+A request raised one ``clk_ring`` cycle earlier is captured well before the
+core side enters reset. Only the first case depends on which synchronizer
+resolves first in silicon.
+
 ``tile_ready`` is computed from ``rst_partition_n``, one cycle ahead of the
 splitter's own reset. It falls one cycle before the splitter enters reset and
 rises in the last cycle of it, so the stream is never accepted into logic in
