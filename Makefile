@@ -11,7 +11,7 @@ include $(foreach level,pyr_lane pyr_gather pyr_top,flow/$(level)/settings.mk)
 COMMON := flow/scripts/platform.tcl flow/scripts/setup.tcl
 SETTINGS = flow/$*/settings.tcl flow/$*/settings.mk
 
-stamp = mkdir -p build/$*/logs build/$*/reports build/$*/views && { sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+stamp = mkdir -p build/$*/logs build/$*/reports build/$*/views && sha256sum $(1) > $@.files && { cat $@.files; echo "$(2)"; } | sha256sum > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 run = LEVEL=$(1) THREADS=$(THREADS) $(4) $(OPENROAD) flow/scripts/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
 
 .SECONDARY:
@@ -43,7 +43,7 @@ build/%/1_synth.v: build/%/1_synth.hash
 build/%/2_floorplan.hash: FORCE | build/%/1_synth.v $$($$*_FLOORPLAN_INPUTS) $$($$*_VIEWS)
 	@$(call stamp,build/$*/1_synth.v $($*_FLOORPLAN_INPUTS) $($*_VIEWS) flow/scripts/floorplan.tcl flow/$*/floorplan.tcl $(COMMON) $(SETTINGS),$(THREADS))
 
-build/%/2_floorplan.odb: build/%/2_floorplan.hash
+build/%/2_floorplan.odb build/%/2_floorplan_ports.tcl: build/%/2_floorplan.hash
 	$(call run,$*,floorplan,2_floorplan)
 
 build/%/3_scan.hash: FORCE | build/%/2_floorplan.odb

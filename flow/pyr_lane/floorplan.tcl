@@ -1,10 +1,11 @@
 # outline at the planned utilization and shape
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {sqrt($core_area * $aspect_ratio)}]
+set die_height [expr {sqrt($core_area * $aspect_ratio) + 2 * $core_margin}]
 
 # an odd number of half-micron-row pairs keeps the M4 ports on track in the mirrored copies
 set die_height [expr {round(($die_height - 0.54) / 1.08) * 1.08 + 0.54}]
-set die_width [expr {ceil($core_area / $die_height / 0.054) * 0.054}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set die_width [expr {ceil($core_area / $core_height / 0.054) * 0.054 + 2 * $core_margin}]
 
 # macro row
 set columns {}
@@ -40,19 +41,20 @@ if {$placed_count != [llength $macros]} {
 }
 
 # every macro faces its own gap on the west, and the gaps shrink before the shape changes
-set gap [expr {min($macro_gap, ($die_width - $row_width) / [llength $columns])}]
+set gap [expr {min($macro_gap, ($die_width - 2 * $core_margin - $row_width) / [llength $columns])}]
 set gap [expr {floor($gap / 0.054) * 0.054}]
 if {$gap < 5.0} {
   error "the macro row needs [format %.1f [expr {$row_width + 5.0 * [llength $columns]}]] um, the lane is [format %.1f $die_width] um wide"
 }
+
 # no rows in the gaps, which carry the macro pins' wiring
 set row_halo [list $gap $macro_halo]
 set macro_places {}
-set x 0.0
+set x $core_margin
 foreach column $columns {
   lassign $column width stack
   set x [expr {$x + $gap}]
-  set y 0.0
+  set y $core_margin
   foreach inst $stack {
     lappend macro_places [list [$inst getName] $x $y R0]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
@@ -65,11 +67,12 @@ set row_east_top $y
 
 # ports on the east edge, clear of a macro that reaches it
 set edge_low 0.0
-if {$row_east > $die_width - 1.0} {
+if {$row_east > $die_width - $core_margin - 1.0} {
   set edge_low [expr {$row_east_top + $macro_halo}]
 }
 set names {}
 foreach pattern $port_order {
   lappend names {*}[ports_matching $pattern]
 }
+set port_places {}
 set port_groups [list [list east $port_layer $edge_low $die_height $names]]

@@ -6,6 +6,7 @@ set clock_period 888.9
 
 # floorplan
 set utilization 0.54
+set core_margin 0.54
 set aspect_ratio 0.566
 set macro_gap 7.0
 set macro_halo 1.0

@@ -59,7 +59,7 @@ source flow/$level/floorplan.tcl
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # macros and partitions
@@ -70,8 +70,7 @@ foreach place $macro_places {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1]
 
-# ports
-set port_places {}
+# ports, placed by the plan or spread along an edge
 foreach group $port_groups {
   lassign $group edge layer low high names
   lappend port_places {*}[ports_along_edge $names $edge $layer $low $high]
@@ -88,7 +87,7 @@ foreach place $port_places {
   } else {
     set size {0.024 0.2}
   }
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 foreach bterm [$block getBTerms] {
   if {![dict exists $placed [$bterm getName]]} {
@@ -98,15 +97,17 @@ foreach bterm [$block getBTerms] {
 
 # outline and port places for the levels that face this one
 set plan [open $out_dir/2_floorplan_ports.tcl w]
-puts $plan [list set outline($top_module) [list $die_width $die_height]]
-puts $plan [list set port_places($top_module) $port_places]
+puts $plan [list set block_outline($top_module) [list $die_width $die_height]]
+puts $plan [list set block_ports($top_module) $port_places]
 close $plan
 
 set report [open $report_dir/floorplan.txt w]
 puts $report "die_um [format %.3f $die_width] [format %.3f $die_height]"
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
-puts $report "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]"
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts $report "core_um [format %.3f [expr {$die_width - 2 * $core_margin}]] [format %.3f [expr {$die_height - 2 * $core_margin}]]"
+puts $report "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
 puts $report "ports [llength $port_places]"
 close $report
 

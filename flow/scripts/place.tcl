@@ -6,14 +6,85 @@ set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
 
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# the placer's own buffering is not kept, since the trees below replace it on the widest nets
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow 0
 
 source flow/scripts/stitch.tcl
-
-# port buffers and electrical repair
-estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -buffer_gain 4.0
+
+# groups of sinks by location, split at the median of the wider spread
+proc split_by_location {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+# a data net of very high fanout becomes a tree of buffers by location, because repair strings such a net into a chain
+proc buffer_tree {net} {
+  global block tree_buffer tree_leaf tree_branch
+  set master [[ord::get_db] findMaster $tree_buffer]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $iterm $x $y]
+  }
+  set size $tree_leaf
+  while {[llength $items] > $tree_branch} {
+    set parents {}
+    foreach group [split_by_location $items $size] {
+      set x 0
+      set y 0
+      foreach item $group {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set buffer [odb::dbInst_create $block $master [$block makeNewInstName NULL tree]]
+      set branch [odb::dbNet_create $block [$block makeNewNetName NULL tree]]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $branch
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      set input [$buffer findITerm A]
+      $input connect $net
+      lappend parents [list $input $x $y]
+    }
+    set items $parents
+    set size $tree_branch
+  }
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] < $tree_fanout} continue
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+      break
+    }
+  }
+  if {!$clock} {
+    buffer_tree $net
+  }
+}
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
 if {$place_repair_timing} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 20
@@ -122,4 +193,4 @@ puts $report "setup_tns_ps [format %.1f $setup_tns]"
 puts $report "overflow $overflow"
 close $report
 
-save_image -width 1600 $report_dir/place.png
+save_image -resolution [expr {max($die_width, $die_height) / 1600.0}] $report_dir/place.png

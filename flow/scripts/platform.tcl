@@ -43,3 +43,9 @@ set tie_hi_cell TIEHIx1_ASAP7_75t_$primary_vt
 set tie_lo_cell TIELOx1_ASAP7_75t_$primary_vt
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 set site_name asap7sc7p5t
+
+# buffer trees for data nets of very high fanout
+set tree_buffer BUFx4f_ASAP7_75t_$primary_vt
+set tree_fanout 48
+set tree_leaf 24
+set tree_branch 8

@@ -1,0 +1,55 @@
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# clk_core
+set core_period 888.9
+if {$mode eq "shift"} {
+  set core_period 5000.0
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 25.0 [get_clocks clk_core]
+set_clock_uncertainty -hold 10.0 [get_clocks clk_core]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test pins by mode
+if {$mode in {func bist}} {
+  # functional capture: scan muxes pass D
+  set_case_analysis 0 [get_ports test_mode]
+  # functional capture: scan muxes pass D
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # shift: every chain loads from its SI
+  set_case_analysis 1 [get_ports test_mode]
+  # shift: every chain loads from its SI
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# port electricals
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+# port budgets, a quarter of the period inside the gather
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set budget [expr {0.75 * $core_period}]
+set inputs [delete_from_list [all_inputs] [get_ports clk_core]]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# the flow leaves the test pins free; they change only between test clock cycles, so they get two core periods
+if {$mode eq "flow"} {
+  set test_pins [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup 2 -from $test_pins
+  set_multicycle_path -hold 1 -from $test_pins
+}
