@@ -12,7 +12,6 @@
     int out_edge;
     logic [15:0] beat;
     bit known;
-    bit optional;
     int id;
     int position;
   } ring_expect_t;
@@ -41,7 +40,6 @@
   bit ring_done [int];
   bit ring_lost [int];
   int ring_answer_edge [int];
-  int ring_frames_lost = 0;
   int ring_resets = 0;
   logic [9:0] select_model [4] = '{10'h3ff, 10'h3ff, 10'h3ff, 10'h3ff};
   int status_lag_cycles = 0;
@@ -100,7 +98,6 @@
       expect_entry.out_edge = ring_cycle + 2;
       expect_entry.beat = ring_expected(ring_current, ring_position, known);
       expect_entry.known = known;
-      expect_entry.optional = 1'b0;
       expect_entry.id = ring_current.id;
       expect_entry.position = ring_position;
 
@@ -126,7 +123,6 @@
     if (!ring_done.exists(id)) begin
       ring_done[id] = 1'b1;
       ring_lost[id] = 1'b1;
-      ring_frames_lost++;
     end
   endfunction
 
@@ -135,8 +131,7 @@
 
     while (ring_expect.size() > 0 && ring_expect[0].out_edge < ring_cycle) begin
       expect_entry = ring_expect.pop_front();
-      if (!expect_entry.optional)
-        fail($sformatf("ring: beat %0d of frame %0d never left", expect_entry.position, expect_entry.id));
+      fail($sformatf("ring: beat %0d of frame %0d never left", expect_entry.position, expect_entry.id));
       ring_frame_lost(expect_entry.id);
     end
 
@@ -160,9 +155,8 @@
         fail($sformatf("ring: unexpected beat %h on ring edge %0d", ring_out_data, ring_cycle));
     end else if (ring_expect.size() > 0 && ring_expect[0].out_edge == ring_cycle) begin
       expect_entry = ring_expect.pop_front();
-      if (!expect_entry.optional)
-        fail($sformatf("ring: beat %0d of frame %0d missing on ring edge %0d", expect_entry.position,
-                       expect_entry.id, ring_cycle));
+      fail($sformatf("ring: beat %0d of frame %0d missing on ring edge %0d", expect_entry.position,
+                     expect_entry.id, ring_cycle));
       ring_frame_lost(expect_entry.id);
     end
   endfunction

@@ -12,7 +12,6 @@
     int last_edge;
     int first_ok_accept;
     bit streamed;
-    bit timed;
   } tile_info_t;
 
   localparam int BUILD_WINDOW = 40;
@@ -22,10 +21,8 @@
   beat_t offer;
   bit offer_active = 1'b0;
   bit offer_taken = 1'b0;
-  bit stream_enable = 1'b1;
   int stream_next = 0;
   int camera_last_accept [4] = '{-1000, -1000, -1000, -1000};
-  int beats_accepted = 0;
   int first_beat_after_reset = -1;
 
   tile_info_t tiles [int];
@@ -51,7 +48,7 @@
       offer_taken = 1'b0;
     end
 
-    if (!offer_active && stream_enable) begin
+    if (!offer_active) begin
       for (int i = 0; i < 4; i++) begin
         camera = (stream_next + i) % 4;
         if (beat_queue[camera].size() > 0
@@ -90,7 +87,6 @@
     info.last_edge = -1;
     info.first_ok_accept = -1;
     info.streamed = 1'b0;
-    info.timed = 1'b0;
     tiles[tag] = info;
     pyramids[tag] = pyramid_reference::build(tile);
   endfunction
@@ -145,7 +141,6 @@
     lane = int'(data[81:80]);
     tag = int'(data[91:84]);
     camera_last_accept[lane] = edge_number;
-    beats_accepted++;
 
     if (lane_in_bist[lane]) begin
       discarded(lane, edge_number, edge_number > lane_bist_settled[lane]);

@@ -557,11 +557,34 @@
     logic [9:0] failing [4];
     logic [9:0] chosen [4];
     logic [31:0] value;
+    bit lost;
+    int id;
+    int unused [4] = '{8'h0c, 8'h20, 8'h80, 8'hff};
 
     for (int lane = 0; lane < 4; lane++) begin
       selected[lane] = 10'h0;
       failing[lane] = 10'h0;
     end
+
+    // register map after reset, and frames that are not the unit's
+    expect_register(REG_BIST_START, 32'hffffffff, 32'h0, "BIST_START");
+    expect_register(REG_ERROR, 32'hffffffff, 32'h0, "ERROR");
+    expect_register(REG_LANE_STATE, 32'hffffffff, 32'h0, "LANE_STATE");
+    expect_register(REG_TILE_TAG, 32'hffffffff, 32'h0, "TILE_TAG");
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(REG_BIST_SELECT + lane, 32'hffffffff, 32'h3ff, "BIST_SELECT");
+      expect_register(REG_BIST_STATUS + lane, 32'hffffffff, 32'h0, "BIST_STATUS");
+    end
+    ring_write(8'h20, 32'hdead_beef);
+    ring_write(REG_LANE_STATE, 32'hffff_ffff);
+    ring_write(REG_TILE_TAG, 32'hffff_ffff);
+    foreach (unused[index])
+      expect_register(unused[index], 32'hffffffff, 32'h0, "an unused address");
+    expect_register(REG_LANE_STATE, 32'hffffffff, 32'h0, "LANE_STATE");
+    expect_register(REG_TILE_TAG, 32'hffffffff, 32'h0, "TILE_TAG");
+    for (int kind = 0; kind < 4; kind++)
+      for (int node = 9; node <= 11; node++)
+        ring_frame(kind, node, $urandom_range(0, 15), $urandom, 0, value, lost, id);
 
     // a start in the middle of lane 1's tile while the other lanes stream
     for (int lane = 0; lane < 4; lane++)
@@ -703,9 +726,9 @@
       failing[index] = 10'h0;
     end
     failing[lane][macro] = 1'b1;
+    $display("fault on macro %0d of lane %0d", macro, lane);
     bist_start(4'hf, start_edge);
     bist_wait(4'hf, selected, failing, start_edge, finish_edge);
-    $display("macro %0d of lane %0d failed alone", macro, lane);
   endtask
 
   // resets
@@ -998,9 +1021,10 @@
                        ring_start + 2));
       wait (ring_cycle > ring_reset_release_at + 8);
       bist_ran(2, 600, ran);
-      if (ran != (offset >= 4))
-        fail($sformatf("ring reset %0d edges after the BIST start header: the start %s", offset,
-                       ran ? "ran" : "was lost"));
+      if (ran && offset < 4)
+        fail($sformatf("ring reset %0d edges after the BIST start header: the start ran", offset));
+      if (!ran && offset >= 4)
+        fail($sformatf("ring reset %0d edges after the BIST start header: the start was lost", offset));
       if (ran)
         wait_core(600);
       ring_write(REG_BIST_SELECT + 2, 32'h100);

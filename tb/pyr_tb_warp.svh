@@ -11,7 +11,6 @@
     int issue;
     int due;
     int lost;
-    bit optional;
   } request_t;
 
   typedef struct {
@@ -50,7 +49,6 @@
   bit random_on [2] = '{1'b0, 1'b0};
   int random_valid_pct [2] = '{100, 100};
   int random_lanes [2] = '{15, 15};
-  int random_level = -1;
   int random_range_pct = 10;
   int poll_lane [2] = '{-1, -1};
   bit poll_late_rows = 1'b0;
@@ -125,7 +123,6 @@
     int lanes [$];
 
     request.gap = 0;
-    request.optional = 1'b0;
     if (poll_lane[port] >= 0) begin
       request.camera = poll_lane[port];
       if (poll_late_rows)
@@ -140,7 +137,7 @@
       if (random_lanes[port][lane])
         lanes.push_back(lane);
     request.camera = lanes[$urandom_range(0, lanes.size() - 1)];
-    request.level = (random_level >= 0) ? random_level : $urandom_range(0, 3);
+    request.level = $urandom_range(0, 3);
     coordinate_pair(request.level, $urandom_range(0, 99) >= random_range_pct, request.x, request.y);
     return request;
   endfunction
@@ -153,7 +150,6 @@
     request.x = x;
     request.y = y;
     request.gap = gap;
-    request.optional = 1'b0;
     directed_queue[port].push_back(request);
   endfunction
 
@@ -248,9 +244,8 @@
     for (int port = 0; port < 2; port++) begin
       while (flight_queue[port].size() > 0 && flight_queue[port][0].due < cycle) begin
         request = flight_queue[port].pop_front();
-        if (!request.optional)
-          fail($sformatf("warp%0d: no response for tag %0d accepted on edge %0d, due on edge %0d",
-                         port, request.tag, request.accept, request.due));
+        fail($sformatf("warp%0d: no response for tag %0d accepted on edge %0d, due on edge %0d",
+                       port, request.tag, request.accept, request.due));
       end
 
       if (checking && warp_rsp_valid[port] !== 1'b0 && warp_rsp_valid[port] !== 1'b1)
@@ -263,9 +258,8 @@
           fail($sformatf("warp%0d: unexpected response with tag %0d", port, warp_rsp_tag[port]));
       end else if (flight_queue[port].size() > 0 && flight_queue[port][0].due == cycle) begin
         request = flight_queue[port].pop_front();
-        if (!request.optional)
-          fail($sformatf("warp%0d: no response for tag %0d accepted on edge %0d (lost %0d) on edge %0d",
-                         port, request.tag, request.accept, request.lost, cycle));
+        fail($sformatf("warp%0d: no response for tag %0d accepted on edge %0d (lost %0d) on edge %0d",
+                       port, request.tag, request.accept, request.lost, cycle));
       end
     end
   endfunction
