@@ -954,8 +954,9 @@
     end
   endtask
 
-  // polls a lane's BIST status for a while and tells whether a test ran
-  task automatic bist_ran(input int lane, input int cycles, output bit ran);
+  // Done bits outlive a ring reset, so a start counts as run only by running or by the done bits it sets,
+  // which differ from those of the test before it.
+  task automatic bist_ran(input int lane, input logic [9:0] done, input int cycles, output bit ran);
     logic [31:0] value;
     int deadline;
 
@@ -963,7 +964,7 @@
     deadline = cycle + cycles;
     while (cycle < deadline) begin
       ring_read(REG_BIST_STATUS + lane, value);
-      if (value[31] || value[9:0] != 0)
+      if (value[31] || value[9:0] == done)
         ran = 1'b1;
     end
   endtask
@@ -978,6 +979,7 @@
     int start_edge;
     int finish_edge;
     int ring_start;
+    logic [9:0] swept;
     logic [9:0] selected [4];
     logic [9:0] failing [4];
 
@@ -1008,11 +1010,14 @@
       bist_wait(4'b0010, selected, failing, start_edge, finish_edge);
     end
 
-    // a ring reset on every beat of a BIST start frame and of its crossing
+    // A ring reset on every beat of a BIST start frame and of its crossing. A start whose last beat is
+    // sampled on the edge before the fall or on edge 1 may go either way, as in silicon.
+    selected[2] = 10'h300;
     for (int offset = 0; offset < 11; offset++) begin
+      swept = (offset % 2 == 0) ? 10'h100 : 10'h200;
+      ring_write(REG_BIST_SELECT + 2, {22'h0, swept});
       @(ring_step_done);
       ring_start = ring_cycle;
-      frame_id = ring_next_id;
       ring_reset_assert_at = ring_start + 1 + offset;
       ring_reset_release_at = ring_start + 1 + offset + ring_reset_min;
       ring_frame(2, UNIT_NODE, REG_BIST_START, 32'h4, 0, value, lost, id);
@@ -1020,14 +1025,14 @@
         fail($sformatf("BIST start frame sampled on ring edge %0d, expected %0d", ring_header_edge[id],
                        ring_start + 2));
       wait (ring_cycle > ring_reset_release_at + 8);
-      bist_ran(2, 600, ran);
-      if (ran && offset < 4)
+      bist_ran(2, swept, 600, ran);
+      if (ran && offset < 2)
         fail($sformatf("ring reset %0d edges after the BIST start header: the start ran", offset));
       if (!ran && offset >= 4)
         fail($sformatf("ring reset %0d edges after the BIST start header: the start was lost", offset));
       if (ran)
         wait_core(600);
-      ring_write(REG_BIST_SELECT + 2, 32'h100);
+      ring_write(REG_BIST_SELECT + 2, 32'h300);
       bist_start(4'b0100, start_edge);
       bist_wait(4'b0100, selected, failing, start_edge, finish_edge);
     end
