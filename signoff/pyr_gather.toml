@@ -41,3 +41,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement by the project's own script"
+
+# the lane copies of the top's bench hold these macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/sim/fakeregfile_32x46.sv"]
