@@ -609,6 +609,11 @@
     wait_stream(1000);
     bist_tag = queue_tile(1, tile, 4, 0);
     wait_stream(1000);
+    lanes.push_back(0);
+    lanes.push_back(2);
+    lanes.push_back(3);
+    scan_tiles(lanes);
+    lanes.delete();
     bist_wait(4'b0010, selected, failing, start_edge, finish_edge);
     drain();
 
@@ -944,7 +949,7 @@
       chatter_stop();
       wait_ring(6);
       for (int index = 0; index < 4; index++)
-        expect_register(REG_BIST_SELECT + index, 32'hffffffff, 32'h3ff, "BIST_SELECT");
+        expect_register(REG_BIST_SELECT + index, 32'hffffffff, {22'h0, select_model[index]}, "BIST_SELECT");
       check_error_register();
       tags.delete();
       tags.push_back(tag);
