@@ -111,15 +111,12 @@ module pyr_tb;
   // edge counters
   int cycle = 0;
   int ring_cycle = 0;
-  int ring_stamp = 0;
 
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
-  always @(posedge clk_ring) begin
+  always @(posedge clk_ring)
     ring_cycle <= ring_cycle + 1;
-    ring_stamp <= cycle;
-  end
 
   `include "pyr_tb_reset.svh"
   `include "pyr_tb_stream.svh"

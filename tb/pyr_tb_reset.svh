@@ -41,7 +41,6 @@
       core_resets++;
       stream_reset(cycle + 1);
       warp_reset(cycle + 1);
-      ring_core_reset(cycle + 1);
     end
     if (cycle == core_reset_release_at) begin
       rst_core_n = 1'b1;

@@ -323,6 +323,3 @@
       end
     end
   endtask
-
-  function automatic void ring_core_reset(int edge_number);
-  endfunction

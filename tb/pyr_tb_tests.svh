@@ -121,7 +121,6 @@
     int deadline;
     logic [9:0] selected [4];
     logic [9:0] failing [4];
-    logic [31:0] value;
 
     // four lanes a quarter period apart, each beat four cycles after the last of its camera
     start_edge = cycle + 10;
@@ -487,7 +486,7 @@
     check_error_register();
   endtask
 
-  // gaps in the pixel stream after every pair position
+  // gaps in the pixel stream between beats
 
   task automatic test_stalls();
     tile_image tile;
@@ -713,7 +712,6 @@
     int macro;
     int start_edge;
     int finish_edge;
-    int bank;
     logic [9:0] selected [4];
     logic [9:0] failing [4];
 
@@ -823,7 +821,6 @@
     int tags [$];
     int tag;
     int lane;
-    int header_edge;
     logic [31:0] value;
     bit lost;
     int id;
