@@ -17,7 +17,7 @@ run = LEVEL=$(1) THREADS=$(THREADS) $(4) $(OPENROAD) flow/scripts/$(2).tcl > bui
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place views ci clean FORCE
+.PHONY: synth floorplan scan pdn place views ci check clean FORCE
 
 synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/2_floorplan.odb)
@@ -26,6 +26,8 @@ pdn: $(foreach level,$(LEVELS),build/$(level)/4_pdn.odb)
 place: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
 views: $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef)
 ci: build/pyr_lane/5_place.odb
+check:
+	bash checks/ci.sh
 
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-synth: build/$(level)/1_synth.v))
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-floorplan: build/$(level)/2_floorplan.odb))
