@@ -260,6 +260,20 @@ package pyr_ref_pkg;
       return tile;
     endfunction
 
+    // black and white blocks of 8 x 8 pixels give levels 2 and 3 their largest gradients
+    static function automatic tile_image block_tile();
+      tile_image tile = new();
+      int shade [5][5];
+
+      for (int row = 0; row < 5; row++)
+        for (int column = 0; column < 5; column++)
+          shade[row][column] = $urandom_range(0, 1) ? 1023 : 0;
+      for (int row = 0; row < TILE_SIDE; row++)
+        for (int column = 0; column < TILE_SIDE; column++)
+          tile.pixel[row][column] = shade[row / 8][column / 8];
+      return tile;
+    endfunction
+
     static function automatic tile_image any_tile();
       case ($urandom_range(0, 5))
         0: return smooth_tile();

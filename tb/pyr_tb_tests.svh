@@ -484,6 +484,25 @@
     expect_register(REG_TILE_TAG, 32'hffffffff,
                     {8'(after_cut_tag), 8'(inverse_tag), 8'(extra_tag), 8'(flag_tag)}, "TILE_TAG");
     check_error_register();
+
+    // full contrast at the coarse levels
+    tags.delete();
+    tags.push_back(queue_tile(0, pyramid_reference::block_tile(), 4, 0));
+    wait_tiles(tags, 1200);
+    lanes.delete();
+    lanes.push_back(0);
+    scan_tiles(lanes);
+
+    // The lane takes the next first pair only after the tile before is READY, so with a request
+    // checked in every cycle both tiles of a back-to-back pair must answer OK.
+    tags.delete();
+    for (int index = 0; index < 2; index++)
+      tags.push_back(queue_tile(0, pyramid_reference::block_tile(), 4, 0));
+    for (int port = 0; port < 2; port++)
+      random_valid_pct[port] = 100;
+    wait_tiles(tags, 2000);
+    scan_tiles(lanes);
+    expect_register(REG_TILE_TAG, 32'hff, 32'(tags[1]), "TILE_TAG");
   endtask
 
   // gaps in the pixel stream between beats
