@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of its day. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets, 25 ps of setup
+uncertainty and ideal clocks, on wires estimated from placement. Hold, routing
+and DRC figures appear once the clock tree and routing stages exist. Area is
+the standard-cell area; the lane adds 4,458 um2 of macros.
+
+=====  ==========  ============  ========  ==========  ====  ========  =====  ==========  =========================================
+Run    Level       Stage         WNS (ps)  TNS (ps)    Hold  Overflow  DRC    Area (um2)  Record
+=====  ==========  ============  ========  ==========  ====  ========  =====  ==========  =========================================
+1      pyr_lane    placement     -925      -756,192    --    0         --     2,991       ``lane_placement.rst``, first run
+2      pyr_lane    placement     -236      -12,089     --    0         --     --          ``lane_placement.rst``
+3      pyr_lane    placement     -23.7     -213        --    0         --     --          ``lane_placement.rst``
+4      pyr_gather  placement     -79.5     -33,182     --    0         --     3,063       ``gather_placement.rst``
+5      pyr_lane    placement     +0.7      0           --    0         --     2,986       ``lane_placement.rst``, current
+6      pyr_gather  placement     +10.4     0           --    0         --     3,063       ``gather_placement.rst``, current
+=====  ==========  ============  ========  ==========  ====  ========  =====  ==========  =========================================
+
+The area column is the synthesized cell area of the run's netlist where it was
+recorded. ``--`` marks a figure that the stage does not produce yet, or that
+was not kept for that run.
