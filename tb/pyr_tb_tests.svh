@@ -4,7 +4,7 @@
     case (name)
       "workload": return 20000;
       "bist": return 40000;
-      "bist_fault": return 12000;
+      "bist_fault": return 20000;
       "resets": return 60000;
       "reset_sweep": return 90000;
       default: return 30000;
@@ -697,60 +697,67 @@
     check_error_register();
   endtask
 
-  // u_laneN.WRAPPER.u_macro, or [N].u_lane.WRAPPER.u_macro under a generate loop
-  function automatic void parse_macro_path(string path, output int lane, output int macro);
-    string wrapper;
-    int start;
-
-    lane = -1;
-    macro = -1;
-    start = -1;
-    if (path.len() > 7 && path.substr(0, 5) == "u_lane" && path.getc(7) == ".") begin
-      lane = path.getc(6) - "0";
-      start = 8;
-    end else if (path.len() > 10 && path.getc(0) == "[" && path.substr(2, 9) == "].u_lane") begin
-      lane = path.getc(1) - "0";
-      start = 11;
-    end
-    if (start < 0 || path.len() < start + 4)
-      return;
-    wrapper = path.substr(start, path.len() - 1);
-    if (wrapper.len() == 18 && wrapper.substr(0, 8) == "u_l0_bank" && wrapper.substr(10, 17) == ".u_macro")
-      macro = wrapper.getc(9) - "0";
-    else if (wrapper.len() == 18 && wrapper.substr(0, 8) == "u_up_bank" && wrapper.substr(10, 17) == ".u_macro")
-      macro = 4 + wrapper.getc(9) - "0";
-    else if (wrapper.len() == 13 && wrapper.substr(0, 3) == "u_lb" && wrapper.substr(5, 12) == ".u_macro")
-      macro = 8 + wrapper.getc(4) - "0";
+  function automatic string macro_wrapper(int macro);
+    if (macro < 4)
+      return $sformatf("u_l0_bank%0d", macro);
+    if (macro < 8)
+      return $sformatf("u_up_bank%0d", macro - 4);
+    return $sformatf("u_lb%0d", macro - 8);
   endfunction
 
-  // a macro model that inverts bit 0 of its read data must fail alone
+  // the macros whose instance paths end with the fault suffix, as the macro models match it
+  function automatic int faulty_macros(string suffix, output logic [9:0] failing [4]);
+    string path;
+    int count;
+
+    count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      failing[lane] = 10'h0;
+      for (int macro = 0; macro < 10; macro++) begin
+        path = $sformatf("pyr_tb.dut.g_lane[%0d].u_lane.%s.u_macro", lane, macro_wrapper(macro));
+        if (suffix.len() > 0 && suffix.len() <= path.len()
+            && path.substr(path.len() - suffix.len(), path.len() - 1) == suffix) begin
+          failing[lane][macro] = 1'b1;
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // macro models that invert bit 0 of their read data must fail, and only they
 
   task automatic test_bist_fault();
     string suffix;
-    int lane;
-    int macro;
     int start_edge;
     int finish_edge;
     logic [9:0] selected [4];
     logic [9:0] failing [4];
+    logic [9:0] passing [4];
 
-    lane = -1;
-    macro = -1;
-    if ($value$plusargs("macro_fault=%s", suffix))
-      parse_macro_path(suffix, lane, macro);
-    if (lane < 0 || lane > 3 || macro < 0 || macro > 9) begin
+    suffix = "";
+    void'($value$plusargs("macro_fault=%s", suffix));
+    if (faulty_macros(suffix, failing) == 0) begin
       fail($sformatf("+macro_fault=%s names no macro", suffix));
       return;
     end
 
-    for (int index = 0; index < 4; index++) begin
-      selected[index] = 10'h3ff;
-      failing[index] = 10'h0;
+    for (int lane = 0; lane < 4; lane++) begin
+      selected[lane] = 10'h3ff;
+      $display("lane %0d: faults on macros %b", lane, failing[lane]);
     end
-    failing[lane][macro] = 1'b1;
-    $display("fault on macro %0d of lane %0d", macro, lane);
     bist_start(4'hf, start_edge);
     bist_wait(4'hf, selected, failing, start_edge, finish_edge);
+
+    // a new start clears the fail bits, here with the failing macros left out
+    for (int lane = 0; lane < 4; lane++) begin
+      selected[lane] = ~failing[lane];
+      passing[lane] = 10'h0;
+      ring_write(REG_BIST_SELECT + lane, {22'h0, selected[lane]});
+      select_model[lane] = selected[lane];
+    end
+    bist_start(4'hf, start_edge);
+    bist_wait(4'hf, selected, passing, start_edge, finish_edge);
   endtask
 
   // resets
