@@ -11,7 +11,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.g_lane[0].u_lane",
-    "plusargs": ["+test=workload", "+test=contention", "+test=seams", "+test=tiles", "+test=stalls", "+test=bist", "+test=bist_fault +macro_fault=[2].u_lane.u_up_bank1.u_macro", "+test=bist_fault +macro_fault=[0].u_lane.u_lb1.u_macro", "+test=bist_fault +macro_fault=[0].u_lane.u_l0_bank3.u_macro", "+test=resets +seed=1", "+test=resets +seed=2", "+test=reset_sweep"]
+    "plusargs": ["+test=workload", "+test=contention", "+test=seams", "+test=tiles", "+test=stalls", "+test=bist", "+test=bist_fault +macro_fault=bank1.u_macro", "+test=bist_fault +macro_fault=[0].u_lane.u_lb1.u_macro", "+test=bist_fault +macro_fault=[0].u_lane.u_l0_bank3.u_macro", "+test=resets +seed=1", "+test=resets +seed=2", "+test=reset_sweep"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pyramid.py",
