@@ -15,6 +15,14 @@ foreach module $blackbox_modules {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top_module
 
+# the frontend hands generate variables of a partition to its instance as parameters, which the netlist must not carry
+foreach module $blackbox_modules {
+  set text [tee -q -s result.string dump t:$module]
+  foreach {line name} [regexp -all -inline {parameter \\(\S+)} $text] {
+    setparam -unset $name t:$module
+  }
+}
+
 synth -top $top_module -flatten -noabc
 opt -purge
 

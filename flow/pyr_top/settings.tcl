@@ -1,0 +1,49 @@
+# synthesis
+set top_module pyr_top
+set blackbox_modules {pyr_lane pyr_gather}
+set partition_modules {pyr_lane pyr_gather}
+set clock_period 888.9
+
+# floorplan
+set utilization 0.54
+set core_margin 0.54
+set band_height 5.94
+set channel_minimum 6.0
+set channel_limit 12.0
+set macro_halo 0.0
+set lane_index_pattern {\[([0-9]+)\]}
+
+# lane quadrants and orientations, the gather in the centre column
+set lane_places {
+  0 {north west MX}
+  1 {north east R180}
+  2 {south west R0}
+  3 {south east MY}
+}
+
+# north pins that reach no partition, by the channel they sit at
+set north_ports {
+  west {clk_ring rst_ring_n ring_*}
+  centre {clk_core rst_core_n test_mode scan_en scan_in* scan_out*}
+  east {}
+}
+set pin_layer M5
+
+# scan, no chain ends on a synchronizer's first stage
+set scan_keep_off_chain_end {*stage1*}
+set scan_domain_ports {clk_ring {scan_in[38]}}
+
+# power grid, rails in the channels and bands straight up to M7, whose pitch leaves a pair in every channel
+set supply_pin_layer M9
+set pdn_straps {
+  {M7 0.544 0.448 5.4 1.0}
+  {M8 1.6 4.65 12.5 2.0}
+  {M9 1.6 4.65 12.5 2.0}
+}
+set pdn_connects {{M1 M2} {M2 M7} {M7 M8} {M8 M9 0.114}}
+set pdn_macro_connects {{M6 M7 0.078}}
+
+# placement
+set max_routing_layer M7
+set place_density 0.60
+set place_repair_timing 1
