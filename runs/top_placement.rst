@@ -20,11 +20,27 @@ The first placements do not close. The worst slack at the slow corner was
    Total  796477     474538   59.58%     43 / 48 / 78703
    [WARNING GRT-0115] Global routing finished with congestion.
 
-The cause is the channel plan. Each lane's request and read-data stations
+The worst path runs inside the splitter, from the read pointer of lane 0's
+FIFO to its pixel-pair register, and most of its delay is wire:
+
+::
+
+     70.96   70.96 ^ u_splitter.g_lane[0].u_feed.read_pointer$_SDFF_PP0_/QN (SDFHx3_ASAP7_75t_L)
+    271.99  429.09 v _08565_/Y (INVx4_ASAP7_75t_R)
+    225.47  654.56 v wire4128/Y (BUFx16f_ASAP7_75t_R)
+    249.26 1198.04 ^ _10730_/Y (OAI21x1_ASAP7_75t_L)
+    104.68 1302.72 ^ pix_data[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   -529.32   slack (VIOLATED)
+
+The FIFO's read side and the pixel-pair register are pulled apart, one
+towards the stream register at the south edge and one towards lane 0's pins
+in the north-west, along a channel that is full. The cause is the channel
+plan. Each lane's request and read-data stations
 carry 278 bits, and the stations, the splitter's lane FIFOs and the BIST
 controllers all sit in two channels of about 6 um. Over a partition only M7 is
-free to the top, so these wires crowd M2 to M5 inside the channels, and the
-long paths run between a channel cell and a partition pin along the channel.
+free to the top, so these wires crowd M2 to M5 inside the channels, and logic
+that serves one lane is stretched along the channel between the south edge
+and that lane's pins.
 Widening the channels to the 12 um limit and moving the splitter's FIFOs and
 the BIST controllers into the north and south bands are the next runs. The
 figures in ``index.rst`` are those of the first run that completed.
