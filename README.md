@@ -24,7 +24,9 @@ stations, ring node, BIST controllers, resets). The specification is
 
 The design is **not signed off**. The RTL, the reference model and the
 testbench are complete at full size; both partitions are placed with their
-scan chains, and the top is synthesized and floorplanned. Clock trees, routing,
+scan chains and meet the clock at placement. The top is synthesized and
+placed, but its first placement misses by 529 ps and its channels are
+congested (`runs/top_placement.rst`). Clock trees, routing,
 GDS and the full `signoff run` at every level have not been run yet, so
 every layout, timing-with-parasitics, IR-drop, DRC and LVS target below is
 open. Open items stand in `signoff/pending` with their figures.
@@ -37,10 +39,11 @@ open. Open items stand in `signoff/pending` with their figures.
 | Lane size | about 22,000 cells | 21,162 synthesized, 22,789 placed | `make pyr_lane-place` |
 | Gather size | about 22,000 cells | 19,499 synthesized, 21,874 placed | `make pyr_gather-place` |
 | Top's own cells | about 10,000 | 9,975 synthesized | `make pyr_top-synth` |
-| Core clock, placed, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps | lane WNS +0.7 ps, gather +10.4 ps; top not placed | `make place`, estimated wires, ideal clocks |
-| Utilization at the floorplan | 54% | lane 54.0%, gather 54.0% | `flow/scripts/floorplan.tcl` report |
+| Core clock, placed, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps (placement goal: WNS no worse than -45 ps) | lane +0.7 ps, gather +10.4 ps, top -529 ps with routing congestion in the channels | runs 5, 6 and 7 in `runs/index.rst` |
+| Utilization at the floorplan | 54% | lane 54.0%, gather 54.0%, top's own cells 26 to 53% of the channels | floorplan reports |
+| Outline | about 2:1, channels at most 12 um | 369.8 x 186.8 um (1.98:1); top does not route yet | run 7 |
 | Scan chains | at most 800 flops | lane 8 chains of at most 577, gather 6 chains | `checks/floorplan.tcl` |
-| SLVT share | at most 35% of cells | lane 0.2%, gather 0.1% after placement | placement report |
+| SLVT share | at most 35% of cells | lane 0.2%, gather 0.1%, top 0.6% after placement | placement reports |
 | Macro row, pin sides, keep-outs | as planned | lane passes | `checks/floorplan.tcl` |
 | Setup and hold with extracted parasitics in every mode | met | not run | open |
 | Static IR drop | 3% per rail | not run | open |
