@@ -160,7 +160,7 @@ of the revised plan.
        writes included, advances on the acceptance enable delayed by two
        cycles, and the pixel pair is delayed to match.
      - ``+test=stalls``, with gaps after the odd pair positions that the
-       tile stream can produce (see R13), and the lane's own assertions.
+       tile stream can produce (see R13).
    * - S2
      - Discarding a lane's beats until ``bist_mode`` fell let the rest of a
        tile into the lane after BIST. Holding a first beat until its lane left
