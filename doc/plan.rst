@@ -331,7 +331,7 @@ lane    21,162   4,609   2,986            (2,986 + 4,458) / 0.54
                                           = 13,785                    159.8 x 90.2
 gather  19,499   4,190   3,063            3,063 / 0.54 = 5,672        34.4 x 181.4
 top     9,975    3,098   1,525            1,525 / 0.54 = 2,824        369.8 x 186.8 die
-die     115,122  21,534  18,027 + 17,830  4 x 13,785 + 5,672 + 2,824
+die     114,122  25,724  16,532 + 17,830  4 x 13,785 + 5,672 + 2,824
                                           = 63,636                    about 357 x 178
 ======  =======  ======  ===============  ==========================  ================
 
