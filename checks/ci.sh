@@ -15,6 +15,9 @@ job() {
 # reference model and its proofs
 job model python3 model/pyramid.py --check
 
+# no unknown control output after reset, in icarus
+job four-state bash checks/four_state.sh
+
 # bench and mutants at every level
 for level in pyr_top pyr_lane pyr_gather; do
   job "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 2 --out "$out/signoff/$level"
