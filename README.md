@@ -45,6 +45,7 @@ open. Open items stand in `signoff/pending` with their figures.
 | Scan chains | at most 800 flops | lane 8 chains of at most 577, gather 6 chains | `checks/floorplan.tcl` |
 | SLVT share | at most 35% of cells | lane 0.2%, gather 0.1%, top 0.6% after placement | placement reports |
 | Macro row, pin sides, keep-outs | as planned | lane passes | `checks/floorplan.tcl` |
+| Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known in every cycle | `checks/four_state.sh` |
 | Setup and hold with extracted parasitics in every mode | met | not run | open |
 | Static IR drop | 3% per rail | not run | open |
 | DRC, LVS | clean | not run | open |
@@ -58,7 +59,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make check
 
-It runs side by side the reference model's proofs, `signoff run --only
+It runs side by side the reference model's proofs, the four-state
+simulation of the control outputs after reset, `signoff run --only
 lock,design,bench,mutants` at each level, the lane through global placement
 with the floorplan and scan target check and its bad-input test, and
 `signoff run --early` on every level.
