@@ -17,7 +17,7 @@ run = LEVEL=$(1) THREADS=$(THREADS) $(4) $(OPENROAD) flow/scripts/$(2).tcl > bui
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place views ci check clean FORCE
+.PHONY: synth floorplan scan pdn place views ci check-faults check clean FORCE
 
 synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/2_floorplan.odb)
@@ -25,7 +25,12 @@ scan: $(foreach level,$(LEVELS),build/$(level)/3_scan.odb)
 pdn: $(foreach level,$(LEVELS),build/$(level)/4_pdn.odb)
 place: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
 views: $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef)
-ci: build/pyr_lane/5_place.odb
+ci: build/pyr_lane/5_place.odb check-faults
+
+check-faults: build/pyr_lane/5_place.odb
+	$(call run,pyr_lane,check_faults,check_faults)
+	grep caught build/pyr_lane/logs/check_faults.log
+
 check:
 	bash checks/ci.sh
 
@@ -61,7 +66,7 @@ build/%/4_pdn.odb: build/%/4_pdn.hash
 	$(call run,$*,pdn,4_pdn)
 
 build/%/5_place.hash: FORCE | build/%/4_pdn.odb
-	@$(call stamp,build/$*/4_pdn.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/place.tcl flow/scripts/stitch.tcl $(COMMON) $(SETTINGS),$(THREADS))
+	@$(call stamp,build/$*/4_pdn.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/checks.tcl $(COMMON) $(SETTINGS),$(THREADS))
 
 build/%/5_place.odb: build/%/5_place.hash
 	$(call run,$*,place,5_place)

@@ -32,6 +32,7 @@ set port_layer M4
 
 # scan
 set scan_keep_off_chain_end {}
+set scan_domain_ports {}
 
 # power grid, rails on M1 and M2 and straps up to the supply pins
 set supply_pin_layer M6
@@ -40,6 +41,7 @@ set pdn_straps {
   {M6 0.288 0.096 5.4 0.513}
 }
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
+set pdn_macro_connects {{M4 M5}}
 
 # placement
 set max_routing_layer M6

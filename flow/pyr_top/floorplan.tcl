@@ -44,7 +44,6 @@ dict for {index inst} $lanes {
 }
 set row_halo [list $macro_halo $macro_halo]
 
-
 # south pins under the gather's own warp pins, the tile stream to their west at the same pitch
 source build/pyr_gather/2_floorplan_ports.tcl
 set gather_pins {}

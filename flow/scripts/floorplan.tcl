@@ -108,6 +108,7 @@ puts $report "macro_area_um2 [format %.1f $macro_area]"
 set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
 puts $report "core_um [format %.3f [expr {$die_width - 2 * $core_margin}]] [format %.3f [expr {$die_height - 2 * $core_margin}]]"
 puts $report "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
+puts $report "cell_utilization_pct [format %.1f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]"
 puts $report "ports [llength $port_places]"
 close $report
 

@@ -14,11 +14,16 @@ foreach strap $pdn_straps {
   lassign $strap layer width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-foreach pair $pdn_connects {
-  add_pdn_connect -grid core -layers $pair
+foreach connect $pdn_connects {
+  lassign $connect lower upper cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core -layers [list $lower $upper]
+  } else {
+    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch [list $cut_pitch $cut_pitch]
+  }
 }
 
-# macros take their supply from M4 rails under the M5 straps
+# macros and partitions take their supply from their pins under the straps
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -28,7 +33,14 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macro_masters]} {
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {1 1 1 1}
-  add_pdn_connect -grid macros -layers {M4 M5}
+  foreach connect $pdn_macro_connects {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+      add_pdn_connect -grid macros -layers [list $lower $upper]
+    } else {
+      add_pdn_connect -grid macros -layers [list $lower $upper] -cut_pitch [list $cut_pitch $cut_pitch]
+    }
+  }
 }
 
 pdngen

@@ -1,4 +1,5 @@
 source flow/scripts/setup.tcl
+source flow/scripts/checks.tcl
 load_design $out_dir/4_pdn.odb
 read_constraints
 set_parasitics
@@ -97,66 +98,11 @@ global_connect
 # legal cells
 check_placement -verbose
 
-# macros on the site grid, inside the core, apart
-set core [$block getCoreArea]
-set site [[lindex [$block getRows] 0] getSite]
-set boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-    error "macro $name is [$inst getPlacementStatus], not fixed"
-  }
-  if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
-    error "macro $name is off the site grid"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    error "macro $name leaves the core"
-  }
-  foreach {other other_box} $boxes {
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      error "macro $name overlaps $other"
-    }
-  }
-  lappend boxes $name $box
-}
-
-# every supply pin on its net, and both nets whole
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
-    }
-  }
-}
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-# every endpoint constrained
-utl::teeStringBegin
-check_setup -verbose
-set setup_log [utl::teeStringEnd]
-if {[string trim $setup_log] ne ""} {
-  error "check_setup finds unconstrained or unclocked logic"
-}
-
-# threshold flavours
-set cell_count 0
-set slvt_count 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
-  incr cell_count
-  if {[string match *_ASAP7_75t_SL $master]} {
-    incr slvt_count
-  }
-}
-set slvt_pct [expr {100.0 * $slvt_count / $cell_count}]
-if {$slvt_pct > 35.0} {
-  error [format "SLVT is %.1f%% of the cells, over 35%%" $slvt_pct]
-}
+# legal macros, whole supplies, every endpoint constrained, SLVT within its share
+check_macros
+check_supplies
+check_constrained
+lassign [check_flavours] cell_count slvt_pct
 
 write_db $out_dir/5_place.odb
 
@@ -165,11 +111,18 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/place_paths.txt
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
+set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 
 # congestion from a global route that is not kept
@@ -180,13 +133,14 @@ set log [open $report_dir/place_congestion.txt w]
 puts $log $route_log
 close $log
 set overflow -1
-regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)} $route_log -> overflow
+regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
 
 set report [open $report_dir/place.txt w]
 puts $report "die_um [format %.3f $die_width] [format %.3f $die_height]"
 puts $report "core_area_um2 [format %.1f $core_area]"
 puts $report "cells $cell_count"
-puts $report "utilization_pct [format %.1f [expr {100.0 * $cell_area / $core_area}]]"
+puts $report "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
+puts $report "cell_utilization_pct [format %.1f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]"
 puts $report "slvt_pct [format %.1f $slvt_pct]"
 puts $report "setup_wns_ps [format %.1f $setup_wns]"
 puts $report "setup_tns_ps [format %.1f $setup_tns]"

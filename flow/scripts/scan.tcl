@@ -31,17 +31,26 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# flop counts against the chain limit of 800
+# flop counts by clock domain against the chain limit of 800
+set domains {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict incr domains [clock_source [$inst findITerm CLK]]
+  }
+}
 set chains [llength [free_scan_inputs]]
-set longest [expr {($swapped + $chains - 1) / $chains}]
+set fewest 0
 set report [open $report_dir/scan.txt w]
 puts $report "flops $swapped"
+dict for {domain count} $domains {
+  puts $report "flops_$domain $count"
+  incr fewest [expr {($count + 799) / 800}]
+}
 puts $report "scan_ports $chains"
-puts $report "longest_chain $longest"
-puts $report "fewest_chains [expr {($swapped + 799) / 800}]"
+puts $report "fewest_chains $fewest"
 close $report
-if {$longest > 800} {
-  error "$swapped flops on $chains chains is $longest a chain, over 800"
+if {$fewest > $chains} {
+  error "$swapped flops need $fewest chains of at most 800, the level has $chains scan ports"
 }
 
 write_db $out_dir/3_scan.odb

@@ -65,6 +65,31 @@ proc free_scan_inputs {} {
   return $free
 }
 
+# the clock port behind a register, through clock gates and buffers
+proc clock_source {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+}
+
 # load the design, from the netlist at the first physical stage
 proc load_design {database} {
   global top_module db block
@@ -80,13 +105,16 @@ proc load_design {database} {
 }
 
 # constraints, with every sta warning counted as an error
-proc read_constraints {} {
+proc read_constraints {{file ""}} {
   global level
+  if {$file eq ""} {
+    set file constraints/$level.sdc
+  }
   utl::teeStringBegin
-  read_sdc constraints/$level.sdc
+  read_sdc $file
   set log [utl::teeStringEnd]
   if {[regexp {\[WARNING (STA-[0-9]+)\]} $log -> code]} {
-    error "constraints/$level.sdc raised $code, read as an error"
+    error "$file raised $code, read as an error"
   }
 }
 

@@ -1,28 +1,3 @@
-# the clock port behind a register, through clock gates and buffers
-proc clock_source {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} {
-      set iterm [$inst findITerm A]
-    }
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-}
-
 # a synchronizer's first stage never ends a chain, nor a flop that drives a port already
 proc can_end_chain {inst} {
   global scan_keep_off_chain_end
@@ -49,27 +24,43 @@ foreach inst [$block getInsts] {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# chains shared out over the domains by flop count
-set scan_inputs [free_scan_inputs]
-set chain_total [llength $scan_inputs]
-set flop_total 0
-dict for {domain flops} $domains {
-  incr flop_total [llength $flops]
+# chain ports by domain, the reserved ones first and the rest shared out by flop count
+set open_ports [free_scan_inputs]
+set ports_of {}
+dict for {domain ports} $scan_domain_ports {
+  foreach port $ports {
+    set index [lsearch -exact $open_ports $port]
+    if {$index < 0} {
+      error "$port is reserved for $domain but is no free scan input"
+    }
+    set open_ports [lreplace $open_ports $index $index]
+  }
+  dict set ports_of $domain $ports
 }
-if {[dict size $domains] > $chain_total} {
-  error "[dict size $domains] clock domains need a chain each, the level has $chain_total"
+set sharing {}
+foreach domain [lsort [dict keys $domains]] {
+  if {![dict exists $ports_of $domain]} {
+    lappend sharing $domain
+  }
+}
+if {[llength $sharing] > [llength $open_ports]} {
+  error "[llength $sharing] clock domains share [llength $open_ports] scan inputs"
+}
+set flop_total 0
+foreach domain $sharing {
+  incr flop_total [llength [dict get $domains $domain]]
 }
 set shares {}
 set given 0
-dict for {domain flops} $domains {
-  set share [expr {max(1, int(floor(double($chain_total) * [llength $flops] / $flop_total)))}]
+foreach domain $sharing {
+  set share [expr {max(1, int(floor(double([llength $open_ports]) * [llength [dict get $domains $domain]] / $flop_total)))}]
   dict set shares $domain $share
   incr given $share
 }
-while {$given < $chain_total} {
+while {$given < [llength $open_ports]} {
   set worst ""
-  dict for {domain flops} $domains {
-    set length [expr {double([llength $flops]) / [dict get $shares $domain]}]
+  foreach domain $sharing {
+    set length [expr {double([llength [dict get $domains $domain]]) / [dict get $shares $domain]}]
     if {$worst eq "" || $length > $worst_length} {
       set worst $domain
       set worst_length $length
@@ -78,16 +69,22 @@ while {$given < $chain_total} {
   dict incr shares $worst
   incr given
 }
+foreach domain $sharing {
+  set share [dict get $shares $domain]
+  dict set ports_of $domain [lrange $open_ports 0 [expr {$share - 1}]]
+  set open_ports [lrange $open_ports $share end]
+}
 
 # each chain takes a horizontal stripe of its domain, out along the lower half and back along the upper
-set scan_x 0.0
-foreach name $scan_inputs {
-  set scan_x [expr {$scan_x + [ord::dbu_to_microns [[[$block findBTerm $name] getBBox] xMin]]}]
-}
-set start_east [expr {$scan_x / $chain_total > $die_width / 2}]
 set chains {}
 dict for {domain flops} $domains {
-  set share [dict get $shares $domain]
+  set ports [dict get $ports_of $domain]
+  set share [llength $ports]
+  set scan_x 0.0
+  foreach name $ports {
+    set scan_x [expr {$scan_x + [ord::dbu_to_microns [[[$block findBTerm $name] getBBox] xMin]]}]
+  }
+  set start_east [expr {$scan_x / $share > $die_width / 2}]
   set flops [lsort -real -index 2 $flops]
   set count [llength $flops]
   for {set chain 0} {$chain < $share} {incr chain} {
@@ -112,15 +109,15 @@ dict for {domain flops} $domains {
       error "no flop of a $domain chain may end it"
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-    lappend chains [list $domain $order]
+    lappend chains [list $domain $order [lindex $ports $chain]]
   }
 }
 
 # stitch: port to SI, QN to the next SI, the last QN onto the output port
 set report [open $report_dir/scan_chains.txt w]
-set scan_outputs [lmap name $scan_inputs {string map {scan_in scan_out} $name}]
-foreach chain $chains scan_input $scan_inputs scan_output $scan_outputs {
-  lassign $chain domain order
+foreach chain $chains {
+  lassign $chain domain order scan_input
+  set scan_output [string map {scan_in scan_out} $scan_input]
   if {[llength $order] > 800} {
     error "chain $scan_input has [llength $order] flops, over 800"
   }
