@@ -25,15 +25,9 @@ puts $file "set_false_path -from \[get_ports no_such_port\]"
 close $file
 expect_caught "a constraint matching nothing" {read_constraints $faulty_sdc}
 
-# an output without its budget
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    set output [$bterm getName]
-    break
-  }
-}
-unset_output_delay [get_ports $output]
-expect_caught "an unconstrained endpoint" {check_constrained}
+# registers and ports without their clock
+delete_clock [all_clocks]
+expect_caught "unconstrained endpoints" {check_constrained}
 
 # a macro off the site grid, then on top of another
 set macros {}
