@@ -42,7 +42,7 @@ open. Open items stand in `signoff/pending` with their figures.
 | Core clock, placed, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps (placement goal: WNS no worse than -45 ps) | lane +0.7 ps, gather +10.4 ps, top -529 ps with routing congestion in the channels | runs 5, 6 and 7 in `runs/index.rst` |
 | Utilization at the floorplan | 54% | lane 54.0%, gather 54.0%, top's own cells 26 to 53% of the channels | floorplan reports |
 | Outline | about 2:1, channels at most 12 um | 369.8 x 186.8 um (1.98:1); top does not route yet | run 7 |
-| Scan chains | at most 800 flops | lane 8 chains of at most 577, gather 6 chains | `checks/floorplan.tcl` |
+| Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, all shifting | `checks/floorplan.tcl`, `checks/scan_shift.sh` on the placed netlists |
 | SLVT share | at most 35% of cells | lane 0.2%, gather 0.1%, top 0.6% after placement | placement reports |
 | Macro row, pin sides, keep-outs | as planned | lane passes | `checks/floorplan.tcl` |
 | Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known in every cycle | `checks/four_state.sh` |
