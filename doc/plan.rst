@@ -330,16 +330,17 @@ Level   Cells    Flops   Cell area (um2)  Area at 54% (um2)           Placed cor
 lane    21,162   4,609   2,986            (2,986 + 4,458) / 0.54
                                           = 13,785                    159.8 x 90.2
 gather  19,499   4,190   3,063            3,063 / 0.54 = 5,672        34.4 x 181.4
-top     9,975    3,098   1,525            1,525 / 0.54 = 2,824        369.8 x 186.8 die
+top     9,975    3,098   1,525            1,525 / 0.54 = 2,824        370.7 x 195.5 die
 die     114,122  25,724  16,532 + 17,830  4 x 13,785 + 5,672 + 2,824
                                           = 63,636                    about 357 x 178
 ======  =======  ======  ===============  ==========================  ================
 
 At 2:1 the measured areas give a die of about 357 x 178 um. The floorplan
 scripts size each partition from its own synthesized area at 54% and place
-the levels in a die of 369.8 x 186.8 um. The top's first placement shows that
-channels of that width do not route (``runs/top_placement.rst``), so the
-outline is not fixed yet. The RTL is not frozen.
+the levels in a die of 370.7 x 195.5 um, whose north and south bands carry
+the east-west crossings of the top. Without the bands the channels did not
+route (``runs/top_placement.rst``). The outline is fixed at RTL freeze, which
+has not been declared.
 
 Power
 -----

@@ -17,6 +17,7 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold  Overflow  DRC    Ar
 5      pyr_lane    placement     +0.7      0           --    0         --     2,986       ``lane_placement.rst``, current
 6      pyr_gather  placement     +10.4     0           --    0         --     3,063       ``gather_placement.rst``, current
 7      pyr_top     placement     -529      -2,925      --    78,703    --     1,525       ``top_placement.rst``
+8      pyr_top     placement     +16.1     0           --    0         --     1,525       ``top_placement.rst``, current
 =====  ==========  ============  ========  ==========  ====  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

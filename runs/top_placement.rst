@@ -41,8 +41,31 @@ controllers all sit in two channels of about 6 um. Over a partition only M7 is
 free to the top, so these wires crowd M2 to M5 inside the channels, and logic
 that serves one lane is stretched along the channel between the south edge
 and that lane's pins.
-Widening the channels to the 12 um limit and moving the splitter's FIFOs and
-the BIST controllers into the north and south bands are the next runs. The
-figures in ``index.rst`` are those of the first run that completed.
+The figures of this first run are run 7 in ``index.rst``.
 
-Nothing after placement has been run at the top.
+Second run
+----------
+
+The floorplan was then drawn from the partitions' placement-stage views with
+north and south bands across the full width of the die, which carry the
+east-west crossings and the top's port logic, and the top's chains were split
+by clock domain (four on ``clk_core`` of 684 or 685 flops, one on ``clk_ring``
+of 359). The die grew to 370.7 x 195.5 um (1.90:1). Global routing then
+finished without overflow, using 14.3% of the resources, and the top met the
+clock at placement (run 8):
+
+========================  =========  =========
+Figure                    Run 7      Run 8
+========================  =========  =========
+WNS (ps)                  -529       +16.1
+TNS (ps)                  -2,925     0
+Placed cells              11,542     11,112
+Global-route overflow     78,703     0
+Die (um)                  369.8 x    370.7 x
+                          186.8      195.5
+========================  =========  =========
+
+The worst path of run 8 is a bounded crossing, from ``test_mode`` into a
+``BIST_SELECT`` register of the ring node under its one-period
+``set_max_delay``. Nothing after placement has been run at the top, and the
+outline is not fixed.
