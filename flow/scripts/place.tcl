@@ -92,7 +92,6 @@ if {$place_repair_timing} {
 }
 
 detailed_placement
-optimize_mirroring
 global_connect
 
 # legal cells
