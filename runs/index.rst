@@ -14,10 +14,11 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold  Overflow  DRC    Ar
 2      pyr_lane    placement     -236      -12,089     --    0         --     --          ``lane_placement.rst``
 3      pyr_lane    placement     -23.7     -213        --    0         --     --          ``lane_placement.rst``
 4      pyr_gather  placement     -79.5     -33,182     --    0         --     3,063       ``gather_placement.rst``
-5      pyr_lane    placement     +0.7      0           --    0         --     2,986       ``lane_placement.rst``, current
+5      pyr_lane    placement     +0.7      0           --    0         --     2,986       ``lane_placement.rst``
 6      pyr_gather  placement     +10.4     0           --    0         --     3,063       ``gather_placement.rst``, current
 7      pyr_top     placement     -529      -2,925      --    78,703    --     1,525       ``top_placement.rst``
 8      pyr_top     placement     +16.1     0           --    0         --     1,525       ``top_placement.rst``, current
+9      pyr_lane    placement     -0.7      -1.7        --    0         --     2,986       ``lane_placement.rst``, current
 =====  ==========  ============  ========  ==========  ====  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

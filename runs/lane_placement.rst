@@ -50,7 +50,12 @@ SLVT share                0.0%       1.1%       0.2%
 Global-route overflow     0          0          0
 ========================  =========  =========  =========
 
-The worst path of run 5 is still the port path from ``pix_valid`` to
-``stat_tile``, with 0.7 ps to spare inside the lane's quarter of the period.
+Run 9 drops the mirroring of cells after legalization, whose ties made two
+runs of the same inputs write different databases. The lane now repeats
+exactly at a fixed thread count, and misses by 0.7 ps on the same port path
+(TNS -1.7 ps), within the 45 ps allowed at placement.
+
+The worst path of runs 5 and 9 is the port path from ``pix_valid`` to
+``stat_tile``, with less than a picosecond either way inside the lane's quarter of the period.
 It is the first path to watch after the clock tree. Nothing after placement
 (clock tree, routing, extraction, hold) has been run.

@@ -24,8 +24,8 @@ stations, ring node, BIST controllers, resets). The specification is
 
 The design is **not signed off**. The RTL, the reference model and the
 testbench are complete at full size; both partitions are placed with their
-scan chains, and all three levels meet the clock at placement with estimated
-wires and ideal clocks. The top's first placement missed by 529 ps with
+scan chains, and all three levels are within a picosecond of the clock or
+better at placement, with estimated wires and ideal clocks. The top's first placement missed by 529 ps with
 congested channels, and north and south bands for the crossings closed it
 (`runs/top_placement.rst`). Clock trees, routing,
 GDS and the full `signoff run` at every level have not been run yet, so
@@ -40,7 +40,7 @@ open. Open items stand in `signoff/pending` with their figures.
 | Lane size | about 22,000 cells | 21,162 synthesized, 22,789 placed | `make pyr_lane-place` |
 | Gather size | about 22,000 cells | 19,499 synthesized, 21,874 placed | `make pyr_gather-place` |
 | Top's own cells | about 10,000 | 9,975 synthesized | `make pyr_top-synth` |
-| Core clock, placed, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps (placement goal: WNS no worse than -45 ps) | lane +0.7 ps, gather +10.4 ps, top +16.1 ps | runs 5, 6 and 8 in `runs/index.rst` |
+| Core clock, placed, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps (placement goal: WNS no worse than -45 ps) | lane -0.7 ps, gather +10.4 ps, top +16.1 ps | runs 9, 6 and 8 in `runs/index.rst` |
 | Utilization at the floorplan | 54% | lane 54.0%, gather 54.0%, top's own cells 26 to 53% of the channels | floorplan reports |
 | Outline | about 2:1, channels at most 12 um | 370.7 x 195.5 um (1.90:1), not fixed yet | run 8 |
 | Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, all shifting | `checks/floorplan.tcl`, `checks/scan_shift.sh` on the placed netlists |
