@@ -75,8 +75,9 @@ build/%/views/views.hash: FORCE | build/%/5_place.odb
 	@$(call stamp,build/$*/5_place.odb constraints/$*.sdc flow/scripts/views.tcl $(COMMON) $(SETTINGS),$(THREADS))
 
 define views_rule
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_fast.lib &: build/$(1)/views/views.hash
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_typical.lib build/$(1)/views/$(1)_fast.lib &: build/$(1)/views/views.hash
 	$$(call run,$(1),views,views_slow,CORNERS=slow)
+	$$(call run,$(1),views,views_typical,CORNERS=typical)
 	$$(call run,$(1),views,views_fast,CORNERS=fast)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call views_rule,$(level))))

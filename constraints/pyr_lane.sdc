@@ -23,14 +23,14 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # test pins by mode
 if {$mode in {func bist}} {
-  # functional capture: scan muxes pass D
+  # functional and BIST use run with the test logic off
   set_case_analysis 0 [get_ports test_mode]
-  # functional capture: scan muxes pass D
+  # the scan muxes pass D outside shift
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  # shift: every chain loads from its SI
+  # shift runs in test mode
   set_case_analysis 1 [get_ports test_mode]
-  # shift: every chain loads from its SI
+  # every chain loads from its SI in shift
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -50,9 +50,11 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
-# the flow leaves the test pins free; they change only between test clock cycles, so they get two core periods
+# test pins in the flow's own timing, where neither is held
 if {$mode eq "flow"} {
   set test_pins [get_ports {scan_en test_mode}]
+  # the test pins change only between test clock cycles, so the flow gives them two core periods
   set_multicycle_path -setup 2 -from $test_pins
+  # the hold check stays on the launching edge
   set_multicycle_path -hold 1 -from $test_pins
 }

@@ -32,19 +32,20 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # test pins by mode
 if {$mode in {func bist}} {
-  # functional capture: scan muxes pass D and the reset synchronizers drive the resets
+  # functional and BIST use take their resets from the synchronizers
   set_case_analysis 0 [get_ports test_mode]
-  # functional capture: scan muxes pass D
+  # the scan muxes pass D outside shift
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  # shift: the reset pins bypass their synchronizers
+  # in shift the reset pins bypass their synchronizers
   set_case_analysis 1 [get_ports test_mode]
-  # shift: every chain loads from its SI
+  # every chain loads from its SI in shift
   set_case_analysis 1 [get_ports scan_en]
 }
 
-# crossings between the two clocks pass synchronizers or a held handshake; each path stays within one core period
+# ring to core crossings pass a synchronizer or a held handshake, so each path is bounded by one core period
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# core to ring crossings pass a synchronizer or a held handshake, so each path is bounded by one core period
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # a synchronizer samples the crossing at an unrelated edge, so hold has no meaning there
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
@@ -53,6 +54,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # the resets are asynchronous at the pins and enter two-stage synchronizers, so they get a bound instead of a budget
 set resets [get_ports {rst_core_n rst_ring_n}]
+# each reset pin reaches its synchronizer within one core period
 set_max_delay 888.9 -ignore_clock_latency -from $resets
 
 # port electricals
@@ -81,7 +83,7 @@ set ring_scan [get_ports {scan_in[38] scan_out[38]}]
 set ring_ports [concat [get_ports ring_*] $ring_scan]
 set core_tests [delete_from_list [get_ports {test_mode scan_en scan_in* scan_out*}] $ring_scan]
 
-# reset pins are timed from the pin itself; in shift they drive the resets directly, so hold stays checked
+# reset pins are timed from the pin itself and keep their hold check, because in shift they drive the resets directly
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]
 
@@ -90,7 +92,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {tile_valid tile_data*}]
 set_output_delay {*}$core_outside -max $tile_budget [get_ports tile_ready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports tile_ready]
 
-set warp_inputs [get_ports {warp*_req_* }]
+set warp_inputs [get_ports warp*_req_*]
 set warp_inputs [delete_from_list $warp_inputs [get_ports warp*_req_ready]]
 set warp_outputs [concat [get_ports warp*_rsp_*] [get_ports warp*_req_ready]]
 set_input_delay {*}$core_outside -max $warp_budget $warp_inputs
@@ -112,9 +114,11 @@ set_input_delay {*}$core_outside -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0.0 $test_outputs
 
-# the flow leaves the test pins free; they change only between test clock cycles, so they get two core periods
+# test pins in the flow's own timing, where neither is held
 if {$mode eq "flow"} {
   set test_pins [get_ports {scan_en test_mode}]
+  # the test pins change only between test clock cycles, so the flow gives them two core periods
   set_multicycle_path -setup 2 -from $test_pins
+  # the hold check stays on the launching edge
   set_multicycle_path -hold 1 -from $test_pins
 }

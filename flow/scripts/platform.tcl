@@ -20,10 +20,11 @@ foreach macro $macro_names {
   lappend macro_libs $lib_dir/$macro.lib
 }
 
-# slow is SS 0.63 V 100 C, fast is FF 0.77 V 0 C
+# slow is SS 0.63 V 100 C, typical TT 0.70 V 0 C, fast FF 0.77 V 25 C
 set corner_tag(slow) SS
+set corner_tag(typical) TT
 set corner_tag(fast) FF
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   set cell_libs($corner) {}
   foreach vt $vt_flavours {
     foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {

@@ -6,7 +6,7 @@ if {$scan_enable eq "NULL"} {
   error "scan_en has no net"
 }
 
-# every register becomes a mux-scan flop; the kit has no scan twin of a flop with a reset
+# every register becomes a mux-scan flop, which the kit offers only for flops without a reset
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]

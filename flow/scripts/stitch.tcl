@@ -113,7 +113,7 @@ dict for {domain flops} $domains {
   }
 }
 
-# stitch: port to SI, QN to the next SI, the last QN onto the output port
+# each chain from its input port through SI and QN to its output port
 set report [open $report_dir/scan_chains.txt w]
 foreach chain $chains {
   lassign $chain domain order scan_input
