@@ -60,8 +60,8 @@ module four_state_tb;
 
   logic        test_mode;
   logic        scan_en;
-  logic [41:0] scan_in;
-  logic [41:0] scan_out;
+  logic [42:0] scan_in;
+  logic [42:0] scan_out;
 
   pyr_top u_top (.*);
 

@@ -711,7 +711,9 @@ Module                   Copies  Content
 
 The first synthesis of the top with the lanes and the gather as black boxes
 (Yosys and ABC at 888 ps on the slow libraries) gives 9,978 cells, of which
-3,098 are flops, so the top has four scan chains (``scan_in[41:38]``).
+3,098 are flops. Of these, 359 are on ``clk_ring`` and take a chain of their
+own (``scan_in[38]``), and the 2,739 on ``clk_core`` take four chains of at
+most 800 (``scan_in[42:39]``), so the top has five chains.
 
 Tile splitter
 ~~~~~~~~~~~~~

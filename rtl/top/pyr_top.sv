@@ -50,9 +50,9 @@ module pyr_top (
   input  logic        test_mode,
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [41:0] scan_in,
+  input  logic [42:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [41:0] scan_out
+  output logic [42:0] scan_out
 );
 
   logic          core_reset_sync_n;
@@ -318,7 +318,7 @@ module pyr_top (
   );
 
   // the top's own chains are stitched after synthesis
-  assign scan_out[41:38] = 4'd0;
+  assign scan_out[42:38] = 5'd0;
 
   // status to the ring
   pyr_status_sampler u_status_sampler (
