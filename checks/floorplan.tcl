@@ -8,75 +8,11 @@ if {[info exists ::env(LEVELS)]} {
     }
   }
 }
-set passed 0
-set failed 0
 
-proc report {target pass figure} {
-  global level passed failed
-  if {$pass} {
-    incr passed
-    puts "PASS $level $target: [string trim $figure]"
-  } else {
-    incr failed
-    puts "FAIL $level $target: [string trim $figure]"
-  }
-}
-
-# a target whose body can't run is a failure
-proc check {target body} {
-  if {[catch {uplevel #0 $body} outcome]} {
-    set outcome [list 0 "cannot be evaluated, [lindex [split $outcome \n] 0]"]
-  }
-  report $target {*}$outcome
-}
-
-# settings and targets, each read into an interpreter of its own
-proc read_values {path} {
-  set reader [interp create -safe]
-  set file [open $path]
-  set text [read $file]
-  close $file
-  $reader eval $text
-  return $reader
-}
-proc setting {name} {
-  global settings
-  return [$settings eval [list set $name]]
-}
-proc target {name} {
-  global targets
-  return [$targets eval [list set $name]]
-}
-
-proc um {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
-}
-
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc load_block {path} {
-  global dbu
-  if {![file exists $path]} {
-    error "$path is missing"
-  }
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  set block [[$db getChip] getBlock]
-  set dbu [$block getDbUnitsPerMicron]
-  return [list $db $block]
-}
+source [file join [file dirname [info script]] common.tcl]
 
 # cells and macros over the core outside the partitions
 # taps and fill are left out because the outline was sized without them
-set physical_cells {TAPCELL* FILLER* DECAP*}
 proc utilization {block} {
   global physical_cells
   set partitions [setting partition_modules]
@@ -93,38 +29,6 @@ proc utilization {block} {
     }
   }
   return [expr {100.0 * $used / $free}]
-}
-
-# the die edge a port sits on, and its place along that edge
-proc pin_place {bterm} {
-  global die
-  set sides {}
-  set along {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box xMax] >= [$die xMax]} {
-        lappend sides east
-        lappend along [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-      } elseif {[$box xMin] <= [$die xMin]} {
-        lappend sides west
-        lappend along [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-      } elseif {[$box yMax] >= [$die yMax]} {
-        lappend sides north
-        lappend along [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      } elseif {[$box yMin] <= [$die yMin]} {
-        lappend sides south
-        lappend along [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      } else {
-        lappend sides inside
-        lappend along 0.0
-      }
-    }
-  }
-  set sides [lsort -unique $sides]
-  if {[llength $sides] != 1} {
-    return [list [expr {[llength $sides] ? "several" : "unplaced"}] 0.0]
-  }
-  return [list $sides [lindex $along 0]]
 }
 
 # scan stops behind a net, through buffers and inverters
@@ -161,13 +65,6 @@ proc scan_stops {start} {
     }
   }
   return $stops
-}
-
-proc bus_index {name} {
-  if {[regexp {\[([0-9]+)\]$} $name -> index]} {
-    return $index
-  }
-  return 0
 }
 
 foreach level $levels {
@@ -441,30 +338,7 @@ foreach level $levels {
 
   if {[llength [target pin_order]]} {
     check pin_order {
-      set faults {}
-      set spans {}
-      foreach {edge groups} [target pin_order] {
-        set previous ""
-        foreach group $groups {
-          set places {}
-          foreach bterm $signal_ports {
-            if {[string match $group [$bterm getName]]} {
-              lappend places [lindex [pin_place $bterm] 1]
-            }
-          }
-          if {![llength $places]} {
-            lappend faults "$group matches no pin"
-            continue
-          }
-          set places [lsort -real $places]
-          lappend spans [format "%s %.1f to %.1f" $group [lindex $places 0] [lindex $places end]]
-          if {$previous ne "" && [lindex $places 0] <= $previous} {
-            lappend faults "$group starts before the group ahead of it ends"
-          }
-          set previous [lindex $places end]
-        }
-      }
-      list [expr {![llength $faults]}] "[join $spans {, }] [join $faults {, }]"
+      pin_order_result $signal_ports [target pin_order]
     }
   }
 
