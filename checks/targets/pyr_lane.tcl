@@ -27,3 +27,6 @@ set sync_first_stage {*stage1*}
 # layers
 set max_routing_layer M6
 set supply_pin_layer M6
+
+# cells
+set slvt_limit 35.0

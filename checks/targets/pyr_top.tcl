@@ -23,3 +23,9 @@ set sync_first_stage {*stage1*}
 
 # layers
 set max_routing_layer M7
+
+# cells
+set slvt_limit 35.0
+
+# channels between partitions and along the bands
+set channel_limit 12.0
