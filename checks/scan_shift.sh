@@ -2,15 +2,24 @@
 set -u
 cd "$(dirname "$0")/.."
 out=build/scan_shift
+build=${BUILD_DIR:-build}
+stage=${STAGE:-8_final}
+levels=${LEVELS:-pyr_lane pyr_gather pyr_top}
+limit=800
 models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-levels=${LEVELS:-pyr_lane pyr_gather}
 mkdir -p "$out"
 
-# empty model of a macro from its abstract, since no chain passes through one
+# chains that cross the top to a partition, as instance, first chain and count
+declare -A partitions=(
+  [pyr_top]="g_lane[0].u_lane 0 8 g_lane[1].u_lane 8 8 g_lane[2].u_lane 16 8 g_lane[3].u_lane 24 8 u_gather 32 6"
+)
+
+# empty model of a macro or partition from its abstract
+# a partition passes its chains straight through, so that the top's wiring of them is measured without their flops
 macro_stub() {
   local macro=$1
   local lef
-  for lef in "$FLOW_HOME/platforms/asap7/lef/$macro.lef" "build/$macro/views/$macro.lef"; do
+  for lef in "$FLOW_HOME/platforms/asap7/lef/$macro.lef" "$build/$macro/views/$macro.lef"; do
     [ -f "$lef" ] && break
   done
   [ -f "$lef" ] || return 1
@@ -37,22 +46,47 @@ macro_stub() {
         range = width[name] > 0 ? "[" width[name] - 1 ":0] " : ""
         print "  " direction[name] " " range name ";"
       }
+      if (width["scan_in"] > 0 && width["scan_in"] == width["scan_out"]) {
+        print "  assign scan_out = scan_in;"
+        print "  always @(scan_shift_tb.probe) if (|scan_in) $display(\"pin %m %b\", scan_in);"
+      }
       print "endmodule"
     }' "$lef"
 }
 
-# netlist of the placed level, every threshold flavour read through the kit's RVT models
+# netlist of the level, every threshold flavour read through the kit's RVT models
 prepare() {
   local level=$1
-  cat > "$out/$level.tcl" <<EOF
-read_db build/$level/5_place.odb
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$level.placed.v
-EOF
-  openroad -no_init -no_splash -threads 2 -exit "$out/$level.tcl" > "$out/$level.openroad.log" 2>&1 || return 1
+  local source=$build/$level/8_final.v
+  input=$source
+  if [ "$stage" != 8_final ]; then
+    input=$build/$level/$stage.odb
+    source=$out/$level.$stage.v
+  fi
+  if [ ! -f "$input" ]; then
+    echo "FAIL $level: $input is missing"
+    return 1
+  fi
+  if [ "$stage" != 8_final ]; then
+    printf 'read_db %s\nwrite_verilog %s\n' "$input" "$source" > "$out/$level.tcl"
+    if ! openroad -no_init -no_splash -threads 2 -exit "$out/$level.tcl" > "$out/$level.openroad.log" 2>&1; then
+      echo "FAIL $level: no netlist could be written from $input (log: $out/$level.openroad.log)"
+      return 1
+    fi
+  fi
 
+  local report=$build/$level/reports/scan_chains.txt
+  if [ ! -f "$report" ]; then
+    echo "FAIL $level: the stitching report $report is missing"
+    return 1
+  fi
+  cp "$report" "$out/$level.scan_chains.txt"
+
+  # taps and fill have no ports and go
   # a buffer and its net may share a name, which Verilog forbids, so instances get a suffix
-  sed -E -e 's/^( [A-Za-z0-9_]+ )(\\[^ ]+|[A-Za-z_][A-Za-z0-9_$]*)( +\()/\1\2_cell\3/' \
-    -e 's/^( [A-Za-z0-9]+)_ASAP7_75t_(L|SL) /\1_ASAP7_75t_R /' "$out/$level.placed.v" > "$out/$level.v" || return 1
+  sed -E -e '/^ [A-Za-z0-9_]+ [^ ]+ +\(\);$/d' \
+    -e 's/^( [A-Za-z0-9_]+ )(\\[^ ]+|[A-Za-z_][A-Za-z0-9_$]*)( +\()/\1\2_cell\3/' \
+    -e 's/^( [A-Za-z0-9]+)_ASAP7_75t_(L|SL) /\1_ASAP7_75t_R /' "$source" > "$out/$level.v" || return 1
 
   local macro
   : > "$out/$level.macros.v"
@@ -62,6 +96,18 @@ EOF
       return 1
     fi
   done
+
+  local msb
+  msb=$(sed -nE 's/^ input \[([0-9]+):0\] scan_in;$/\1/p' "$out/$level.v")
+  if [ -n "$msb" ]; then
+    chains=$((msb + 1))
+  elif grep -q '^ input scan_in;$' "$out/$level.v"; then
+    chains=1
+  else
+    echo "FAIL $level: the netlist has no scan_in port"
+    return 1
+  fi
+  flops=$(grep -cE '^ (DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_R ' "$out/$level.v")
 }
 
 # compile and shift one netlist, leaving the bench's lines in $out/<tag>.txt
@@ -69,84 +115,118 @@ simulate() {
   local level=$1
   local netlist=$2
   local tag=$3
-  local chains flops msb
+  local defines=(-DLEVEL="$level")
+  grep -q '^ input clk_ring;$' "$netlist" && defines+=(-DRING_CLOCK)
   rm -f "$out/$tag.txt" "$out/$tag.vvp"
-  msb=$(sed -nE 's/^ input \[([0-9]+):0\] scan_in;$/\1/p' "$netlist")
-  if [ -n "$msb" ]; then
-    chains=$((msb + 1))
-  elif grep -q '^ input scan_in;$' "$netlist"; then
-    chains=1
-  else
-    echo "FAIL $level: the netlist has no scan_in port"
-    return 1
-  fi
-  flops=$(grep -cE '^ (DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_R ' "$netlist")
-
-  if ! iverilog -g2012 -DLEVEL="$level" -Pscan_shift_tb.CHAINS="$chains" -Pscan_shift_tb.FLOPS="$flops" \
-      -o "$out/$tag.vvp" checks/scan_shift_tb.sv "$models"/asap7sc7p5t_*.v "$out/$level.macros.v" "$netlist" \
+  if ! iverilog -g2012 "${defines[@]}" -Pscan_shift_tb.CHAINS="$chains" -o "$out/$tag.vvp" \
+      checks/scan_shift_tb.sv "$models"/asap7sc7p5t_*.v "$out/$level.macros.v" "$netlist" \
       > "$out/$tag.compile.log" 2>&1; then
     tail -20 "$out/$tag.compile.log"
     echo "FAIL $level: $tag does not compile"
     return 1
   fi
   vvp -n "$out/$tag.vvp" > "$out/$tag.txt" 2>&1
-  local status=$?
-  grep -E '^(PASS|FAIL)|passed, ' "$out/$tag.txt" | sed "s/^/$tag: /"
-  [ "$status" = 0 ] && grep -qE "^$((chains + 1)) passed, 0 failed$" "$out/$tag.txt"
+}
+
+# every chain against its clock, the stitching report and the limit
+judge() {
+  local level=$1
+  local measured=$2
+  local report=$3
+  local chain_limit=$4
+  local partition_map=$5
+  awk -v level="$level" -v netlist="$input" -v chains="$chains" -v flops="$flops" \
+    -v partitions="$partition_map" -v limit="$chain_limit" -v report="$report" \
+    -f checks/scan_shift.awk "$report" "$measured"
+}
+
+# a bad input must fail for the expected reason
+expect_fail() {
+  local level=$1
+  local what=$2
+  local reason=$3
+  local output=$4
+  local status=$5
+  grep '^FAIL' "$output" | grep -v 'faults in the scan shift$' | head -4 | sed "s/^/  /"
+  if [ "$status" != 0 ] && grep -q "^FAIL .*$reason" "$output"; then
+    echo "PASS $level: $what fails"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $level: $what does not fail for \"$reason\""
+    failed=$((failed + 1))
+  fi
 }
 
 passed=0
 failed=0
+begin=$SECONDS
 for level in $levels; do
-  if [ ! -f "build/$level/5_place.odb" ]; then
-    echo "FAIL $level: build/$level/5_place.odb is missing"
-    failed=$((failed + 1))
-    continue
-  fi
+  start=$SECONDS
   if ! prepare "$level"; then
-    echo "FAIL $level: the netlist could not be written (log: $out/$level.openroad.log)"
     failed=$((failed + 1))
     continue
   fi
+  map=${partitions[$level]:-}
 
-  # a copy with the SI of the middle scan flop tied to scan_en must fail
+  # a copy with the SI of the middle scan flop tied to scan_en
   middle=$(( $(grep -c '^    \.SI(' "$out/$level.v") / 2 ))
   awk -v target="$middle" '/^    \.SI\(/ && ++count == target { sub(/\.SI\([^)]*\)/, ".SI(scan_en)") } { print }' \
     "$out/$level.v" > "$out/$level.broken.v"
 
-  simulate "$level" "$out/$level.v" "$level" > "$out/$level.result" &
+  simulate "$level" "$out/$level.v" "$level" &
   original=$!
-  simulate "$level" "$out/$level.broken.v" "$level.broken" > "$out/$level.broken.result" &
+  simulate "$level" "$out/$level.broken.v" "$level.broken" &
   broken=$!
-
   wait $original
   original_status=$?
-  cat "$out/$level.result"
-  if [ "$original_status" = 0 ]; then
-    echo "PASS $level: every chain shifts"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $level: scan shift"
-    failed=$((failed + 1))
-  fi
-
   wait $broken
   broken_status=$?
-  cat "$out/$level.broken.result"
+
+  if [ "$original_status" != 0 ]; then
+    echo "FAIL $level: the simulation did not run (log: $out/$level.txt)"
+    failed=$((failed + 1))
+  else
+    judge "$level" "$out/$level.txt" "$out/$level.scan_chains.txt" "$limit" "$map" > "$out/$level.summary"
+    status=$?
+    cat "$out/$level.summary"
+    if [ "$status" = 0 ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+
+    # the same shift judged against a wrong report, a wrong pin map and a lower limit
+    awk 'NR == 1 { $4 = $4 + 1 } { print }' "$out/$level.scan_chains.txt" > "$out/$level.wrong_length.txt"
+    judge "$level" "$out/$level.txt" "$out/$level.wrong_length.txt" "$limit" "$map" > "$out/$level.wrong_length.summary"
+    expect_fail "$level" "a stitching report with one length changed" "stitched with" "$out/$level.wrong_length.summary" $?
+
+    awk 'NR == 1 { $3 = $3 == "clk_ring" ? "clk_core" : "clk_ring" } { print }' "$out/$level.scan_chains.txt" > "$out/$level.wrong_clock.txt"
+    judge "$level" "$out/$level.txt" "$out/$level.wrong_clock.txt" "$limit" "$map" > "$out/$level.wrong_clock.summary"
+    expect_fail "$level" "a stitching report with one clock changed" "stitched on" "$out/$level.wrong_clock.summary" $?
+
+    if [ -n "$map" ]; then
+      swapped=$(echo "$map" | awk '{ first = $1; $1 = $4; $4 = first; print }')
+      judge "$level" "$out/$level.txt" "$out/$level.scan_chains.txt" "$limit" "$swapped" > "$out/$level.wrong_pins.summary"
+      expect_fail "$level" "a pin map with two partitions swapped" "reaches" "$out/$level.wrong_pins.summary" $?
+    fi
+
+    longest=$(sed -nE 's/.*, longest ([0-9]+) of at most.*/\1/p' "$out/$level.summary")
+    judge "$level" "$out/$level.txt" "$out/$level.scan_chains.txt" $((longest - 1)) "$map" > "$out/$level.short.summary"
+    expect_fail "$level" "a limit one below the longest chain" "over the limit" "$out/$level.short.summary" $?
+  fi
+
   if cmp -s "$out/$level.v" "$out/$level.broken.v"; then
     echo "FAIL $level: the broken copy could not be made"
     failed=$((failed + 1))
-  elif [ "$broken_status" = 0 ]; then
-    echo "FAIL $level: the copy with a broken chain passes"
+  elif [ "$broken_status" != 0 ]; then
+    echo "FAIL $level: the broken copy did not run (log: $out/$level.broken.txt)"
     failed=$((failed + 1))
-  elif grep -q '^FAIL chain' "$out/$level.broken.txt" 2> /dev/null; then
-    echo "PASS $level: the copy with a broken chain fails"
-    passed=$((passed + 1))
   else
-    echo "FAIL $level: the copy with a broken chain did not run"
-    failed=$((failed + 1))
+    judge "$level" "$out/$level.broken.txt" "$out/$level.scan_chains.txt" "$limit" "$map" > "$out/$level.broken.summary"
+    expect_fail "$level" "the copy with the SI of flop $middle tied to scan_en" "broken" "$out/$level.broken.summary" $?
   fi
+  echo "$level took $((SECONDS - start)) s"
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - begin)) s"
 [ "$failed" = 0 ]

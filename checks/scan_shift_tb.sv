@@ -3,34 +3,58 @@
 module scan_shift_tb;
 
   parameter int CHAINS = 8;
-  parameter int FLOPS = 0;
-  parameter int LIMIT = 800;
   parameter int CYCLES = 1200;
   parameter int WINDOW = 200;
   parameter real PERIOD = 5.0;
 
   logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
   logic [CHAINS-1:0] sent [CYCLES];
   logic [CHAINS-1:0] seen [CYCLES];
   int seed = 32'h5ca9_0001;
-  int length [CHAINS];
-  int inverted [CHAINS];
   string sense [2] = '{"true", "inverted"};
-  int total = 0;
-  int passed = 0;
-  int failed = 0;
+  event probe;
+`ifdef RING_CLOCK
+  string clocks [2] = '{"clk_core", "clk_ring"};
+`else
+  string clocks [1] = '{"clk_core"};
+`endif
 
   // every other input floats, since the muxes of the scan flops pass SI alone
   `LEVEL dut (
     .clk_core(clk_core),
+`ifdef RING_CLOCK
+    .clk_ring(clk_ring),
+    .rst_ring_n(1'b0),
+`endif
     .rst_core_n(1'b0),
     .test_mode(1'b1),
     .scan_en(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // scan_out is sampled ahead of each edge, so a chain of n flops returns each bit n samples later
+  task automatic shift(string clock);
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = $random(seed) >>> 11;
+      end
+      sent[cycle] = scan_in;
+      #(PERIOD / 2);
+      seen[cycle] = scan_out;
+      if (clock == "clk_ring") begin
+        clk_ring = 1'b1;
+      end else begin
+        clk_core = 1'b1;
+      end
+      #(PERIOD / 2);
+      clk_core = 1'b0;
+      clk_ring = 1'b0;
+    end
+  endtask
 
   function automatic bit aligned(int chain, int delay, int polarity);
     for (int cycle = delay; cycle < CYCLES; cycle++) begin
@@ -41,56 +65,44 @@ module scan_shift_tb;
     return 1;
   endfunction
 
-  initial begin
-    // shift a pseudo-random stream into every chain at once
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = $random(seed) >>> 11;
-      end
-      sent[cycle] = scan_in;
-      #(PERIOD / 2) clk_core = 1'b1;
-      #(PERIOD / 2) clk_core = 1'b0;
-      seen[cycle] = scan_out;
-    end
-
-    // a chain of n flops returns each bit n - 1 samples later
+  function automatic void measure(string clock);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      length[chain] = 0;
-      for (int delay = 0; delay <= CYCLES - WINDOW && length[chain] == 0; delay++) begin
-        for (int polarity = 0; polarity < 2 && length[chain] == 0; polarity++) begin
+      int length = -1;
+      int inverted = 0;
+      for (int delay = 0; delay <= CYCLES - WINDOW && length < 0; delay++) begin
+        for (int polarity = 0; polarity < 2 && length < 0; polarity++) begin
           if (aligned(chain, delay, polarity)) begin
-            length[chain] = delay + 1;
-            inverted[chain] = polarity;
+            length = delay;
+            inverted = polarity;
           end
         end
       end
-
-      if (length[chain] == 0) begin
-        $display("FAIL chain %0d: scan_out[%0d] never returns the scan_in[%0d] stream within %0d flops", chain, chain, chain, CYCLES - WINDOW + 1);
-        failed++;
-      end else if (length[chain] > LIMIT) begin
-        $display("FAIL chain %0d: %0d flops, over the limit of %0d", chain, length[chain], LIMIT);
-        failed++;
-      end else if (inverted[chain] != length[chain] % 2) begin
-        $display("FAIL chain %0d: %0d flops but the stream returns %s", chain, length[chain], sense[inverted[chain]]);
-        failed++;
+      if (length < 0) begin
+        $display("shift %s %0d none", clock, chain);
       end else begin
-        $display("PASS chain %0d: %0d flops, %s", chain, length[chain], sense[inverted[chain]]);
-        passed++;
+        $display("shift %s %0d %0d %s", clock, chain, length, sense[inverted]);
       end
-      total += length[chain];
+    end
+  endfunction
+
+  initial begin
+    // each clock alone, so that a chain that mixes clocks shifts on neither
+    foreach (clocks[index]) begin
+      shift(clocks[index]);
+      measure(clocks[index]);
     end
 
-    // the chains together hold every flop of the level
-    if (total == FLOPS) begin
-      $display("PASS total: %0d flops on %0d chains, %0d in the netlist", total, CHAINS, FLOPS);
-      passed++;
-    end else begin
-      $display("FAIL total: %0d flops on %0d chains, %0d in the netlist", total, CHAINS, FLOPS);
-      failed++;
+    // a walking one names the partition pin, if any, that each scan input reaches
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      scan_in = '0;
+      scan_in[chain] = 1'b1;
+      #1;
+      $display("probe %0d", chain);
+      ->probe;
+      #1;
     end
 
-    $display("%0d passed, %0d failed", passed, failed);
+    $display("done");
     $finish;
   end
 
