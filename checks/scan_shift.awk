@@ -1,6 +1,7 @@
 BEGIN {
   count = split(partitions, field)
   for (i = 1; i + 2 <= count; i += 3) {
+    pin_count[field[i]] = field[i + 2]
     for (pin = 0; pin < field[i + 2]; pin++) {
       partition_pin[field[i + 1] + pin] = field[i] " " pin
       partition_of[field[i + 1] + pin] = field[i]
@@ -35,6 +36,7 @@ $1 == "pin" {
   instance = $2
   sub(/^scan_shift_tb\.dut\./, "", instance)
   sub(/_cell$/, "", instance)
+  width[instance] = length($3)
   for (pin = 0; pin < length($3); pin++) {
     if (substr($3, length($3) - pin, 1) == "1") {
       name = probing in reached ? reached[probing] ", " instance " " pin : instance " " pin
@@ -102,6 +104,13 @@ END {
     result[chain] = reason == "" ? "pass" : reason
     if (reason != "") {
       fail("chain " chain ": " reason)
+    }
+  }
+  for (instance in pin_count) {
+    if (!(instance in width)) {
+      fail(instance " has no scan pin that a chain of the top reaches")
+    } else if (width[instance] != pin_count[instance]) {
+      fail(instance " has " width[instance] " scan inputs, not " pin_count[instance])
     }
   }
   for (chain in stitched) {
