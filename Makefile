@@ -6,24 +6,36 @@ OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q
 export QT_QPA_PLATFORM := offscreen
 
-include $(foreach level,pyr_lane pyr_gather pyr_top,flow/$(level)/settings.mk)
+include $(foreach level,pyr_lane pyr_gather pyr_top,flow/$(level)/settings.mk flow/$(level)/backend.mk)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
 
 COMMON := flow/scripts/platform.tcl flow/scripts/setup.tcl
 SETTINGS = flow/$*/settings.tcl flow/$*/settings.mk
+BACKEND = flow/scripts/backend.tcl flow/$*/backend.tcl flow/$*/backend.mk
 
 stamp = mkdir -p build/$*/logs build/$*/reports build/$*/views && sha256sum $(1) > $@.files && { cat $@.files; echo "$(2)"; } | sha256sum > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+run2 = LEVEL=$(1) THREADS=$($(1)_THREADS) $(OPENROAD) flow/scripts/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
 run = LEVEL=$(1) THREADS=$(THREADS) $(4) $(OPENROAD) flow/scripts/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
 
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place views ci check-faults check clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final views ci check-faults check signoff clean FORCE
 
 synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/2_floorplan.odb)
 scan: $(foreach level,$(LEVELS),build/$(level)/3_scan.odb)
 pdn: $(foreach level,$(LEVELS),build/$(level)/4_pdn.odb)
 place: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
+cts: $(foreach level,$(LEVELS),build/$(level)/6_cts.odb)
+grt: $(foreach level,$(LEVELS),build/$(level)/7_grt.odb)
+route: $(foreach level,$(LEVELS),build/$(level)/7_route.odb)
+final: $(foreach level,$(LEVELS),build/$(level)/8_final.gds)
 views: $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef)
 ci: build/pyr_lane/5_place.odb check-faults
 
@@ -34,11 +46,18 @@ check-faults: build/pyr_lane/5_place.odb
 check:
 	bash checks/ci.sh
 
+signoff:
+	bash checks/signoff.sh
+
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-synth: build/$(level)/1_synth.v))
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-floorplan: build/$(level)/2_floorplan.odb))
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-scan: build/$(level)/3_scan.odb))
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-pdn: build/$(level)/4_pdn.odb))
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-place: build/$(level)/5_place.odb))
+$(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-cts: build/$(level)/6_cts.odb))
+$(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-grt: build/$(level)/7_grt.odb))
+$(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-route: build/$(level)/7_route.odb))
+$(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-final: build/$(level)/8_final.gds))
 $(foreach level,$(PARTITIONS),$(eval $(level)-views: build/$(level)/views/$(level).lef))
 
 build/%/1_synth.hash: FORCE
@@ -71,14 +90,46 @@ build/%/5_place.hash: FORCE | build/%/4_pdn.odb
 build/%/5_place.odb: build/%/5_place.hash
 	$(call run,$*,place,5_place)
 
-build/%/views/views.hash: FORCE | build/%/5_place.odb
-	@$(call stamp,build/$*/5_place.odb constraints/$*.sdc flow/scripts/views.tcl $(COMMON) $(SETTINGS),$(THREADS))
+# after placement each level runs at its own pinned thread count
+build/%/6_cts.hash: FORCE | build/%/5_place.odb
+	@$(call stamp,build/$*/5_place.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/cts.tcl flow/scripts/checks.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+
+build/%/6_cts.odb: build/%/6_cts.hash
+	$(call run2,$*,cts,6_cts)
+
+build/%/7_grt.hash: FORCE | build/%/6_cts.odb
+	@$(call stamp,build/$*/6_cts.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/grt.tcl flow/scripts/checks.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+
+build/%/7_grt.odb: build/%/7_grt.hash
+	$(call run2,$*,grt,7_grt)
+
+build/%/7_route.hash: FORCE | build/%/7_grt.odb
+	@$(call stamp,build/$*/7_grt.odb build/$*/7_grt.guide $($*_VIEWS) flow/scripts/route.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+
+build/%/7_route.odb: build/%/7_route.hash
+	$(call run2,$*,route,7_route)
+
+build/%/8_final.hash: FORCE | build/%/7_route.odb
+	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+
+build/%/8_final.odb build/%/8_final.def build/%/8_final.v: build/%/8_final.hash
+	$(call run2,$*,final,8_final)
+
+build/%/8_final.gds: build/%/8_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output build/$*/klayout.lyt --reference-dir build/$* --lef-files $(KIT_LEFS) $($*_LEFS) > build/$*/logs/8_gds.log 2>&1
+	$(PYTHON_EXE) flow/scripts/gds.py build/$*/klayout.lyt $< $* $@ $(KIT_GDS) $($*_GDS) --empty 'fake.*' >> build/$*/logs/8_gds.log 2>&1 \
+	  || { tail -20 build/$*/logs/8_gds.log; exit 1; }
+
+VIEW_STAGE ?= 8_final
+build/%/views/views.hash: FORCE | build/%/$(VIEW_STAGE).odb
+	@$(call stamp,build/$*/$(VIEW_STAGE).odb constraints/$*.sdc flow/scripts/views.tcl $(COMMON) $(SETTINGS),$(VIEW_STAGE))
 
 define views_rule
 build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_typical.lib build/$(1)/views/$(1)_fast.lib &: build/$(1)/views/views.hash
-	$$(call run,$(1),views,views_slow,CORNERS=slow)
-	$$(call run,$(1),views,views_typical,CORNERS=typical)
-	$$(call run,$(1),views,views_fast,CORNERS=fast)
+	$$(call run,$(1),views,views_slow,CORNERS=slow VIEW_STAGE=$(VIEW_STAGE))
+	$$(call run,$(1),views,views_typical,CORNERS=typical VIEW_STAGE=$(VIEW_STAGE))
+	$$(call run,$(1),views,views_fast,CORNERS=fast VIEW_STAGE=$(VIEW_STAGE))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call views_rule,$(level))))
 

@@ -31,6 +31,10 @@ if {$mode in {func bist}} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# clock edges
+# the tree is built to this slew at the slow corner, so that the typical corner keeps to 60 ps
+set_max_transition -clock_path 80.0 [all_clocks]
+
 # port electricals
 if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

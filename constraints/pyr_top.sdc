@@ -57,6 +57,10 @@ set resets [get_ports {rst_core_n rst_ring_n}]
 # each reset pin reaches its synchronizer within one core period
 set_max_delay 888.9 -ignore_clock_latency -from $resets
 
+# clock edges
+# the tree is built to this slew at the slow corner, so that the typical corner keeps to 60 ps
+set_max_transition -clock_path 80.0 [all_clocks]
+
 # port electricals
 if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -37,7 +37,7 @@ set scan_domain_ports {}
 # power grid, rails on M1 and M2 and straps up to the supply pins
 set supply_pin_layer M6
 set pdn_straps {
-  {M5 0.12 0.072 5.4 0.3}
+  {M5 0.12 0.072 2.7 0.3}
   {M6 0.288 0.096 5.4 0.513}
 }
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}

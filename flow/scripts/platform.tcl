@@ -50,3 +50,4 @@ set tree_buffer BUFx4f_ASAP7_75t_$primary_vt
 set tree_fanout 48
 set tree_leaf 24
 set tree_branch 8
+

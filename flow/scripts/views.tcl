@@ -1,12 +1,24 @@
 source flow/scripts/setup.tcl
-load_design $out_dir/5_place.odb
+set stage 8_final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
+load_design $out_dir/$stage.odb
 set corner [lindex $corners 0]
 
-# the model counts no port driver into its arcs
+# the model counts no port driver into its arcs, and the built tree sets the port budgets
 set ::timing_view 1
+set ::clock_tree_built [expr {$stage ne "5_place"}]
 read_constraints
 set_parasitics
-estimate_parasitics -placement
+if {[file exists $out_dir/$stage.spef]} {
+  read_spef $out_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 write_timing_model -library_name ${top_module}_$corner $out_dir/views/${top_module}_$corner.lib
 if {$corner eq "slow"} {

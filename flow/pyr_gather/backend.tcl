@@ -1,0 +1,1 @@
+# settings of the stages after placement

@@ -1,0 +1,30 @@
+# settings of the stages after placement, which each level's backend.tcl may change
+# clock tree, in the first flavour
+set cts_root_buffer BUFx24_ASAP7_75t_$primary_vt
+set cts_buffers [list BUFx12_ASAP7_75t_$primary_vt]
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_extra_args {}
+
+# margins of the timing repairs, in ps
+set hold_margin 10.0
+set cts_setup_margin 15.0
+set grt_setup_margin 10.0
+
+# global-route capacity kept back on each layer for the detailed router
+set grt_adjustment 0.2
+
+# fill, decoupling first
+set fill_cells {}
+foreach size {10 6 4 2 1} {
+  lappend fill_cells DECAPx${size}_ASAP7_75t_$primary_vt
+}
+lappend fill_cells FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt
+
+# clock gates and macros are moved on the tree after it is built; a macro is clocked this
+# much ahead of the registers at the slow corner, since its inputs hold for 50 ps
+set clock_ports {clk_core}
+set cts_macro_advance 110.0
+set cts_wire_weight 0.2
+set cts_register_tolerance 40.0
+set cts_buffer_delay 25.0

@@ -1,0 +1,237 @@
+source flow/scripts/setup.tcl
+source flow/scripts/backend.tcl
+source flow/$level/backend.tcl
+source flow/scripts/checks.tcl
+load_design $out_dir/5_place.odb
+read_constraints
+set_parasitics
+set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
+
+# macro clock pins leave the tree builder's view, since it would put them on a
+# macro tree of their own, clocked apart from the registers they exchange data with
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [lsearch -exact $partition_modules [[$inst getMaster] getName]] >= 0} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# the project's tree: sized buffers of the first flavour, clock wires estimated on M5
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -repair_clock_nets {*}$cts_extra_args
+
+# the tree's arrival at a pin, at the slow corner
+proc arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# nets reached from a net through buffers alone, and the pins they end on
+proc buffered_tree {net} {
+  set nets {}
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock gates and macros move to the tree net whose arrival lets their branches meet the
+# registers' mean, since the tree builder clocks gated branches about 100 ps late
+set balance [open $report_dir/cts_balance.txt w]
+foreach port $clock_ports {
+  lassign [buffered_tree [[$block findBTerm $port] getNet]] nets sinks
+  set register_arrivals {}
+  set registers {}
+  set gates {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $iterm
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+      lappend register_arrivals [arrival $iterm]
+    }
+  }
+  set target [mean $register_arrivals]
+  puts $balance "$port registers [llength $register_arrivals] mean [format %.1f $target] min [format %.1f [tcl::mathfunc::min {*}$register_arrivals]] max [format %.1f [tcl::mathfunc::max {*}$register_arrivals]]"
+
+  set candidates {}
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend loads [arrival $iterm]
+      }
+    }
+    if {![llength $loads]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    } else {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    lappend candidates [list $net [tcl::mathfunc::min {*}$loads] $x $y]
+  }
+
+  set moves {}
+  foreach iterm $gates {
+    set inst [$iterm getInst]
+    lassign [buffered_tree [[$inst findITerm GCLK] getNet]] gated_nets gated_sinks
+    set gated_arrivals [lmap sink $gated_sinks {arrival $sink}]
+    lappend moves [list [list $iterm] [expr {$target - ([mean $gated_arrivals] - [arrival $iterm])}] 1]
+  }
+  foreach iterm $registers time $register_arrivals {
+    if {abs($time - $target) > $cts_register_tolerance} {
+      lappend moves [list [list $iterm] $target 0]
+    }
+  }
+  set macro_pins [dict create]
+  foreach entry $macro_clock_pins {
+    lassign $entry iterm root
+    if {$root eq [[$block findBTerm $port] getNet]} {
+      dict lappend macro_pins [[$iterm getInst] getName] $iterm
+    }
+  }
+  dict for {name iterms} $macro_pins {
+    lappend moves [list $iterms [expr {$target - $cts_macro_advance}] 1]
+  }
+
+  # a gate or a macro gets a buffer of its own beside it, so that it loads no upper net
+  set master [$db findMaster [lindex $cts_buffers 0]]
+  foreach move $moves {
+    lassign $move iterms wanted buffered
+    set iterm [lindex $iterms 0]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set goal [expr {$buffered ? $wanted - $cts_buffer_delay : $wanted}]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net time cx cy
+      set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
+      set cost [expr {abs($time - $goal) + $cts_wire_weight * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_time $time
+      }
+    }
+    set sink_net $best
+    if {$buffered} {
+      set buffer [odb::dbInst_create $block $master [$block makeNewInstName NULL clkbal]]
+      set sink_net [odb::dbNet_create $block [$block makeNewNetName NULL clkbal]]
+      $sink_net setSigType CLOCK
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $sink_net
+    }
+    foreach pin $iterms {
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+      $pin connect $sink_net
+    }
+    puts $balance "[[$iterm getInst] getName] wants [format %.1f $wanted] from [$best getName] at [format %.1f $best_time][expr {$buffered ? " through a buffer" : ""}]"
+  }
+}
+
+# buffers left without a load go
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# arrivals after the moves
+foreach port $clock_ports {
+  lassign [buffered_tree [[$block findBTerm $port] getNet]] nets sinks
+  set all {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lassign [buffered_tree [[$inst findITerm GCLK] getNet]] gated_nets gated_sinks
+      set times [lmap sink $gated_sinks {arrival $sink}]
+      puts $balance "[$inst getName] branch mean [format %.1f [mean $times]] registers [llength $times]"
+      lappend all {*}$times
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend all [arrival $iterm]
+    } else {
+      puts $balance "[$inst getName]/[[$iterm getMTerm] getName] at [format %.1f [arrival $iterm]]"
+    }
+  }
+  puts $balance "$port after: registers [llength $all] mean [format %.1f [mean $all]] min [format %.1f [tcl::mathfunc::min {*}$all]] max [format %.1f [tcl::mathfunc::max {*}$all]]"
+}
+close $balance
+
+# the built tree, with port budgets from the registers' mean arrival
+read_constraints
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin -hold_margin $hold_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations
+detailed_placement
+global_connect
+check_placement -verbose
+
+write_db $out_dir/6_cts.odb
+
+# figures at both corners with estimated wires
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/cts_hold_paths.txt
+set report [open $report_dir/cts.txt w]
+puts $report "cells [llength [$block getInsts]]"
+puts $report "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $report "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+puts $report "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+puts $report "hold_tns_ps [format %.1f [sta::total_negative_slack -min]]"
+close $report
