@@ -3,13 +3,15 @@ set -u
 cd "$(dirname "$0")/.."
 out=build/flat_timing
 source_kind=${FLAT_SOURCE:-auto}
+stage=5_place
 skip_spef=0
 while [ $# -gt 0 ]; do
   case $1 in
     --source) source_kind=${2:-}; shift 2 ;;
     --out) out=${2:-}; shift 2 ;;
+    --stage) stage=${2:-}; shift 2 ;;
     --no-spef) skip_spef=1; shift ;;
-    *) echo "usage: $0 [--source auto|signoff|flow|placed|FOLDER] [--out FOLDER] [--no-spef]"; exit 2 ;;
+    *) echo "usage: $0 [--source auto|signoff|flow|database|FOLDER] [--stage 5_place] [--out FOLDER] [--no-spef]"; exit 2 ;;
   esac
 done
 levels="pyr_lane pyr_gather pyr_top"
@@ -32,12 +34,12 @@ no_spef_banner() {
 }
 [ "$skip_spef" = 1 ] && no_spef_banner
 
-# netlist written from a copy of the placed database, physical cells left out
-placed_netlist() {
+# netlist written from a copy of a stage's database, physical cells left out
+database_netlist() {
   local level=$1
-  local folder=$out/placed
+  local folder=$out/$stage
   mkdir -p "$folder"
-  cp "build/$level/5_place.odb" "$folder/$level.odb" || return 1
+  cp "build/$level/$stage.odb" "$folder/$level.odb" || return 1
   cat > "$folder/$level.tcl" <<EOF
 read_db $folder/$level.odb
 set physical {}
@@ -83,20 +85,20 @@ for level in $levels; do
         spef[$level.$corner]=build/$level/8_final.spef
       done
       ;;
-    placed)
+    database)
       if [ "$skip_spef" != 1 ]; then
-        say "FAIL placed databases have no extracted parasitics; run with --no-spef to time them without"
+        say "FAIL a database before routing has no extracted parasitics; run with --no-spef to time it without"
         exit 1
       fi
-      if ! placed_netlist "$level"; then
-        say "FAIL no netlist could be written from build/$level/5_place.odb (log: $out/placed/$level.log)"
+      if ! database_netlist "$level"; then
+        say "FAIL no netlist could be written from build/$level/$stage.odb (log: $out/$stage/$level.log)"
         exit 1
       fi
-      netlist[$level]=$out/placed/$level.v
+      netlist[$level]=$out/$stage/$level.v
       ;;
     *)
       if [ ! -d "$kind" ]; then
-        say "FAIL source $kind is no folder and none of auto, signoff, flow or placed"
+        say "FAIL source $kind is no folder and none of auto, signoff, flow or database"
         exit 2
       fi
       netlist[$level]=$kind/$level.v
