@@ -45,11 +45,14 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set budget [expr {0.75 * $core_period}]
+# every partition port is driven by a register's output at the fast corner's clock to Q or
+# later, so inputs may count on 30 ps of hold and outputs keep that much for the next level
+set hold_budget 30.0
 set inputs [delete_from_list [all_inputs] [get_ports clk_core]]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
+set_input_delay {*}$outside -min $hold_budget $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+set_output_delay {*}$outside -min [expr {-$hold_budget}] [all_outputs]
 
 # test pins in the flow's own timing, where neither is held
 if {$mode eq "flow"} {

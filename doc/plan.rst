@@ -920,8 +920,7 @@ Module                     Copies  Content
                                    ``gy`` for one port
 ``pyr_gather_blend``       18      Booth partial products and carry-save sum
                                    of one weighted step
-``pyr_clock_gate``         14      lane input registers and interpolation
-                                   stages
+``pyr_clock_gate``         10      interpolation stages
 =========================  ======  ============================================
 
 Pipeline

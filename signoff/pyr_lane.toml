@@ -23,16 +23,16 @@ sdc = ["constraints/pyr_lane.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.6667]
-output_ns = [0.0, 0.6667]
+input_ns = [0.030, 0.6667]
+output_ns = [-0.030, 0.6667]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+input_ns = [0.030, 2.5]
+output_ns = [-0.030, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

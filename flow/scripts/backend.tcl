@@ -26,5 +26,6 @@ lappend fill_cells FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt
 set clock_ports {clk_core}
 set cts_macro_advance 110.0
 set cts_wire_weight 0.2
-set cts_register_tolerance 40.0
+# registers further than this from the mean move too, since sign-off holds port registers to 44 ps
+set cts_register_tolerance 35.0
 set cts_buffer_delay 25.0

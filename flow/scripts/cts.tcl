@@ -69,6 +69,8 @@ estimate_parasitics -placement
 # clock gates and macros move to the tree net whose arrival lets their branches meet the
 # registers' mean, since the tree builder clocks gated branches about 100 ps late
 set balance [open $report_dir/cts_balance.txt w]
+
+
 foreach port $clock_ports {
   lassign [buffered_tree [[$block findBTerm $port] getNet]] nets sinks
   set register_arrivals {}
@@ -189,23 +191,102 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
-# arrivals after the moves
-foreach port $clock_ports {
+# registers still far from the mean move to a leaf nearer it, within their own branch
+proc tree_registers {sinks} {
+  set registers {}
+  foreach iterm $sinks {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+proc leaf_candidates {nets} {
+  set candidates {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set times {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![is_clock_buffer [$iterm getInst]]} {
+        lappend times [arrival $iterm]
+      }
+    }
+    if {[llength $times]} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend candidates [list $net [mean $times] $x $y]
+    }
+  }
+  return $candidates
+}
+
+proc move_outliers {nets registers target} {
+  global cts_register_tolerance cts_wire_weight balance
+  set candidates [leaf_candidates $nets]
+  foreach iterm $registers {
+    set time [arrival $iterm]
+    if {abs($time - $target) <= $cts_register_tolerance} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net net_time cx cy
+      set cost [expr {abs($net_time - $target) + $cts_wire_weight * [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_time $net_time
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts $balance "[[$iterm getInst] getName] at [format %.1f $time] to [$best getName] at [format %.1f $best_time]"
+  }
+}
+
+proc register_arrivals {port} {
+  global block
   lassign [buffered_tree [[$block findBTerm $port] getNet]] nets sinks
-  set all {}
+  set times [lmap iterm [tree_registers $sinks] {arrival $iterm}]
   foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lassign [buffered_tree [[$inst findITerm GCLK] getNet]] gated_nets gated_sinks
-      set times [lmap sink $gated_sinks {arrival $sink}]
+      lappend times {*}[lmap sink [tree_registers $gated_sinks] {arrival $sink}]
+    }
+  }
+  return $times
+}
+
+foreach port $clock_ports {
+  set target [mean [register_arrivals $port]]
+  lassign [buffered_tree [[$block findBTerm $port] getNet]] nets sinks
+  move_outliers $nets [tree_registers $sinks] $target
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lassign [buffered_tree [[$inst findITerm GCLK] getNet]] gated_nets gated_sinks
+      move_outliers $gated_nets [tree_registers $gated_sinks] $target
+    }
+  }
+}
+estimate_parasitics -placement
+
+# arrivals after the moves
+foreach port $clock_ports {
+  lassign [buffered_tree [[$block findBTerm $port] getNet]] nets sinks
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lassign [buffered_tree [[$inst findITerm GCLK] getNet]] gated_nets gated_sinks
+      set times [lmap sink [tree_registers $gated_sinks] {arrival $sink}]
       puts $balance "[$inst getName] branch mean [format %.1f [mean $times]] registers [llength $times]"
-      lappend all {*}$times
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend all [arrival $iterm]
-    } else {
+    } elseif {[[$inst getMaster] isBlock]} {
       puts $balance "[$inst getName]/[[$iterm getMTerm] getName] at [format %.1f [arrival $iterm]]"
     }
   }
+  set all [register_arrivals $port]
   puts $balance "$port after: registers [llength $all] mean [format %.1f [mean $all]] min [format %.1f [tcl::mathfunc::min {*}$all]] max [format %.1f [tcl::mathfunc::max {*}$all]]"
 }
 close $balance
@@ -216,7 +297,7 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -hold_margin $hold_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 global_connect
 check_placement -verbose

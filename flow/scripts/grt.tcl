@@ -28,7 +28,7 @@ repair_design
 route_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -hold_margin $hold_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations -max_buffer_percent 40
 route_incremental
 check_placement -verbose
 global_connect

@@ -71,7 +71,6 @@ module pyr_gather (
   logic [1:0][3:0]      lane_expected;
 
   logic [3:0][1:0]      hit;
-  logic [3:0]           lane_clock;
   logic [3:0][1:0]      lane_status;
   logic [3:0][7:0]      lane_tile;
   logic [3:0][227:0]    lane_data;
@@ -147,16 +146,15 @@ module pyr_gather (
   end
 
   // lane input register
+  // it loads on every edge, since a clock gate here would take its enable straight from
+  // the partition pin and its early clock leaves no time for that; the response reads it
+  // only in the cycle after a valid beat
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    pyr_clock_gate u_gate (
-      .clk(clk_core), .enable(lane_rsp_valid[lane]), .scan_en(scan_en), .clk_gated(lane_clock[lane])
-    );
-
     logic [1:0]   status;
     logic [7:0]   tile;
     logic [227:0] data;
 
-    always_ff @(posedge lane_clock[lane]) begin
+    always_ff @(posedge clk_core) begin
       status <= lane_rsp_status[2*lane +: 2];
       tile <= lane_rsp_tile[8*lane +: 8];
       for (int bank = 0; bank < 4; bank++) begin
