@@ -37,6 +37,9 @@ module pyr_tb;
   logic ring_out_valid;
   logic [15:0] ring_out_data;
 
+  // test pins
+  logic test_mode = 1'b0;
+
   pyr_top dut (
     .clk_core         (clk_core),
     .clk_ring         (clk_ring),
@@ -79,7 +82,7 @@ module pyr_tb;
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_en          (1'b0),
     .scan_in          ('0),
     .scan_out         ()

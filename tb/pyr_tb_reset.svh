@@ -3,10 +3,20 @@
   // Edge 1 is the first edge that samples a pin change. Ports take nothing from core edge 5 after the
   // fall to edge 4 after the rise, and ring beats sampled from ring edge 2 after the fall to edge 2
   // after the rise are lost.
-  localparam int CORE_RESET_ENTRY = 3;
-  localparam int CORE_RESET_EXIT = 4;
-  localparam int RING_RESET_ENTRY = 0;
-  localparam int RING_RESET_EXIT = 2;
+  int core_reset_entry = 3;
+  int core_reset_exit = 4;
+  int ring_reset_entry = 0;
+  int ring_reset_exit = 2;
+
+  // Test mode bypasses the synchronizers, so every event of either reset comes two edges earlier. The
+  // pin changes only while both resets are high, when both paths agree.
+  function automatic void set_test_mode(bit value);
+    test_mode = value;
+    core_reset_entry = value ? 1 : 3;
+    core_reset_exit = value ? 2 : 4;
+    ring_reset_entry = value ? -2 : 0;
+    ring_reset_exit = value ? 0 : 2;
+  endfunction
 
   // minimum lengths, 4 ring + 6 core periods and 5 ring + 5 core periods
   int core_reset_min = 52;
@@ -25,12 +35,12 @@
 
   // no port may take a transfer on these edges
   function automatic bit core_blocked(int edge_number);
-    return edge_number > core_low_edge + CORE_RESET_ENTRY && edge_number < core_high_edge + CORE_RESET_EXIT;
+    return edge_number > core_low_edge + core_reset_entry && edge_number < core_high_edge + core_reset_exit;
   endfunction
 
   // a transfer taken on these edges is cleared by the reset
   function automatic bit core_lost(int edge_number);
-    return edge_number >= core_low_edge && edge_number < core_high_edge + CORE_RESET_EXIT;
+    return edge_number >= core_low_edge && edge_number < core_high_edge + core_reset_exit;
   endfunction
 
   function automatic void core_reset_step();
@@ -49,7 +59,7 @@
   endfunction
 
   function automatic bit ring_blocked(int edge_number);
-    return edge_number > ring_low_edge + RING_RESET_ENTRY && edge_number < ring_high_edge + RING_RESET_EXIT;
+    return edge_number > ring_low_edge + ring_reset_entry && edge_number < ring_high_edge + ring_reset_exit;
   endfunction
 
   function automatic void ring_reset_step();
@@ -109,8 +119,8 @@
         core_high_edge = cycle + 1;
       end
     join
-    wait (cycle >= core_high_edge + CORE_RESET_EXIT);
-    wait (ring_cycle >= ring_high_edge + RING_RESET_EXIT);
+    wait (cycle >= core_high_edge + core_reset_exit);
+    wait (ring_cycle >= ring_high_edge + ring_reset_exit);
     @(core_step_done);
     checking = 1'b1;
   endtask

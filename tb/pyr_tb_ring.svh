@@ -161,10 +161,10 @@
     end
   endfunction
 
-  // a ring reset loses the beats sampled from edge 2 on, and their frames
+  // a ring reset loses the beats sampled from edge 2 on (edge 0 in test mode), and their frames
   function automatic void ring_reset(int edge_number);
     for (int index = ring_expect.size() - 1; index >= 0; index--)
-      if (ring_expect[index].out_edge > edge_number + 1) begin
+      if (ring_expect[index].out_edge > edge_number + ring_reset_entry + 1) begin
         ring_frame_lost(ring_expect[index].id);
         ring_expect.delete(index);
       end

@@ -185,7 +185,7 @@
     first_beat_after_reset = -1;
     window = int'(14.0 * ring_period_ns / core_period_ns) + 2;
     for (int lane = 0; lane < 4; lane++) begin
-      if (error_must[lane] && error_first[lane] > edge_number + CORE_RESET_ENTRY - window) begin
+      if (error_must[lane] && error_first[lane] > edge_number + core_reset_entry - window) begin
         error_must[lane] = 1'b0;
         error_may[lane] = 1'b1;
       end
@@ -193,6 +193,6 @@
       lane_beats[lane] = 0;
       lane_resident[lane] = 0;
       lane_in_bist[lane] = 1'b0;
-      add_lane_event(lane, STATE_EMPTY, 0, edge_number + CORE_RESET_ENTRY, edge_number + CORE_RESET_ENTRY + 1);
+      add_lane_event(lane, STATE_EMPTY, 0, edge_number + core_reset_entry, edge_number + core_reset_entry + 1);
     end
   endfunction

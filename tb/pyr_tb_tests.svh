@@ -242,7 +242,7 @@
 
     // and again after a core reset
     core_reset(core_reset_min);
-    wait_core(CORE_RESET_EXIT);
+    wait_core(core_reset_exit);
     for (int index = 0; index < 6; index++) begin
       push_request(0, 2, 0, $urandom_range(0, 7935), $urandom_range(0, 7935), 0);
       push_request(1, 2, 0, $urandom_range(0, 7935), $urandom_range(0, 7935), 0);
@@ -824,13 +824,13 @@
   endtask
 
   task automatic check_first_access();
-    if (first_beat_after_reset != core_high_edge + CORE_RESET_EXIT)
+    if (first_beat_after_reset != core_high_edge + core_reset_exit)
       fail($sformatf("first beat after the core reset taken on edge %0d, expected %0d", first_beat_after_reset,
-                     core_high_edge + CORE_RESET_EXIT));
+                     core_high_edge + core_reset_exit));
     for (int port = 0; port < 2; port++)
-      if (first_request_after_reset[port] != core_high_edge + CORE_RESET_EXIT)
+      if (first_request_after_reset[port] != core_high_edge + core_reset_exit)
         fail($sformatf("first warp%0d request after the core reset taken on edge %0d, expected %0d", port,
-                       first_request_after_reset[port], core_high_edge + CORE_RESET_EXIT));
+                       first_request_after_reset[port], core_high_edge + core_reset_exit));
   endtask
 
   // a first beat and requests wait at the ports through the reset
@@ -843,10 +843,61 @@
     end
   endtask
 
-  task automatic test_resets();
+  // a core reset alone in random traffic, with a first beat and requests waiting through it
+  task automatic core_reset_in_traffic(bit during_bist);
     int tags [$];
     int tag;
     int lane;
+    int start_edge;
+
+    random_traffic();
+    chatter_start();
+    if (during_bist) begin
+      wait_core($urandom_range(100, 300));
+      ring_write(REG_BIST_SELECT + 3, 32'h3ff);
+      select_model[3] = 10'h3ff;
+      bist_start(4'b1000, start_edge);
+    end
+    wait_core($urandom_range(100, 1200));
+    lane = $urandom_range(0, 3);
+    fork
+      core_reset(core_reset_min);
+      begin
+        wait (rst_core_n == 1'b0);
+        wait_core(6);
+        offer_through_reset(lane, tag);
+        push_request(0, lane, 1, 0, 0, 0);
+        push_request(1, $urandom_range(0, 3), 0, 31 << 8, 0, 0);
+      end
+    join
+    wait_core(core_reset_exit + 1);
+    check_first_access();
+
+    // the cut tiles are dropped whole, their remains discarded
+    for (int other = 0; other < 4; other++)
+      if (other != lane)
+        for (int index = 30; index < 40; index++)
+          push_beat(other, pyramid_reference::beat(pyramid_reference::random_tile(), other, 200, index), 4, 0);
+    wait_core(2 * status_lag_cycles);
+    expect_register(REG_BIST_STATUS + 3, 32'hffffffff, 32'h0, "BIST_STATUS_3");
+    expect_register(REG_LANE_STATE, 32'hff & ~(32'h3 << (2 * lane)), 32'h0, "LANE_STATE");
+    chatter_stop();
+    for (int index = 0; index < 2; index++)
+      expect_register(REG_BIST_SELECT + index, 32'hffffffff, {22'h0, select_model[index]}, "BIST_SELECT");
+    tags.delete();
+    tags.push_back(tag);
+    for (int other = 0; other < 4; other++)
+      if (other != lane)
+        tags.push_back(queue_tile(other, pyramid_reference::any_tile(), 4, 0));
+    stop_requests();
+    wait_tiles(tags, 2000);
+    drain();
+    check_error_register();
+  endtask
+
+  // a ring reset alone while the core streams and lane 2 runs BIST
+  task automatic ring_reset_in_traffic();
+    int tags [$];
     logic [31:0] value;
     bit lost;
     int id;
@@ -859,58 +910,8 @@
       selected[index] = 10'h0;
       failing[index] = 10'h0;
     end
-
-    // core reset alone, three times from random traffic, once during BIST of lane 3
-    for (int round = 0; round < 3; round++) begin
-      random_traffic();
-      chatter_start();
-      if (round == 1) begin
-        wait_core($urandom_range(100, 300));
-        ring_write(REG_BIST_SELECT + 3, 32'h3ff);
-        select_model[3] = 10'h3ff;
-        bist_start(4'b1000, start_edge);
-      end
-      wait_core($urandom_range(100, 1200));
-      lane = $urandom_range(0, 3);
-      fork
-        core_reset(core_reset_min);
-        begin
-          wait (rst_core_n == 1'b0);
-          wait_core(6);
-          offer_through_reset(lane, tag);
-          push_request(0, lane, 1, 0, 0, 0);
-          push_request(1, $urandom_range(0, 3), 0, 31 << 8, 0, 0);
-        end
-      join
-      wait_core(CORE_RESET_EXIT + 1);
-      check_first_access();
-
-      // the cut tiles are dropped whole, their remains discarded
-      for (int other = 0; other < 4; other++)
-        if (other != lane)
-          for (int index = 30; index < 40; index++)
-            push_beat(other, pyramid_reference::beat(pyramid_reference::random_tile(), other, 200, index), 4, 0);
-      wait_core(2 * status_lag_cycles);
-      expect_register(REG_BIST_STATUS + 3, 32'hffffffff, 32'h0, "BIST_STATUS_3");
-      expect_register(REG_LANE_STATE, 32'hff & ~(32'h3 << (2 * lane)), 32'h0, "LANE_STATE");
-      chatter_stop();
-      for (int index = 0; index < 2; index++)
-        expect_register(REG_BIST_SELECT + index, 32'hffffffff, {22'h0, select_model[index]}, "BIST_SELECT");
-      tags.delete();
-      tags.push_back(tag);
-      for (int other = 0; other < 4; other++)
-        if (other != lane)
-          tags.push_back(queue_tile(other, pyramid_reference::any_tile(), 4, 0));
-      stop_requests();
-      wait_tiles(tags, 2000);
-      drain();
-      check_error_register();
-    end
-
-    // ring reset alone while the core streams and lane 2 runs BIST
     random_traffic();
     wait_stream(3000);
-    tags.delete();
     for (int other = 0; other < 4; other++)
       if (other != 2)
         tags.push_back(queue_tile(other, pyramid_reference::any_tile(), 4, 0));
@@ -920,7 +921,7 @@
     chatter_start();
     wait_core($urandom_range(200, 600));
 
-    // the first frame after the reset is taken on edge 3 after the rise
+    // the first frame after the reset is taken on the first edge after the window
     fork
       ring_reset_pulse(ring_reset_min);
       begin
@@ -932,14 +933,26 @@
     chatter_stop();
     if (lost || value !== 32'h3ff)
       fail($sformatf("first read after the ring reset gave %h", value));
-    if (ring_header_edge[id] != ring_high_edge + 2)
+    if (ring_header_edge[id] != ring_high_edge + ring_reset_exit)
       fail($sformatf("first frame after the ring reset sampled on ring edge %0d, expected %0d", ring_header_edge[id],
-                     ring_high_edge + 2));
+                     ring_high_edge + ring_reset_exit));
     wait_ring(6);
     check_error_register();
     bist_wait(4'b0100, selected, failing, start_edge, finish_edge);
     wait_tiles(tags, 3000);
     drain();
+  endtask
+
+  task automatic test_resets();
+    int tags [$];
+    int tag;
+    int lane;
+
+    // core reset alone, three times from random traffic, once during BIST of lane 3
+    for (int round = 0; round < 3; round++)
+      core_reset_in_traffic(round == 1);
+
+    ring_reset_in_traffic();
 
     // both resets at once, then with the ring reset first and last
     for (int round = 0; round < 3; round++) begin
@@ -967,7 +980,7 @@
           offer_through_reset(lane, tag);
         end
       join
-      wait_core(CORE_RESET_EXIT + 1);
+      wait_core(core_reset_exit + 1);
       check_first_access();
       chatter_stop();
       wait_ring(6);
@@ -980,6 +993,12 @@
       wait_tiles(tags, 2000);
       drain();
     end
+
+    // each reset alone again in test mode, where the synchronizers are bypassed
+    set_test_mode(1'b1);
+    core_reset_in_traffic(1'b1);
+    ring_reset_in_traffic();
+    set_test_mode(1'b0);
   endtask
 
   // Done bits outlive a ring reset, so a start counts as run only by running or by the done bits it sets,

@@ -344,7 +344,7 @@
       first_request_after_reset[port] = -1;
       pending_queue[port].delete();
       for (int index = flight_queue[port].size() - 1; index >= 0; index--)
-        if (flight_queue[port][index].due > edge_number + CORE_RESET_ENTRY)
+        if (flight_queue[port][index].due > edge_number + core_reset_entry)
           flight_queue[port].delete(index);
       directed_queue[port].delete();
       request_active[port] = 1'b0;
