@@ -18,16 +18,18 @@ job model python3 model/pyramid.py --check
 # no unknown control output after reset, in icarus
 job four-state bash checks/four_state.sh
 
-# bench and mutants at every level
+# bench, coverage and mutants at every level
 for level in pyr_top pyr_lane pyr_gather; do
-  job "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 2 --out "$out/signoff/$level"
+  job "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 2 --out "$out/signoff/$level"
 done
 
-# lane through global placement, its targets, and the early sign-off checks
+# lane through global placement, its targets, its IR drop at the floorplan, and the early sign-off checks
 lane_flow() {
   make pyr_lane-place THREADS="$threads" &&
   LEVELS=pyr_lane openroad -no_init -no_splash -threads 2 -exit checks/floorplan.tcl &&
   sh checks/bad_input.sh &&
+  IR_LEVELS=pyr_lane sh checks/ir_floorplan.sh &&
+  IR_BAD_LEVEL=pyr_lane sh checks/ir_floorplan_bad_input.sh &&
   signoff run signoff/pyr_lane.toml --early build/pyr_lane/5_place.odb --out "$out/signoff/pyr_lane.early"
 }
 job lane-flow lane_flow

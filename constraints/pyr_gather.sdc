@@ -41,10 +41,10 @@ if {![info exists ::timing_view]} {
 }
 set_load 4.0 [all_outputs]
 
-# port budgets, a quarter of the period inside the gather
+# port budgets, three tenths of the period inside the gather
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set budget [expr {0.75 * $core_period}]
+set budget [expr {0.70 * $core_period}]
 # every partition port is driven by a register's output at the fast corner's clock to Q or
 # later, so inputs may count on 30 ps of hold and outputs keep that much for the next level
 set hold_budget 30.0

@@ -407,8 +407,9 @@ warp ports             355 ps outside, in and out                  888.9 - 355 -
 tile stream            445 ps outside                              888.9 - 445 - 25 = 419 ps inside
 ring pins              5 ns outside, against ``clk_ring``          half of 10 ns
 test pins              2.5 ns outside in ``shift``                 half of 5 ns
-partition ports        port to its register within 25% of the      0.25 x 888.9 = 222 ps inside,
-                       period inside the partition                 667 ps for the top
+partition ports        port to its register within 30% of the      0.30 x 888.9 = 267 ps inside,
+                       period inside the partition, and 30 ps of   622 ps for the top; a register's
+                       hold at each input                          clock to output at FF
 crossings              at most one core period (0.889 ns) on any   without clock latency
                        path between ``clk_ring`` and ``clk_core``
 SLVT                   at most 35% of the cells of each level
@@ -1076,5 +1077,5 @@ A first synthesis of the gather (Yosys and ABC at 888.9 ps on the slow low-Vt
 libraries) gives about 19,400 cells, of which 4,190 are flops, so the six scan
 chains of the port table hold it. After global placement with estimated wires
 and no clock tree, the worst internal setup slack at the slow corner is about
-75 ps, with the ports timed at the quarter-period budget. These figures are
+75 ps, with the ports timed at a quarter-period budget. These figures are
 estimates until the flow of the gather runs.

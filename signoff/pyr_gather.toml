@@ -19,12 +19,12 @@ sdc = ["constraints/pyr_gather.sdc"]
 name = "bist"
 sdc = ["constraints/pyr_gather.sdc"]
 
-# partition ports: a quarter of the period inside, the rest belongs to the top
+# partition ports: three tenths of the period inside, the rest belongs to the top
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
-input_ns = [0.030, 0.6667]
-output_ns = [-0.030, 0.6667]
+input_ns = [0.030, 0.6222]
+output_ns = [-0.030, 0.6222]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
