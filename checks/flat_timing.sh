@@ -192,18 +192,19 @@ done
 
 # core clock latency at the top's registers against each partition's mean
 say ""
-say "core clock latency, mean of early and late, ps"
+say "core clock latency at the registers, mean of early and late, ps"
+say "$(printf "%-6s %-5s %7s %15s %7s %7s %7s %7s %7s %9s %10s" mode corner top top_range lane0 lane1 lane2 lane3 gather top-lanes top-gather)"
 for mode in $modes; do
   for corner in $corners; do
     results=$out/$mode/$corner/results.txt
     [ "$(value "$results" complete 2>/dev/null)" = 1 ] || continue
     awk -v mode="$mode" -v corner="$corner" '
-      $1 == "latency_ps" && $2 == "pyr_top" { top = $3; range = $4 " to " $5 }
-      $1 == "latency_ps" && $2 != "pyr_top" { name[++count] = $2; mean[count] = $3 }
+      $1 == "latency_ps" && $2 == "pyr_top" { top = $3; range = $4 ".." $5 }
+      $1 == "latency_ps" && match($2, /lane\[[0-9]+\]/) { lane[substr($2, RSTART + 5, RLENGTH - 6) + 1] = $3; lanes++; sum += $3 }
+      $1 == "latency_ps" && $2 ~ /gather/ { gather = $3 }
       END {
-        line = sprintf("%-6s %-5s top %.1f (%s)", mode, corner, top, range)
-        for (i = 1; i <= count; i++) line = line sprintf(", %s %.1f (top %+.1f)", name[i], mean[i], top - mean[i])
-        print line
+        printf "%-6s %-5s %7.1f %15s %7.1f %7.1f %7.1f %7.1f %7.1f %+9.1f %+10.1f\n", mode, corner, top, range,
+          lane[1], lane[2], lane[3], lane[4], gather, top - sum / lanes, top - gather
       }' "$results" | tee -a "$summary"
   done
 done
