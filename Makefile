@@ -66,10 +66,11 @@ build/%/1_synth.hash: FORCE
 build/%/1_synth.v: build/%/1_synth.hash
 	LEVEL=$* RTL_FILES="$($*_RTL)" $(YOSYS) -l build/$*/logs/1_synth.log -c flow/scripts/synth.tcl
 
-build/%/2_floorplan.hash: FORCE | build/%/1_synth.v $$($$*_FLOORPLAN_INPUTS) $$($$*_VIEWS)
+# another level's port plan is hashed by content; its database is what make orders on
+build/%/2_floorplan.hash: FORCE | build/%/1_synth.v $$(subst _ports.tcl,.odb,$$(filter %_ports.tcl,$$($$*_FLOORPLAN_INPUTS))) $$($$*_VIEWS)
 	@$(call stamp,build/$*/1_synth.v $($*_FLOORPLAN_INPUTS) $($*_VIEWS) flow/scripts/floorplan.tcl flow/$*/floorplan.tcl $(COMMON) $(SETTINGS),$(THREADS))
 
-build/%/2_floorplan.odb build/%/2_floorplan_ports.tcl: build/%/2_floorplan.hash
+build/%/2_floorplan.odb: build/%/2_floorplan.hash
 	$(call run,$*,floorplan,2_floorplan)
 
 build/%/3_scan.hash: FORCE | build/%/2_floorplan.odb

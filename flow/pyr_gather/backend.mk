@@ -1,3 +1,3 @@
-pyr_gather_THREADS := 4
+pyr_gather_THREADS := 8
 pyr_gather_LEFS :=
 pyr_gather_GDS :=

@@ -29,3 +29,6 @@ set cts_wire_weight 0.2
 # registers further than this from the mean move too, since sign-off holds port registers to 44 ps
 set cts_register_tolerance 35.0
 set cts_buffer_delay 25.0
+
+# long routed wires get buffers, since a weak port buffer on 140 um of M2 took 140 ps
+set max_wire_length 80

@@ -6,15 +6,16 @@ read_guides $out_dir/7_grt.guide
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $out_dir/logs/route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -verbose 1
 
 # antennas on the detailed wires, mended by the router's layer changes
 set antenna_nets [check_antennas -report_file $report_dir/route_antennas.txt]
 set round 0
 while {$antenna_nets > 0 && $round < 3} {
   incr round
-  if {![repair_antennas]} break
-  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
+  # the kit has no diode cell, so only layer jumpers mend a net
+  if {![repair_antennas -jumper_only]} break
+  detailed_route -output_drc $report_dir/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
   set antenna_nets [check_antennas -report_file $report_dir/route_antennas.txt]
 }

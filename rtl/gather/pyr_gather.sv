@@ -146,19 +146,20 @@ module pyr_gather (
   end
 
   // lane input register
-  // it loads on every edge, since a clock gate here would take its enable straight from
-  // the partition pin and its early clock leaves no time for that; the response reads it
-  // only in the cycle after a valid beat
+  // it takes a data enable rather than a clock gate, since a gate's early clock leaves
+  // no time for an enable that comes straight from the partition pin
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [1:0]   status;
     logic [7:0]   tile;
     logic [227:0] data;
 
     always_ff @(posedge clk_core) begin
-      status <= lane_rsp_status[2*lane +: 2];
-      tile <= lane_rsp_tile[8*lane +: 8];
-      for (int bank = 0; bank < 4; bank++) begin
-        data[57*bank +: 57] <= lane_rsp_data[256*lane + 64*bank +: 57];
+      if (lane_rsp_valid[lane]) begin
+        status <= lane_rsp_status[2*lane +: 2];
+        tile <= lane_rsp_tile[8*lane +: 8];
+        for (int bank = 0; bank < 4; bank++) begin
+          data[57*bank +: 57] <= lane_rsp_data[256*lane + 64*bank +: 57];
+        end
       end
     end
 
