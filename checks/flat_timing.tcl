@@ -8,6 +8,7 @@ set netlists $::env(FLAT_NETLISTS)
 set parasitics $::env(FLAT_SPEFS)
 file mkdir $out_dir
 set results [open $out_dir/results.txt w]
+fconfigure $results -buffering line
 set started [clock seconds]
 puts $results "mode $mode"
 puts $results "corner $corner"
@@ -124,19 +125,26 @@ if {[dict size $parasitics]} {
   puts $listing $annotation
   close $listing
 
-  # a driver without loads, such as an unused input port, has nothing to annotate
+  # a driver without loads, such as an unused input port, has nothing to annotate, and one that can't be found counts as unannotated
   set unannotated 0
   set unloaded 0
   set section ""
   foreach line [split $annotation \n] {
     if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} continue
     if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} continue
-    set driver [get_pins -quiet $name]
-    if {![llength $driver]} {
-      set driver [get_ports -quiet $name]
+    set pin [sta::find_pin $name]
+    set loads 1
+    if {$pin ne "NULL"} {
+      set loads 0
+      set edges [[lindex [$pin vertices] end] out_edge_iterator]
+      while {[$edges has_next]} {
+        if {[[$edges next] role] eq "wire"} {
+          incr loads
+        }
+      }
+      $edges finish
     }
-    set net [get_nets -quiet -of_objects $driver]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    if {$loads} {
       incr unannotated
     } else {
       incr unloaded
