@@ -125,4 +125,6 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 2 -from $test_pins
   # the hold check stays on the launching edge
   set_multicycle_path -hold 1 -from $test_pins
+  # into the ring domain the crossing limit would also count the pins' port budget, so they get the same two periods there
+  set_max_delay [expr {2 * $core_period}] -from $test_pins -to [get_clocks clk_ring]
 }

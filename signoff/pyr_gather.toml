@@ -54,3 +54,13 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/sim/fakeregfile_32x46.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["lane_rsp_valid"]
+reason = "the lane input register loads on every edge and the response reads it only in the cycle after a valid beat, since neither a clock gate nor an enable could take the pin in time; an assertion holds the valid pin to the expected beats"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the gather has no test-mode logic of its own; the pin keeps the test pins of every partition alike"

@@ -53,3 +53,13 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/sim/fakeregfile_32x46.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["pix_last"]
+reason = "the lane ends a tile on its own count of 648 pairs, so the stream's last flag is not read"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no test-mode logic of its own; the pin keeps the test pins of every partition alike"

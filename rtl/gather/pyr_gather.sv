@@ -146,20 +146,19 @@ module pyr_gather (
   end
 
   // lane input register
-  // it takes a data enable rather than a clock gate, since a gate's early clock leaves
-  // no time for an enable that comes straight from the partition pin
+  // it loads on every edge, since neither a clock gate nor a data enable can take
+  // lane_rsp_valid from the pin in time; the response reads it only in the cycle after
+  // a valid beat, which the assertion below holds
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [1:0]   status;
     logic [7:0]   tile;
     logic [227:0] data;
 
     always_ff @(posedge clk_core) begin
-      if (lane_rsp_valid[lane]) begin
-        status <= lane_rsp_status[2*lane +: 2];
-        tile <= lane_rsp_tile[8*lane +: 8];
-        for (int bank = 0; bank < 4; bank++) begin
-          data[57*bank +: 57] <= lane_rsp_data[256*lane + 64*bank +: 57];
-        end
+      status <= lane_rsp_status[2*lane +: 2];
+      tile <= lane_rsp_tile[8*lane +: 8];
+      for (int bank = 0; bank < 4; bank++) begin
+        data[57*bank +: 57] <= lane_rsp_data[256*lane + 64*bank +: 57];
       end
     end
 
