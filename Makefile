@@ -122,7 +122,8 @@ build/%/8_final.gds: build/%/8_final.def
 	$(PYTHON_EXE) flow/scripts/gds.py build/$*/klayout.lyt $< $* $@ $(KIT_GDS) $($*_GDS) --empty 'fake.*' >> build/$*/logs/8_gds.log 2>&1 \
 	  || { tail -20 build/$*/logs/8_gds.log; exit 1; }
 
-VIEW_STAGE ?= 8_final
+# the top is built on views of the globally routed partitions, so that it need not wait for their detailed routing
+VIEW_STAGE ?= 7_grt
 build/%/views/views.hash: FORCE | build/%/$(VIEW_STAGE).odb
 	@$(call stamp,build/$*/$(VIEW_STAGE).odb constraints/$*.sdc flow/scripts/views.tcl $(COMMON) $(SETTINGS),$(VIEW_STAGE))
 

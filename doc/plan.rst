@@ -339,8 +339,29 @@ At 2:1 the measured areas give a die of about 357 x 178 um. The floorplan
 scripts size each partition from its own synthesized area at 54% and place
 the levels in a die of 370.7 x 195.5 um, whose north and south bands carry
 the east-west crossings of the top. Without the bands the channels did not
-route (``runs/top_placement.rst``). The outline is fixed at RTL freeze, which
-has not been declared.
+route (``runs/top_placement.rst``).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that adds this section, and the outline is
+fixed with it. A later RTL change needs a reason from a report, a review or a
+failing test, and the change and its reason are recorded in ``runs/``.
+
+=============  ====================  ===========================================
+Level          Outline (um)          Utilization at the floorplan
+=============  ====================  ===========================================
+lane           160.866 x 91.260      54.0% (cells 3,322 um2, macros 4,458 um2)
+gather         35.478 x 182.520      53.9% (cells 3,366 um2)
+top            370.710 x 195.480     own cells 26.3% of the area outside the
+                                     partitions
+=============  ====================  ===========================================
+
+The die is 1.90:1. The partitions are sized from their synthesized areas at
+54%. The top is sized by the partitions, its two channels and its north and
+south bands of 5.94 um, so its own cells fill only about a quarter of the area
+that is left to them. Narrower bands did not route, and the top's own
+utilization stays an open item.
 
 Power
 -----

@@ -77,3 +77,23 @@ Run    Level       Stage      WNS (ps)  TNS (ps)  Hold  Hold buffers  Overflow
 Run 17 missed on four lane data inputs, whose registers sat 141 um from their
 pins behind a port buffer of size 2 (66 ps) and 140 ps of wire. Global-route
 repair now buffers every wire over 80 um.
+
+Macro pin access
+----------------
+
+The lane's first detailed route (run 18) stopped in its first pass:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_l0_bank3.u_macro/wd_in[1] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net u_l0_bank3.macro_read_data\[29\]
+
+Twelve pins of three macros failed, all on a macro's west edge. The M5 straps
+had just been halved to a 2.7 um pitch so that each register file is crossed
+by two straps of each rail (the floorplan IR-drop check read 0.95% with one,
+against 0.5%), and a strap pair then ran 0.3 um from the west edge of
+``u_l0_bank3`` and 1.4 um from that of ``u_up_bank2`` and ``u_up_bank3``. The
+M5 pitch is now 2.634 um, a ninth of the macro column pitch of 23.706 um, with
+an offset that leaves 1.76 um clear west of every bank's pin edge and 1.86 um
+west of the register files'. The IR-drop check then reads 0.275% on VDD and
+0.259% on VSS.

@@ -12,7 +12,8 @@ set upper_master fakeram7_128x64
 set macro_pin_layer M4
 set row_depth 43.2
 set gap_tolerance 0.1
-set stack_tolerance 0.5
+# a macro may stand up to eight rows off the edge or the macro below, to put its pins on track
+set stack_tolerance 2.2
 
 # ports
 set pin_sides {

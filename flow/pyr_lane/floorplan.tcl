@@ -47,6 +47,29 @@ if {$gap < 5.0} {
   error "the macro row needs [format %.1f [expr {$row_width + 5.0 * [llength $columns]}]] um, the lane is [format %.1f $die_width] um wide"
 }
 
+# the macro pins are 24 nm squares on M4, so a macro sits on the first row whose
+# pins fall on M4 tracks; off track, the router found no path to some of them
+proc on_track_row {inst y} {
+  global macro_pin_track
+  lassign $macro_pin_track pitch offset
+  set pin ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      break
+    }
+  }
+  set center [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  for {set row 0} {$row < 16} {incr row} {
+    set candidate [expr {$y + 0.27 * $row}]
+    set phase [expr {fmod($candidate + $center - $offset + 1000 * $pitch, $pitch)}]
+    if {$phase < 0.001 || $pitch - $phase < 0.001} {
+      return [expr {round($candidate / 0.27) * 0.27}]
+    }
+  }
+  error "no row within 16 puts the pins of [[$inst getMaster] getName] on track"
+}
+
 # no rows in the gaps, which carry the macro pins' wiring
 set row_halo [list $gap $macro_halo]
 set macro_places {}
@@ -56,6 +79,7 @@ foreach column $columns {
   set x [expr {$x + $gap}]
   set y $core_margin
   foreach inst $stack {
+    set y [on_track_row $inst $y]
     lappend macro_places [list [$inst getName] $x $y R0]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     set y [expr {ceil(($y + $height) / 0.27) * 0.27}]

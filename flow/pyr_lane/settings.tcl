@@ -10,6 +10,8 @@ set core_margin 0.54
 set aspect_ratio 0.566
 set macro_gap 7.0
 set macro_halo 1.0
+# M4 track pitch and offset of the platform's track grid
+set macro_pin_track {0.048 0.012}
 set macro_index_pattern {([0-9]+)\.u_macro$}
 
 # macro row along the south edge, west to east, each column stacked upward
@@ -35,9 +37,11 @@ set scan_keep_off_chain_end {}
 set scan_domain_ports {}
 
 # power grid, rails on M1 and M2 and straps up to the supply pins
+# M5 runs at a ninth of the macro column pitch, so that every macro's west pin edge has
+# 1.7 um clear of straps for pin access, and each register file gets two straps a rail
 set supply_pin_layer M6
 set pdn_straps {
-  {M5 0.12 0.072 2.7 0.3}
+  {M5 0.12 0.072 2.634 2.218}
   {M6 0.288 0.096 5.4 0.513}
 }
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}

@@ -2,7 +2,6 @@ source flow/scripts/setup.tcl
 source flow/scripts/backend.tcl
 source flow/$level/backend.tcl
 load_design $out_dir/7_grt.odb
-read_guides $out_dir/7_grt.guide
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $out_dir/logs/route_maze.log \
