@@ -91,9 +91,17 @@ The lane's first detailed route (run 18) stopped in its first pass:
 Twelve pins of three macros failed, all on a macro's west edge. The M5 straps
 had just been halved to a 2.7 um pitch so that each register file is crossed
 by two straps of each rail (the floorplan IR-drop check read 0.95% with one,
-against 0.5%), and a strap pair then ran 0.3 um from the west edge of
-``u_l0_bank3`` and 1.4 um from that of ``u_up_bank2`` and ``u_up_bank3``. The
-M5 pitch is now 2.634 um, a ninth of the macro column pitch of 23.706 um, with
-an offset that leaves 1.76 um clear west of every bank's pin edge and 1.86 um
-west of the register files'. The IR-drop check then reads 0.275% on VDD and
-0.259% on VSS.
+against 0.5%), and a strap pair ran 0.3 um from the west edge of
+``u_l0_bank3``. The M5 pitch became 2.634 um, a ninth of the macro column
+pitch of 23.706 um, with an offset that leaves 1.76 um clear west of every
+bank's pin edge and 1.86 um west of the register files'. The IR-drop check
+then reads 0.275% on VDD and 0.259% on VSS.
+
+The second route (run 19) failed on the same pins, so the straps were not the
+cause. Every macro pin is a 24 nm square on M4, and with the macros on the
+first row their centres lay at 24 nm modulo the M4 track pitch of 48 nm,
+while the tracks lie at 12 nm. The router warns for every such pin
+(``DRT-0419 No routing tracks pass through the center of Term``) and found no
+path to some of them. The floorplan now stands each macro on the first row
+(2.16 um, eight rows up at most) whose pins fall on M4 tracks, and every macro
+pin then lies on a track.
