@@ -166,26 +166,39 @@ EOF
       ;;
   esac
 
-  # one corner and mode, on the original's parasitics
+  # one corner and mode on the original's parasitics, against a reference limit just above the original's worst slew,
+  # so that the cases show a change being caught whether or not the tree meets the project's own limit
   case " $cases " in
     *" clock "*)
       slew="env LEVELS=$level CORNERS=slow MODES=func SPEF=$(level_path $level "${SPEF:-8_final.spef}")"
       $slew DATABASE=$source_db $openroad checks/clock_slew.tcl > $out/$level.clock.txt 2>&1
+      echo "original at the project's limit: $(grep "^[A-Z]* $level clock_slew" $out/$level.clock.txt)"
+      worst=$(sed -n "s/^[A-Z]* $level clock_slew[^:]*: worst \([0-9.]*\) ps.*/\1/p" $out/$level.clock.txt)
+      if [ -z "$worst" ]; then
+        echo "FAIL $level clock cases: the original gives no worst slew"
+        status=1
+        continue
+      fi
+      reference=$(awk "BEGIN {print int($worst) + 1}")
+      tight=$(awk "BEGIN {print int(0.8 * $worst)}")
+      sed "s/\(set_max_transition -clock_path\) [0-9.]*/\1 $reference/" constraints/$level.sdc > $out/$level.reference.sdc
+      sed "s/\(set_max_transition -clock_path\) [0-9.]*/\1 $tight/" constraints/$level.sdc > $out/$level.tight.sdc
+      if ! grep -q "^ *set_max_transition -clock_path [0-9.]" constraints/$level.sdc; then
+        echo "FAIL $level clock cases: constraints/$level.sdc has no clock-path slew limit to set"
+        status=1
+        continue
+      fi
+      echo "clock cases: reference limit $reference ps, tightened limit $tight ps"
+      $slew DATABASE=$source_db SDC=$out/$level.reference.sdc $openroad checks/clock_slew.tcl > $out/$level.clock_reference.txt 2>&1
       if [ -f $out/$level.clock_buffer.odb ]; then
-        $slew DATABASE=$out/$level.clock_buffer.odb $openroad checks/clock_slew.tcl > $out/$level.clock_buffer.txt 2>&1
-        judge $level clock_buffer clock_slew/slow/func $out/$level.clock.txt $out/$level.clock_buffer.txt
+        $slew DATABASE=$out/$level.clock_buffer.odb SDC=$out/$level.reference.sdc $openroad checks/clock_slew.tcl > $out/$level.clock_buffer.txt 2>&1
+        judge $level clock_buffer clock_slew/slow/func $out/$level.clock_reference.txt $out/$level.clock_buffer.txt
       else
         echo "FAIL $level clock_buffer: $source_db has no clock buffer to swap"
         status=1
       fi
-      sed 's/\(set_max_transition -clock_path\) [0-9.]*/\1 5.0/' constraints/$level.sdc > $out/$level.tight.sdc
-      if cmp -s constraints/$level.sdc $out/$level.tight.sdc; then
-        echo "FAIL $level clock_limit: constraints/$level.sdc has no clock-path slew limit to tighten"
-        status=1
-      else
-        $slew DATABASE=$source_db SDC=$out/$level.tight.sdc $openroad checks/clock_slew.tcl > $out/$level.clock_limit.txt 2>&1
-        judge $level clock_limit clock_slew/slow/func $out/$level.clock.txt $out/$level.clock_limit.txt
-      fi
+      $slew DATABASE=$source_db SDC=$out/$level.tight.sdc $openroad checks/clock_slew.tcl > $out/$level.clock_limit.txt 2>&1
+      judge $level clock_limit clock_slew/slow/func $out/$level.clock_reference.txt $out/$level.clock_limit.txt
       ;;
   esac
 done

@@ -144,7 +144,18 @@ if {$estimate} {
   if {![file exists $spef]} {
     fail "$spef is missing"
   }
-  read_spef $spef
+
+  # the reader's warnings are counted rather than echoed, since a name clash can raise thousands
+  utl::redirectStringBegin
+  set unread [catch {read_spef $spef} message]
+  set log [utl::redirectStringEnd]
+  if {$unread} {
+    fail "$spef can't be read, $message"
+  }
+  set warnings [regexp -all -inline -line {^\[WARNING.*$} $log]
+  if {[llength $warnings]} {
+    puts "note: read_spef printed [llength $warnings] warnings, the first [lindex $warnings 0]"
+  }
   set parasitics "parasitics from $spef"
 }
 
