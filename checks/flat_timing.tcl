@@ -112,9 +112,9 @@ proc read_parasitics {file args} {
   if {$warnings} {
     puts [join [lrange [split $log \n] 0 9] \n]
     # the reader looks a node's net name up as an instance first, so a net named like an instance loses its nodes
-    set shadowed [regexp -all -inline -line {pin (\S+):\d+ not found} $log]
-    set shadowed [lsort -unique [lmap {match name} $shadowed {set name}]]
-    if {[llength $shadowed]} {
+    set shadowed [regexp -all -inline -line {^Warning.* pin (\S+):\d+ not found\.?$} $log]
+    if {[llength $shadowed] == 2 * $warnings} {
+      set shadowed [lsort -unique [lmap {match name} $shadowed {set name}]]
       error "$file does not fit the netlist ($warnings warnings): [llength $shadowed] nets share their name with an instance, such as [lrange $shadowed 0 2]"
     }
     error "$file does not fit the netlist ($warnings warnings)"
