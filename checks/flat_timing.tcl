@@ -14,8 +14,8 @@ puts $results "mode $mode"
 puts $results "corner $corner"
 
 # kit views of the corner, macros by their single view
-# OpenSTA drops the default arc of an ICG whose ENA or SE is held at 1, because its falling arc has a when condition,
-# so shift would leave every gated register untimed. The session reads a copy of the SEQ files without that condition.
+# sta drops the default arc of an ICG whose ENA or SE is held at 1, because its falling arc has a when condition,
+# and shift would then leave every gated register untimed, so the session reads copies of the SEQ files without it
 foreach lib [concat $cell_libs($corner) $macro_libs] {
   if {![file exists $lib]} {
     error "liberty $lib is missing"
