@@ -25,7 +25,7 @@ run = LEVEL=$(1) THREADS=$(THREADS) $(4) $(OPENROAD) flow/scripts/$(2).tcl > bui
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place cts grt route final views ci check-faults check signoff clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final views ci check-faults check signoff clean FORCE
 
 synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/2_floorplan.odb)
@@ -35,6 +35,7 @@ place: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
 cts: $(foreach level,$(LEVELS),build/$(level)/6_cts.odb)
 grt: $(foreach level,$(LEVELS),build/$(level)/7_grt.odb)
 route: $(foreach level,$(LEVELS),build/$(level)/7_route.odb)
+eco: $(foreach level,$(LEVELS),build/$(level)/7_eco.odb)
 final: $(foreach level,$(LEVELS),build/$(level)/8_final.gds)
 views: $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef)
 ci: build/pyr_lane/5_place.odb check-faults
@@ -57,6 +58,7 @@ $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-place: build/$(level
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-cts: build/$(level)/6_cts.odb))
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-grt: build/$(level)/7_grt.odb))
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-route: build/$(level)/7_route.odb))
+$(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-eco: build/$(level)/7_eco.odb))
 $(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)-final: build/$(level)/8_final.gds))
 $(foreach level,$(PARTITIONS),$(eval $(level)-views: build/$(level)/views/$(level).lef))
 
@@ -110,8 +112,14 @@ build/%/7_route.hash: FORCE | build/%/7_grt.odb
 build/%/7_route.odb: build/%/7_route.hash
 	$(call run2,$*,route,7_route)
 
-build/%/8_final.hash: FORCE | build/%/7_route.odb
-	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+build/%/7_eco.hash: FORCE | build/%/7_route.odb
+	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/eco.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+
+build/%/7_eco.odb: build/%/7_eco.hash
+	$(call run2,$*,eco,7_eco)
+
+build/%/8_final.hash: FORCE | build/%/7_eco.odb
+	@$(call stamp,build/$*/7_eco.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
 
 build/%/8_final.odb build/%/8_final.def build/%/8_final.v: build/%/8_final.hash
 	$(call run2,$*,final,8_final)

@@ -1,12 +1,31 @@
 source flow/scripts/setup.tcl
 source flow/scripts/backend.tcl
 source flow/$level/backend.tcl
-load_design $out_dir/7_route.odb
+load_design $out_dir/7_eco.odb
 
 # fill, supplies, and the hand-off netlist and DEF
+# each flavour's rows take its own fill, since the implant must match
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# a net that shares its name with a cell is renamed, since Verilog readers take both as one name
+set cell_names [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $cell_names [$net getName]] && ![llength [$net getBTerms]]} {
+    $net rename "[$net getName]_net"
+  }
+}
 write_db $out_dir/8_final.odb
 write_verilog -remove_cells [lmap master $fill_cells {set master}] $out_dir/8_final.v
 write_def $out_dir/8_final.def
@@ -21,6 +40,8 @@ write_spef $out_dir/8_final.spef
 foreach corner $corners {
   read_spef -corner $corner $out_dir/8_final.spef
 }
+read_constraints
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/final_paths.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/final_hold_paths.txt
 report_clock_skew > $report_dir/final_skew.txt

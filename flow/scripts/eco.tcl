@@ -1,0 +1,95 @@
+source flow/scripts/setup.tcl
+source flow/scripts/backend.tcl
+source flow/$level/backend.tcl
+load_design $out_dir/7_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
+
+# extracted parasitics at each corner
+proc extract {name} {
+  global out_dir corners platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+
+  # the port budgets count from the mean arrival, so the SDC is read again on the extracted wires
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+define_process_corner -ext_model_index 0 X
+extract 7_eco_before
+set report [open $report_dir/eco.txt w]
+puts $report "before setup_wns_ps [format %.1f [sta::worst_slack -max]] hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# setup on the extracted wires, by swaps to another flavour alone,
+# so that no wire moves; buffering on the routed database stopped on its own routes (RSZ-0074),
+# and rerouting a buffered port net crashed the router
+set eco_setup_margin 5.0
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap
+
+# a swap that speeds a path below its hold bound is taken back, since setup repair does not watch hold
+proc hold_cells {} {
+  set found {}
+  utl::teeStringBegin
+  report_checks -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1 -format full
+  set text [utl::teeStringEnd]
+  foreach line [split $text \n] {
+    if {[regexp {^\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/\S+\s+\(} $line -> inst]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -unique $found]
+}
+set reverted 0
+extract 7_eco_swapped
+for {set round 0} {$round < 4 && [sta::worst_slack -min] < 0} {incr round} {
+  foreach name [hold_cells] {
+    set name [string map {[ \\[ ] \\]} $name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $before $name]} continue
+    set master [lindex [dict get $before $name] 0]
+    if {$master ne [[$inst getMaster] getName]} {
+      $inst swapMaster [$db findMaster $master]
+      incr reverted
+    }
+  }
+}
+# the incremental global route is not ended, since ending it reroutes every net of a swapped
+# cell and drops that net's detailed wires
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "the repair added $name, which has no route"
+  }
+  lassign [dict get $before $name] master x y
+  if {[list $x $y] ne [$inst getLocation]} {
+    error "the repair moved $name"
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    if {[[$db findMaster $master] getWidth] != [[$inst getMaster] getWidth]} {
+      error "the repair gave $name another footprint"
+    }
+    incr changed
+  }
+}
+if {[dict size $before] != [llength [$block getInsts]]} {
+  error "the repair removed cells"
+}
+
+write_db $out_dir/7_eco.odb
+extract 7_eco_after
+puts $report "swapped_cells $changed reverted_for_hold $reverted"
+puts $report "after setup_wns_ps [format %.1f [sta::worst_slack -max]] hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+close $report
