@@ -113,10 +113,11 @@ build/%/7_route.odb: build/%/7_route.hash
 	$(call run2,$*,route,7_route)
 
 build/%/7_eco.hash: FORCE | build/%/7_route.odb
-	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/eco.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
 
 build/%/7_eco.odb: build/%/7_eco.hash
 	$(call run2,$*,eco,7_eco)
+	$(call run2,$*,eco_apply,7_eco_apply)
 
 build/%/8_final.hash: FORCE | build/%/7_eco.odb
 	@$(call stamp,build/$*/7_eco.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))

@@ -64,32 +64,25 @@ for {set round 0} {$round < 4 && [sta::worst_slack -min] < 0} {incr round} {
     }
   }
 }
-# the incremental global route is not ended, since ending it reroutes every net of a swapped
-# cell and drops that net's detailed wires
-
+# the swaps go to a session of their own on the routed database, since extraction here dropped
+# the router's patches and left thousands of minimum-area misses
+set swaps [open $out_dir/7_eco_swaps.txt w]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     error "the repair added $name, which has no route"
   }
-  lassign [dict get $before $name] master x y
-  if {[list $x $y] ne [$inst getLocation]} {
-    error "the repair moved $name"
-  }
+  set master [lindex [dict get $before $name] 0]
   if {$master ne [[$inst getMaster] getName]} {
     if {[[$db findMaster $master] getWidth] != [[$inst getMaster] getWidth]} {
       error "the repair gave $name another footprint"
     }
+    puts $swaps [list $name [[$inst getMaster] getName]]
     incr changed
   }
 }
-if {[dict size $before] != [llength [$block getInsts]]} {
-  error "the repair removed cells"
-}
-
-write_db $out_dir/7_eco.odb
-extract 7_eco_after
+close $swaps
 puts $report "swapped_cells $changed reverted_for_hold $reverted"
-puts $report "after setup_wns_ps [format %.1f [sta::worst_slack -max]] hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+puts $report "estimated setup_wns_ps [format %.1f [sta::worst_slack -max]] hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 close $report
