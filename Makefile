@@ -119,8 +119,9 @@ build/%/7_eco.odb: build/%/7_eco.hash
 	$(call run2,$*,eco,7_eco)
 	$(call run2,$*,eco_apply,7_eco_apply)
 
-build/%/8_final.hash: FORCE | build/%/7_eco.odb
-	@$(call stamp,build/$*/7_eco.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+# the ECO stage is kept apart until its reroute passes (DRT-1231 on an untouched pin)
+build/%/8_final.hash: FORCE | build/%/7_route.odb
+	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
 
 build/%/8_final.odb build/%/8_final.def build/%/8_final.v: build/%/8_final.hash
 	$(call run2,$*,final,8_final)

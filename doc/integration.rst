@@ -26,7 +26,11 @@ SDC               constraints of each mode, ``func``, ``shift`` and ``bist``
 pin order         order of the south-edge pins, for ``pyr_top`` only
 ================  =============================================================
 
-The views of the partitions serve flat timing of the assembled block. The
+The partitions' LEF and Liberty are written from their globally routed
+databases (``7_grt.odb``), one corner to a session and without a port driver,
+so that the top can be built while the partitions are routed in detail. Their
+timing rests on estimated wires, and the final netlists with extracted SPEF
+serve flat timing of the assembled block. The
 macros' own views (``fakeram_256x64``, ``fakeram7_128x64``,
 ``fakeregfile_32x46``) come from the ASAP7 platform of the flow and are not
 part of the hand-off.
