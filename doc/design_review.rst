@@ -78,7 +78,8 @@ of the revised plan.
      - The ten macros stand in one row of about 106 x 43 um along the lane's
        outer long edge, with gaps of about 7 um that open onto the logic.
      - Lane placement and global route, with the congestion map and a layout
-       picture in the run record.
+       picture in the run record. The routed lane (run 20) has no overflow;
+       its macros now stand on the first row whose pins lie on M4 tracks.
    * - R7
      - The macros alone draw 96 mW on about 0.06 mm2. With one source point per
        bump on a 50 um pitch, the top's drop for that load is estimated at
@@ -87,8 +88,10 @@ of the revised plan.
      - medium
      - The limit is split into 0.5% in each partition and 2.5% at the top, and
        each bump is modelled as its 16 um pad on the M9 straps.
-     - IR-drop run at the floorplan with the macro load alone, then the
-       signed-off drop of each level.
+     - IR-drop run at the floorplan with the macro load alone
+       (``checks/ir_floorplan.sh``: lane 0.275%, top 2.02%), then the
+       signed-off drop of each level (gather passes; the lane reads 1.24% at
+       the workload's 73 mW and stays open).
    * - R8
      - Two 160 um lanes beside a 40 um column with a separate top region left
        the top's own cells at 10 to 16% utilization, so 2:1, 54% at the top
@@ -98,7 +101,9 @@ of the revised plan.
        and the edge bands, and the die is sized from the 54% areas of the
        three levels (first cut 346 x 173 um).
      - The floorplan script's utilization and channel figures for each level,
-       checked in CI.
+       checked in CI, and ``checks/layout_targets.tcl`` on the final layout:
+       channels 6.21 um, lane 56.6%, gather 66.2%, and the top's own cells
+       31.9%, which stays open.
    * - R9
      - The top's bus stations took their clock at the partition pins, about
        85 ps ahead of the partition registers behind their own trees, which
@@ -107,7 +112,9 @@ of the revised plan.
      - The top's registers get a clock latency equal to the mean register
        latency of each partition, from its timing view at each corner.
      - Flat timing across the levels, with the hold slack and the count of
-       hold buffers in the run record.
+       hold buffers in the run record. On the clock-tree databases the top's
+       registers came 60 ps after the lanes' and 85 ps after the gather's at
+       the slow corner, so R9 is not met yet; the routed flat run is open.
    * - R10
      - A BIST start waited for the build to end while the lane refused pixels,
        so the build never ended, the lane's FIFO filled and ``tile_ready``

@@ -2,9 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow on the RTL of its day. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets, 25 ps of setup
-uncertainty and ideal clocks, on wires estimated from placement. Hold, routing
-and DRC figures appear once the clock tree and routing stages exist. Area is
+corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
+setup uncertainty: with ideal clocks on wires estimated from placement up to
+placement, with the built tree after it, on global-route wires at global
+route, and from the sign-off command's own extraction for a routed level
+(rows 20 and 21). Hold is the worst hold slack in ps, or "met" from sign-off.
+DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
 =====  ==========  ============  ========  ==========  ====  ========  =====  ==========  =========================================
@@ -15,9 +18,9 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold  Overflow  DRC    Ar
 3      pyr_lane    placement     -23.7     -213        --    0         --     --          ``lane_placement.rst``
 4      pyr_gather  placement     -79.5     -33,182     --    0         --     3,063       ``gather_placement.rst``
 5      pyr_lane    placement     +0.7      0           --    0         --     2,986       ``lane_placement.rst``
-6      pyr_gather  placement     +10.4     0           --    0         --     3,063       ``gather_placement.rst``, current
+6      pyr_gather  placement     +10.4     0           --    0         --     3,063       ``gather_placement.rst``
 7      pyr_top     placement     -529      -2,925      --    78,703    --     1,525       ``top_placement.rst``
-8      pyr_top     placement     +16.1     0           --    0         --     1,525       ``top_placement.rst``, current
+8      pyr_top     placement     +16.1     0           --    0         --     1,525       ``top_placement.rst``
 9      pyr_lane    placement     -0.7      -1.7        --    0         --     2,986       ``lane_placement.rst``
 10     pyr_gather  clock tree    --        --          --    --        --     --          ``clock_tree.rst``, stopped in hold repair
 11     pyr_lane    clock tree    -105.8    -2,303      9.1   --        --     --          ``clock_tree.rst``
@@ -29,8 +32,20 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold  Overflow  DRC    Ar
 17     pyr_gather  global route  -71.9     -447        6.3   0         --     --          ``clock_tree.rst``
 18     pyr_lane    route         --        --          --    0         stop   --          ``clock_tree.rst``, no path to macro pins
 19     pyr_lane    route         --        --          --    0         stop   --          ``clock_tree.rst``, the same pins
+20     pyr_lane    route         -3.0      -3.0        met   0         2      --          ``eco.rst``, sign-off run, current
+21     pyr_gather  route         -14.1     -79.3       met   0         0      --          ``eco.rst``, sign-off run, current
+22     pyr_top     placement     +53.0     0           --    62        --     --          ``top_clock_tree.rst``
+23     pyr_top     clock tree    -403.4    -210,910    6.3   --        --     --          ``top_clock_tree.rst``
+24     pyr_top     clock tree    -482.4    -65,851     9.6   --        --     --          ``top_clock_tree.rst``
+25     pyr_top     clock tree    +15.7     0           9.6   --        --     --          ``top_clock_tree.rst``, current
+26     pyr_top     global route  --        --          --    stop      --     --          ``top_clock_tree.rst``
 =====  ==========  ============  ========  ==========  ====  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
 recorded. ``--`` marks a figure that the stage does not produce yet, or that
 was not kept for that run.
+
+The layout pictures ``pyr_lane_route.png`` and ``pyr_gather_route.png`` are
+the final stage's own pictures (``build/<level>/reports/final.png``, written
+by ``save_image``), reduced with ImageMagick (``convert -resize 800x -colors
+64``, ``-resize x800`` for the gather).

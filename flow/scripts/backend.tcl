@@ -1,4 +1,3 @@
-# settings of the stages after placement, which each level's backend.tcl may change
 # clock tree, in the first flavour
 set cts_root_buffer BUFx24_ASAP7_75t_$primary_vt
 set cts_buffers [list BUFx12_ASAP7_75t_$primary_vt]
@@ -13,13 +12,6 @@ set grt_setup_margin 10.0
 
 # global-route capacity kept back on each layer for the detailed router
 set grt_adjustment 0.2
-
-# fill, decoupling first
-set fill_cells {}
-foreach size {10 6 4 2 1} {
-  lappend fill_cells DECAPx${size}_ASAP7_75t_$primary_vt
-}
-lappend fill_cells FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt
 
 # clock gates and macros are moved on the tree after it is built; a macro is clocked this
 # much ahead of the registers at the slow corner, since its inputs hold for 50 ps
