@@ -44,7 +44,7 @@ and `runs/` records what was run.
 | LVS (pins traced through the GDS) | clean | lane and gather pass | `signoff run`, lvs |
 | Outline | about 2:1, channels at most 12 um | 370.710 x 195.480 um (1.90:1), channels 6.21 um, bands 5.94 um; fixed at RTL freeze | `checks/layout_targets.tcl` |
 | Utilization | 54% | lane 56.6%, gather 66.2% after routing; the top's own cells 31.9% | `checks/layout_targets.tcl` |
-| SLVT share | at most 35% of cells | lane 0.4%, gather 0.2%, top 0.1% | `checks/layout_targets.tcl` |
+| SLVT share | at most 35% of cells | lane 0.4%, gather 0.1% on the final layouts, top 0.1% on its clock-tree database | `checks/layout_targets.tcl` |
 | Clock-path slew (SDC limit) | 80 ps | lane 158.6 ps, gather 201.0 ps at the root buffer behind the port | `checks/clock_slew.tcl` |
 | Static IR drop at the floorplan, macro load alone | 0.5% in a partition, 2.5% at the top | lane 0.275%, gather 0, top 2.02% | `checks/ir_floorplan.sh` |
 | Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699 on the final netlists; top 5 chains up to 685 on its clock-tree database | `checks/scan_shift.sh` |
