@@ -24,9 +24,10 @@ macros along the south edge, ports on the east edge.*
 
 The design is **not signed off**. The RTL is frozen (`doc/plan.rst`, RTL
 freeze), with the outline fixed at 370.710 x 195.480 um. Both partitions are
-routed to GDS with clock trees, ECO and fill, and have had a whole `signoff
-run`; the top is placed with its clock tree, and its routing, GDS and sign-off
-run are still open. Every miss stands in `signoff/pending` with its figure,
+routed to GDS with clock trees and fill, and have had a whole `signoff run`
+(the ECO stage is kept apart, see `runs/eco.rst`); the top is placed with its
+clock tree, its global route did not converge, and its sign-off run could
+judge only its function, which passes. Every miss stands in `signoff/pending` with its figure,
 and `runs/` records what was run.
 
 | Target | Specification | Measured | Source |
