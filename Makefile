@@ -119,9 +119,8 @@ build/%/7_eco.odb: build/%/7_eco.hash
 	$(call run2,$*,eco,7_eco)
 	$(call run2,$*,eco_apply,7_eco_apply)
 
-# the ECO stage is kept apart until its reroute passes (DRT-1231 on an untouched pin)
-build/%/8_final.hash: FORCE | build/%/7_route.odb
-	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+build/%/8_final.hash: FORCE | build/%/7_eco.odb
+	@$(call stamp,build/$*/7_eco.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
 
 build/%/8_final.odb build/%/8_final.def build/%/8_final.v: build/%/8_final.hash
 	$(call run2,$*,final,8_final)
@@ -132,8 +131,9 @@ build/%/8_final.gds: build/%/8_final.def
 	$(PYTHON_EXE) flow/scripts/gds.py build/$*/klayout.lyt $< $* $@ $(KIT_GDS) $($*_GDS) --empty 'fake.*' >> build/$*/logs/8_gds.log 2>&1 \
 	  || { tail -20 build/$*/logs/8_gds.log; exit 1; }
 
-# the top is built on views of the globally routed partitions, so that it need not wait for their detailed routing
-VIEW_STAGE ?= 7_grt
+# the top is built on views of the final partitions, with their extracted wires, since views of an
+# earlier stage gave the top other clock latencies than the routed partitions have
+VIEW_STAGE ?= 8_final
 build/%/views/views.hash: FORCE | build/%/$(VIEW_STAGE).odb
 	@$(call stamp,build/$*/$(VIEW_STAGE).odb constraints/$*.sdc flow/scripts/views.tcl $(COMMON) $(SETTINGS),$(VIEW_STAGE))
 

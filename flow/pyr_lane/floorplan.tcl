@@ -82,7 +82,7 @@ foreach column $columns {
     set y [on_track_row $inst $y]
     lappend macro_places [list [$inst getName] $x $y R0]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-    set y [expr {ceil(($y + $height) / 0.27) * 0.27}]
+    set y [expr {ceil(($y + $height + $macro_stack_gap) / 0.27) * 0.27}]
   }
   set x [expr {$x + ceil($width / 0.054) * 0.054}]
 }

@@ -10,6 +10,9 @@ set core_margin 0.54
 set aspect_ratio 0.566
 set macro_gap 7.0
 set macro_halo 1.0
+# a stacked macro stands clear of the one below, since M4 wires to its lowest pins broke
+# the spacing rule where the two abutted; on-track rows repeat every 2.16 um
+set macro_stack_gap 1.0
 # M4 track pitch and offset of the platform's track grid
 set macro_pin_track {0.048 0.012}
 set macro_index_pattern {([0-9]+)\.u_macro$}

@@ -1,6 +1,7 @@
 # clock tree, in the first flavour
 set cts_root_buffer BUFx24_ASAP7_75t_$primary_vt
 set cts_buffers [list BUFx12_ASAP7_75t_$primary_vt]
+set cts_port_buffer BUFx6f_ASAP7_75t_$primary_vt
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_extra_args {}
@@ -20,7 +21,12 @@ set cts_macro_advance 110.0
 set cts_wire_weight 0.2
 # registers further than this from the mean move too, since sign-off holds port registers to 44 ps
 set cts_register_tolerance 35.0
+set cts_move_distance 20.0
 set cts_buffer_delay 25.0
 
 # long routed wires get buffers, since a weak port buffer on 140 um of M2 took 140 ps
 set max_wire_length 80
+
+# slew and load repair aims this many percent under the Liberty limits, since routed
+# wires came out up to 9% slower than their global-route estimate
+set slew_margin 15

@@ -24,6 +24,34 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -repair_clock_nets {*}$cts_extra_args
 
+# a small buffer at each clock port drives the wire to the tree's root, since the port's
+# driver took 160 to 200 ps to charge that wire and the root buffers' inputs
+set port_buffer_master [$db findMaster $cts_port_buffer]
+foreach port $clock_ports {
+  set port_net [[$block findBTerm $port] getNet]
+  set root_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend root_pins $iterm
+    }
+  }
+  set port_buffer [odb::dbInst_create $block $port_buffer_master [$block makeNewInstName NULL clkport]]
+  set root_net [odb::dbNet_create $block [$block makeNewNetName NULL clkport]]
+  $root_net setSigType CLOCK
+  set core [$block getCoreArea]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
+  foreach iterm $root_pins {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm Y] connect $root_net
+}
+
 # the tree's arrival at a pin, at the slow corner
 proc arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
@@ -145,6 +173,7 @@ foreach port $clock_ports {
     foreach candidate $candidates {
       lassign $candidate net time cx cy
       set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
+      if {!$buffered && $distance > $cts_move_distance} continue
       set cost [expr {abs($time - $goal) + $cts_wire_weight * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
@@ -152,6 +181,7 @@ foreach port $clock_ports {
         set best_time $time
       }
     }
+    if {$best eq ""} continue
     set sink_net $best
     if {$buffered} {
       set buffer [odb::dbInst_create $block $master [$block makeNewInstName NULL clkbal]]
@@ -222,8 +252,9 @@ proc leaf_candidates {nets} {
   return $candidates
 }
 
+# a leaf further than the move distance is left out, since the long wire to it broke the clock pins' slew
 proc move_outliers {nets registers target} {
-  global cts_register_tolerance cts_wire_weight balance
+  global cts_register_tolerance cts_wire_weight cts_move_distance balance
   set candidates [leaf_candidates $nets]
   foreach iterm $registers {
     set time [arrival $iterm]
@@ -232,13 +263,16 @@ proc move_outliers {nets registers target} {
     set best ""
     foreach candidate $candidates {
       lassign $candidate net net_time cx cy
-      set cost [expr {abs($net_time - $target) + $cts_wire_weight * [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]}]
+      set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
+      if {$distance > $cts_move_distance} continue
+      set cost [expr {abs($net_time - $target) + $cts_wire_weight * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
         set best_cost $cost
         set best_time $net_time
       }
     }
+    if {$best eq ""} continue
     $iterm disconnect
     $iterm connect $best
     puts $balance "[[$iterm getInst] getName] at [format %.1f $time] to [$best getName] at [format %.1f $best_time]"
@@ -271,6 +305,8 @@ foreach port $clock_ports {
     }
   }
 }
+estimate_parasitics -placement
+repair_clock_nets
 estimate_parasitics -placement
 
 # arrivals after the moves

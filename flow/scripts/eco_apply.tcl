@@ -2,24 +2,30 @@ source flow/scripts/setup.tcl
 source flow/scripts/backend.tcl
 source flow/$level/backend.tcl
 load_design $out_dir/7_route.odb
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 
-# the swaps chosen on the extracted wires; their cells' nets lose their wires and are routed again
-global_route -start_incremental
+# the swaps chosen on the extracted wires
+# the kit's flavours share every pin shape and differ only in their implant layer,
+# so the routed wires stay as they are and no net is routed again
 set file [open $out_dir/7_eco_swaps.txt]
 foreach line [split [string trim [read $file]] \n] {
   if {$line eq ""} continue
   lassign $line name master
-  [$block findInst $name] swapMaster [$db findMaster $master]
+  set inst [$block findInst $name]
+  set old [$inst getMaster]
+  set new [$db findMaster $master]
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "$master has another footprint than [$old getName]"
+  }
+  $inst swapMaster $new
 }
 close $file
-global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-global_connect
 write_db $out_dir/7_eco.odb
 
 # figures on the extracted wires, after the database is written
 set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/7_eco_after.spef

@@ -1,7 +1,7 @@
 source flow/scripts/setup.tcl
 source flow/scripts/backend.tcl
 source flow/$level/backend.tcl
-load_design $out_dir/7_route.odb
+load_design $out_dir/7_eco.odb
 
 # fill, supplies, and the hand-off netlist and DEF
 # each flavour's rows take its own fill, since the implant must match

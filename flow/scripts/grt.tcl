@@ -24,7 +24,7 @@ regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> 
 
 # electrical, then timing repair with global-route wires
 estimate_parasitics -global_routing
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
 route_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -hold_margin $hold_margin -repair_tns 100
