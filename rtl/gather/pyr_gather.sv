@@ -194,11 +194,28 @@ module pyr_gather (
   assign scan_out = '0;
 
   // checks
+  // in a gate-level run the reset register starts at random and can read high on the first
+  // edge alone, before the real reset and before the other levels, so the checks start after
+  // reset has been high on two edges in a row. they run in the action of an assertion that
+  // always holds, which synthesis skips, so that nothing of them reaches the netlist
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
-    assert property (@(posedge clk_core) disable iff (reset) !(hit[lane][0] && hit[lane][1]));
-    assert property (@(posedge clk_core) disable iff (reset) lane_rsp_valid[lane] == (lane_expected[0][lane] || lane_expected[1][lane]));
-    assert property (@(posedge clk_core) disable iff (reset) !lane_req_valid[lane] || {1'b0, lane_req_x[5*lane +: 5]} <= (6'd32 >> lane_req_level[2*lane +: 2]) - 6'd2);
-    assert property (@(posedge clk_core) disable iff (reset) !lane_req_valid[lane] || {1'b0, lane_req_y[5*lane +: 5]} <= (6'd32 >> lane_req_level[2*lane +: 2]) - 6'd2);
+    initial
+      assert (1'b1) begin
+        do begin
+          do
+            @(posedge clk_core);
+          while (!reset);
+          @(posedge clk_core);
+        end while (!reset);
+
+        forever @(posedge clk_core)
+          if (!reset) begin
+            assert (!(hit[lane][0] && hit[lane][1]));
+            assert (lane_rsp_valid[lane] == (lane_expected[0][lane] || lane_expected[1][lane]));
+            assert (!lane_req_valid[lane] || {1'b0, lane_req_x[5*lane +: 5]} <= (6'd32 >> lane_req_level[2*lane +: 2]) - 6'd2);
+            assert (!lane_req_valid[lane] || {1'b0, lane_req_y[5*lane +: 5]} <= (6'd32 >> lane_req_level[2*lane +: 2]) - 6'd2);
+          end
+      end
   end
 
 endmodule

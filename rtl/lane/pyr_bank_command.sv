@@ -100,7 +100,27 @@ module pyr_bank_command (
   end
 
   // bank access rules
-  always @(posedge clk)
+  // in a gate-level run the reset register starts at random and can read high on the first
+  // edge alone, before the real reset, so the rules are checked only after reset has been
+  // high on two edges in a row. the edges that pace them are raised in the action of an
+  // assertion that always holds, which synthesis skips. a flag register would be removed as
+  // unused, but its declaration alone would still change the synthesized netlist
+  event check_edge;
+
+  initial
+    assert (1'b1) begin
+      do begin
+        do
+          @(posedge clk);
+        while (!reset);
+        @(posedge clk);
+      end while (!reset);
+
+      forever @(posedge clk)
+        -> check_edge;
+    end
+
+  always @(check_edge)
     if (!reset) begin
       assert ((level1_hit & level2_hit) == 4'd0);
       assert ((level1_hit & level3_hit) == 4'd0);
