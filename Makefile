@@ -113,14 +113,14 @@ build/%/7_route.odb: build/%/7_route.hash
 	$(call run2,$*,route,7_route)
 
 build/%/7_eco.hash: FORCE | build/%/7_route.odb
-	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/rename_nets.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
 
 build/%/7_eco.odb: build/%/7_eco.hash
 	$(call run2,$*,eco,7_eco)
 	$(call run2,$*,eco_apply,7_eco_apply)
 
 build/%/8_final.hash: FORCE | build/%/7_eco.odb
-	@$(call stamp,build/$*/7_eco.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+	@$(call stamp,build/$*/7_eco.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
 
 build/%/8_final.odb build/%/8_final.def build/%/8_final.v: build/%/8_final.hash
 	$(call run2,$*,final,8_final)
@@ -138,7 +138,7 @@ build/%/views/views.hash: FORCE | build/%/$(VIEW_STAGE).odb
 	@$(call stamp,build/$*/$(VIEW_STAGE).odb constraints/$*.sdc flow/scripts/views.tcl $(COMMON) $(SETTINGS),$(VIEW_STAGE))
 
 define views_rule
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_typical.lib build/$(1)/views/$(1)_fast.lib &: build/$(1)/views/views.hash
+build/$(1)/views/$(1).lef $(foreach corner,slow typical fast,build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner)_latency.txt) &: build/$(1)/views/views.hash
 	$$(call run,$(1),views,views_slow,CORNERS=slow VIEW_STAGE=$(VIEW_STAGE))
 	$$(call run,$(1),views,views_typical,CORNERS=typical VIEW_STAGE=$(VIEW_STAGE))
 	$$(call run,$(1),views,views_fast,CORNERS=fast VIEW_STAGE=$(VIEW_STAGE))

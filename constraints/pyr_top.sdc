@@ -128,6 +128,9 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 2 -from $test_pins
   # the hold check stays on the launching edge
   set_multicycle_path -hold 1 -from $test_pins
+  # sign-off holds both pins constant in each of its modes, so they have no hold check here; timed
+  # from the pins, hold repair put 330 ps of delay cells on test_mode and broke its setup into the ring node
+  set_false_path -hold -from $test_pins
   # into the ring domain the crossing limit would also count the pins' port budget, so they get the same two periods there
   set_max_delay [expr {2 * $core_period}] -from $test_pins -to [get_clocks clk_ring]
 }

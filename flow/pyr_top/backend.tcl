@@ -1,2 +1,19 @@
 # settings of the stages after placement
 set clock_ports {clk_core clk_ring}
+
+# the tree's nets take no double spacing here, since in the channels the global router
+# kept stripping that rule from one net at a time and starting over
+set cts_extra_args {-apply_ndr none}
+
+# the kit's hold cells serve hold repair here, since plain buffers took 2,753 cells,
+# 1,617 of them on scan inputs, and crowded the channels
+set dont_use_cells [lsearch -all -inline -not $dont_use_cells {*xp*_ASAP7*}]
+foreach cell [get_lib_cells *xp*_ASAP7*] {
+  if {![string match HB* [get_name $cell]]} {
+    lappend dont_use_cells [get_name $cell]
+  }
+}
+set dont_use_cells [lsort -unique $dont_use_cells]
+
+# the channels' leaves stand far apart, and at 20 um the top's registers spread from 492 to 606 ps
+set cts_move_distance 40.0

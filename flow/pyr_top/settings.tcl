@@ -8,7 +8,9 @@ set clock_period 888.9
 set utilization 0.54
 set core_margin 0.54
 set band_height 5.94
-set channel_minimum 6.0
+# the channels carry every lane's north-south wiring to the bands, which overfilled 6.2 um
+# channels once global routing kept a fifth of each layer back
+set channel_minimum 10.0
 set channel_limit 12.0
 set macro_halo 0.0
 set lane_index_pattern {\[([0-9]+)\]}
@@ -45,5 +47,7 @@ set pdn_macro_connects {{M6 M7 0.078}}
 
 # placement
 set max_routing_layer M7
-set place_density 0.60
+# the top's own cells fill a quarter of their area, and at 0.60 the splitter crowded
+# the south band beside the tile pins
+set place_density 0.45
 set place_repair_timing 1

@@ -104,10 +104,13 @@ foreach port $clock_ports {
   set register_arrivals {}
   set registers {}
   set gates {}
+  set partition_pins {}
   foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend gates $iterm
+    } elseif {[lsearch -exact $partition_modules [[$inst getMaster] getName]] >= 0} {
+      lappend partition_pins $iterm
     } elseif {![[$inst getMaster] isBlock]} {
       lappend registers $iterm
       lappend register_arrivals [arrival $iterm]
@@ -159,10 +162,30 @@ foreach port $clock_ports {
     lappend moves [list $iterms [expr {$target - $cts_macro_advance}] 1]
   }
 
+  # a partition's clock pin leads the top's registers by the mean latency of the
+  # partition's own registers, so that both sides of every port register meet
+  foreach iterm $partition_pins {
+    set partition [[[$iterm getInst] getMaster] getName]
+    set file [open build/$partition/views/${partition}_[lindex $corners 0]_latency.txt]
+    set latency ""
+    foreach line [split [read $file] \n] {
+      if {[lindex $line 0] eq [[$iterm getMTerm] getName]} {
+        set latency [lindex $line 1]
+      }
+    }
+    close $file
+    if {$latency eq ""} {
+      error "the view of $partition gives no latency behind [[$iterm getMTerm] getName]"
+    }
+    lappend moves [list [list $iterm] [expr {$target - $latency}] 2]
+  }
+
   # a gate or a macro gets a buffer of its own beside it, so that it loads no upper net
   set master [$db findMaster [lindex $cts_buffers 0]]
+  set partition_moves {}
   foreach move $moves {
-    lassign $move iterms wanted buffered
+    lassign $move iterms wanted kind
+    set buffered [expr {$kind > 0}]
     set iterm [lindex $iterms 0]
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -191,6 +214,9 @@ foreach port $clock_ports {
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $best
       [$buffer findITerm Y] connect $sink_net
+      if {$kind == 2} {
+        lappend partition_moves [list $iterm $buffer $wanted $best_time]
+      }
     }
     foreach pin $iterms {
       if {[$pin getNet] ne "NULL"} {
@@ -199,6 +225,36 @@ foreach port $clock_ports {
       $pin connect $sink_net
     }
     puts $balance "[[$iterm getInst] getName] wants [format %.1f $wanted] from [$best getName] at [format %.1f $best_time][expr {$buffered ? " through a buffer" : ""}]"
+  }
+
+  # a partition pin's wire from its tree net is long and only timed once built, so its
+  # buffer moves to a tree net earlier or later by the error
+  for {set round 0} {$round < 2 && [llength $partition_moves]} {incr round} {
+    estimate_parasitics -placement
+    set refined {}
+    foreach entry $partition_moves {
+      lassign $entry iterm buffer wanted source_time
+      set error [expr {[arrival $iterm] - $wanted}]
+      if {abs($error) > 10.0} {
+        lassign [$buffer getLocation] x y
+        set goal [expr {$source_time - $error}]
+        set best ""
+        foreach candidate $candidates {
+          lassign $candidate net time cx cy
+          set cost [expr {abs($time - $goal) + $cts_wire_weight * [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+            set source_time $time
+          }
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best
+        puts $balance "[[$iterm getInst] getName] at [format %.1f [expr {$wanted + $error}]] moves to [$best getName] at [format %.1f $source_time]"
+      }
+      lappend refined [list $iterm $buffer $wanted $source_time]
+    }
+    set partition_moves $refined
   }
 }
 

@@ -2,6 +2,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/backend.tcl
 source flow/$level/backend.tcl
 load_design $out_dir/7_route.odb
+source flow/scripts/rename_nets.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -33,9 +34,25 @@ foreach inst [$block getInsts] {
 # setup on the extracted wires, by swaps to another flavour alone,
 # so that no wire moves; buffering on the routed database stopped on its own routes (RSZ-0074),
 # and rerouting a buffered port net crashed the router
+# registers may change flavour here too, since with them barred the repair sized a register up
 set eco_setup_margin 5.0
+foreach vt [lrange $vt_flavours 1 end] {
+  unset_dont_use [get_lib_cells "DFF*_ASAP7_75t_$vt SDF*_ASAP7_75t_$vt"]
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap
+
+# a cell that the repair sized to another footprint keeps its own, since its wires stay
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set original [$db findMaster [lindex [dict get $before $name] 0]]
+  if {[$original getWidth] != [[$inst getMaster] getWidth]} {
+    $inst swapMaster $original
+    incr kept
+  }
+}
 
 # a swap that speeds a path below its hold bound is taken back, since setup repair does not watch hold
 proc hold_cells {} {
@@ -83,6 +100,6 @@ foreach inst [$block getInsts] {
   }
 }
 close $swaps
-puts $report "swapped_cells $changed reverted_for_hold $reverted"
+puts $report "swapped_cells $changed reverted_for_hold $reverted kept_footprint $kept"
 puts $report "estimated setup_wns_ps [format %.1f [sta::worst_slack -max]] hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 close $report

@@ -2,6 +2,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/backend.tcl
 source flow/$level/backend.tcl
 load_design $out_dir/7_route.odb
+source flow/scripts/rename_nets.tcl
 
 # the swaps chosen on the extracted wires
 # the kit's flavours share every pin shape and differ only in their implant layer,

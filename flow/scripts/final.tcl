@@ -16,16 +16,7 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# a net that shares its name with a cell is renamed, since Verilog readers take both as one name
-set cell_names [dict create]
-foreach inst [$block getInsts] {
-  dict set cell_names [$inst getName] 1
-}
-foreach net [$block getNets] {
-  if {[dict exists $cell_names [$net getName]] && ![llength [$net getBTerms]]} {
-    $net rename "[$net getName]_net"
-  }
-}
+source flow/scripts/rename_nets.tcl
 write_db $out_dir/8_final.odb
 write_verilog -remove_cells [lmap master $fill_cells {set master}] $out_dir/8_final.v
 write_def $out_dir/8_final.def
