@@ -12,13 +12,51 @@ module fakeram_256x64 (
   string       suffix;
   string       path;
 
+  // The gate-level simulation flattens a netlist and names each kept instance u_ and its netlist
+  // name, so u_lb1.u_macro becomes u_u_lb1.u_macro. A whole component of the suffix therefore
+  // also matches that component with u_ in front.
+  function automatic bit path_ends_with(string path, string suffix);
+    int path_end;
+    int suffix_end;
+    int path_start;
+    int suffix_start;
+    string component;
+    string named;
+
+    if (suffix.len() == 0)
+      return 1'b0;
+    path_end = path.len();
+    suffix_end = suffix.len();
+    forever begin
+      path_start = path_end;
+      while (path_start > 0 && path[path_start - 1] != ".")
+        path_start--;
+      suffix_start = suffix_end;
+      while (suffix_start > 0 && suffix[suffix_start - 1] != ".")
+        suffix_start--;
+      component = path.substr(path_start, path_end - 1);
+      named = suffix.substr(suffix_start, suffix_end - 1);
+
+      // first component of the suffix may be the tail of a name
+      if (suffix_start == 0)
+        return named.len() <= component.len()
+               && component.substr(component.len() - named.len(), component.len() - 1) == named;
+
+      if (component != named && component != {"u_", named})
+        return 1'b0;
+      if (path_start == 0)
+        return 1'b0;
+      path_end = path_start - 1;
+      suffix_end = suffix_start - 1;
+    end
+  endfunction
+
   // +macro_fault=SUFFIX inverts read bit 0 of every instance whose path ends with SUFFIX
   initial begin
     fault = 1'b0;
     path = $sformatf("%m");
     if ($value$plusargs("macro_fault=%s", suffix))
-      fault = suffix.len() > 0 && suffix.len() <= path.len()
-              && path.substr(path.len() - suffix.len(), path.len() - 1) == suffix;
+      fault = path_ends_with(path, suffix);
     for (int word = 0; word < 256; word++)
       memory[word] = 'x;
     rd_out = 'x;
