@@ -17,3 +17,6 @@ set dont_use_cells [lsort -unique $dont_use_cells]
 
 # the channels' leaves stand far apart, and at 20 um the top's registers spread from 492 to 606 ps
 set cts_move_distance 40.0
+
+# the top's clock nets cross the bands, and on M4 one ring leaf took 174 ps at the fast corner
+set clock_bottom_layer M6

@@ -12,7 +12,9 @@ set band_height 5.94
 # channels once global routing kept a fifth of each layer back
 set channel_minimum 10.0
 set channel_limit 12.0
-set macro_halo 0.0
+# rows stand four rows clear of the partitions, since the power grid leaves a micron round each
+# partition without vias, and the last row's rail there fed the band's cells from the channels alone
+set macro_halo 1.08
 set lane_index_pattern {\[([0-9]+)\]}
 
 # lane quadrants and orientations, the gather in the centre column

@@ -7,7 +7,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_parasitics
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+# clock routes start on M4 unless a level names a higher layer
+if {![info exists clock_bottom_layer]} {
+  set clock_bottom_layer M4
+}
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $grt_adjustment
 
 proc route_incremental {} {
