@@ -56,3 +56,37 @@ Not run
 Flat timing with parasitics needs the routed top. The scan shift simulation
 and the layout checks ran on the finals of 04:33, before the ECO stage was
 taken out of the chain.
+
+Runs 27 and 28
+--------------
+
+The flavours of a cell in the kit share every pin shape and differ only in
+their implant layer, so the ECO stage now applies its swaps to the routed
+database and routes nothing again. Registers may change flavour in the ECO
+too, and a cell that the repair sized to another footprint keeps its own.
+Nets that share a cell's name are renamed before the ECO's extraction: the
+SPEF named their inner nodes ``NET:N``, which the reader took as pins of the
+cell, and those nets lost their parasitics (over 1,000 warnings in the lane).
+
+The partitions were built again with these changes, a clock-port buffer
+(``BUFx6f`` at the pin, ahead of the tree's root), balancing moves kept within
+20 um, slew repair 15% under the Liberty limit at global route, and the lane's
+stacked macros one on-track row (2.16 um) apart.
+
+==============================  ===================================  ===================================
+Check                           ``pyr_lane`` (run 27)                ``pyr_gather`` (run 28)
+==============================  ===================================  ===================================
+setup, slow corner              -21.6 ps, output ``rd_rsp_data[1]``  +5.8 ps
+hold, every corner and mode     +3.0 ps                              +3.5 ps
+slew (Liberty 320 ps)           met                                  met
+clock pins at 60 ps, typical    met, worst 52.1 ps                   11 pins over, worst 68.0 ps
+routing                         clean                                clean
+IR drop, workload               1.23% at ``u_lb0``                   0.44%
+power, workload                 73.4 mW                              15.8 mW
+gate-level simulation           24 of 24                             24 of 24
+==============================  ===================================  ===================================
+
+The flow's own figures after the ECO were -21.5 ps for the lane and +6.4 ps
+for the gather. The lane's miss is one output whose register is clocked 19 ps
+after the mean and drives the port through an ``INVx1`` and a ``BUFx2``; the
+swaps left that path as it was.

@@ -6,46 +6,55 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20 and 21). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28 and 34). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
-=====  ==========  ============  ========  ==========  ====  ========  =====  ==========  =========================================
-Run    Level       Stage         WNS (ps)  TNS (ps)    Hold  Overflow  DRC    Area (um2)  Record
-=====  ==========  ============  ========  ==========  ====  ========  =====  ==========  =========================================
-1      pyr_lane    placement     -925      -756,192    --    0         --     2,991       ``lane_placement.rst``, first run
-2      pyr_lane    placement     -236      -12,089     --    0         --     --          ``lane_placement.rst``
-3      pyr_lane    placement     -23.7     -213        --    0         --     --          ``lane_placement.rst``
-4      pyr_gather  placement     -79.5     -33,182     --    0         --     3,063       ``gather_placement.rst``
-5      pyr_lane    placement     +0.7      0           --    0         --     2,986       ``lane_placement.rst``
-6      pyr_gather  placement     +10.4     0           --    0         --     3,063       ``gather_placement.rst``
-7      pyr_top     placement     -529      -2,925      --    78,703    --     1,525       ``top_placement.rst``
-8      pyr_top     placement     +16.1     0           --    0         --     1,525       ``top_placement.rst``
-9      pyr_lane    placement     -0.7      -1.7        --    0         --     2,986       ``lane_placement.rst``
-10     pyr_gather  clock tree    --        --          --    --        --     --          ``clock_tree.rst``, stopped in hold repair
-11     pyr_lane    clock tree    -105.8    -2,303      9.1   --        --     --          ``clock_tree.rst``
-12     pyr_lane    clock tree    -32.0     -324        9.6   --        --     --          ``clock_tree.rst``
-13     pyr_gather  clock tree    -123.6    -515        9.5   --        --     --          ``clock_tree.rst``
-14     pyr_lane    clock tree    +5.3      0           9.8   --        --     --          ``clock_tree.rst``
-15     pyr_gather  clock tree    +8.7      0           9.8   --        --     --          ``clock_tree.rst``
-16     pyr_lane    global route  +3.4      0           10.0  0         --     --          ``clock_tree.rst``
-17     pyr_gather  global route  -71.9     -447        6.3   0         --     --          ``clock_tree.rst``
-18     pyr_lane    route         --        --          --    0         stop   --          ``clock_tree.rst``, no path to macro pins
-19     pyr_lane    route         --        --          --    0         stop   --          ``clock_tree.rst``, the same pins
-20     pyr_lane    route         -3.0      -3.0        met   0         2      --          ``eco.rst``, sign-off run, current
-21     pyr_gather  route         -14.1     -79.3       met   0         0      --          ``eco.rst``, sign-off run, current
-22     pyr_top     placement     +53.0     0           --    62        --     --          ``top_clock_tree.rst``
-23     pyr_top     clock tree    -403.4    -210,910    6.3   --        --     --          ``top_clock_tree.rst``
-24     pyr_top     clock tree    -482.4    -65,851     9.6   --        --     --          ``top_clock_tree.rst``
-25     pyr_top     clock tree    +15.7     0           9.6   --        --     --          ``top_clock_tree.rst``, current
-26     pyr_top     global route  --        --          --    stop      --     --          ``top_clock_tree.rst``
-=====  ==========  ============  ========  ==========  ====  ========  =====  ==========  =========================================
+=====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
+Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    Area (um2)  Record
+=====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
+1      pyr_lane    placement     -925      -756,192    --      0         --     2,991       ``lane_placement.rst``, first run
+2      pyr_lane    placement     -236      -12,089     --      0         --     --          ``lane_placement.rst``
+3      pyr_lane    placement     -23.7     -213        --      0         --     --          ``lane_placement.rst``
+4      pyr_gather  placement     -79.5     -33,182     --      0         --     3,063       ``gather_placement.rst``
+5      pyr_lane    placement     +0.7      0           --      0         --     2,986       ``lane_placement.rst``
+6      pyr_gather  placement     +10.4     0           --      0         --     3,063       ``gather_placement.rst``
+7      pyr_top     placement     -529      -2,925      --      78,703    --     1,525       ``top_placement.rst``
+8      pyr_top     placement     +16.1     0           --      0         --     1,525       ``top_placement.rst``
+9      pyr_lane    placement     -0.7      -1.7        --      0         --     2,986       ``lane_placement.rst``
+10     pyr_gather  clock tree    --        --          --      --        --     --          ``clock_tree.rst``, stopped in hold repair
+11     pyr_lane    clock tree    -105.8    -2,303      9.1     --        --     --          ``clock_tree.rst``
+12     pyr_lane    clock tree    -32.0     -324        9.6     --        --     --          ``clock_tree.rst``
+13     pyr_gather  clock tree    -123.6    -515        9.5     --        --     --          ``clock_tree.rst``
+14     pyr_lane    clock tree    +5.3      0           9.8     --        --     --          ``clock_tree.rst``
+15     pyr_gather  clock tree    +8.7      0           9.8     --        --     --          ``clock_tree.rst``
+16     pyr_lane    global route  +3.4      0           10.0    0         --     --          ``clock_tree.rst``
+17     pyr_gather  global route  -71.9     -447        6.3     0         --     --          ``clock_tree.rst``
+18     pyr_lane    route         --        --          --      0         stop   --          ``clock_tree.rst``, no path to macro pins
+19     pyr_lane    route         --        --          --      0         stop   --          ``clock_tree.rst``, the same pins
+20     pyr_lane    route         -3.0      -3.0        met     0         2      --          ``eco.rst``, sign-off run
+21     pyr_gather  route         -14.1     -79.3       met     0         0      --          ``eco.rst``, sign-off run
+22     pyr_top     placement     +53.0     0           --      62        --     --          ``top_clock_tree.rst``
+23     pyr_top     clock tree    -403.4    -210,910    6.3     --        --     --          ``top_clock_tree.rst``
+24     pyr_top     clock tree    -482.4    -65,851     9.6     --        --     --          ``top_clock_tree.rst``
+25     pyr_top     clock tree    +15.7     0           9.6     --        --     --          ``top_clock_tree.rst``
+26     pyr_top     global route  --        --          --      stop      --     --          ``top_clock_tree.rst``
+27     pyr_lane    route         -21.6     -21.6       met     0         0      --          ``eco.rst``, sign-off run, current
+28     pyr_gather  route         +5.8      0           met     0         0      --          ``eco.rst``, sign-off run, current
+29     pyr_top     global route  --        --          --      539       --     --          ``top_route.rst``, trial on run 22
+30     pyr_top     placement     +8.3      0           --      0         --     --          ``top_route.rst``, trial, 9.0 um channels
+31     pyr_top     clock tree    -8.3      -8.3        1.7     stop      --     --          ``top_route.rst``, trial, 10.1 um channels
+32     pyr_top     clock tree    -81.7     -81.7       1.9     --        --     --          ``top_route.rst``, trial, hold cells
+33     pyr_top     global route  -134.1    -4,993      10.0    0         --     --          ``top_route.rst``, trial
+34     pyr_top     route         -108.6    -186.5      -26.3   0         0      --          ``top_route.rst``, sign-off run
+35     pyr_top     global route  --        --          -336    --        --     --          ``top_route.rst``, trial, stopped
+=====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
 recorded. ``--`` marks a figure that the stage does not produce yet, or that
 was not kept for that run.
 
-The layout pictures ``pyr_lane_route.png`` and ``pyr_gather_route.png`` are
-the final stage's own pictures (``build/<level>/reports/final.png``, written
+The layout pictures ``pyr_lane_route.png``, ``pyr_gather_route.png`` and
+``pyr_top_route.png`` are the final stage's own pictures (``build/<level>/reports/final.png``, written
 by ``save_image``), reduced with ImageMagick (``convert -resize 800x -colors
 64``, ``-resize x800`` for the gather).
