@@ -2,30 +2,30 @@ name,figure,value
 pyr_gather,bench_bist_cycles,2939
 pyr_gather,bench_gather_latency,16
 pyr_gather,bench_tile_cycles,668
-pyr_gather,cell_area_um2,4133.91
+pyr_gather,cell_area_um2,4047.9
 pyr_gather,core_area_um2,6241.17
 pyr_gather,die_area_um2,6475.44
 pyr_gather,excepted_endpoints,0
 pyr_gather,exceptions,4
-pyr_gather,hold_slack_ns,0.006209
+pyr_gather,hold_slack_ns,0.003466
 pyr_gather,period_ns,0.8889
-pyr_gather,power_mw,15.8601
-pyr_gather,setup_slack_ns,-0.014113
+pyr_gather,power_mw,15.7808
+pyr_gather,setup_slack_ns,0.005822
 pyr_gather,synth_cells,19463
 pyr_gather,timed_endpoints,25878
-pyr_gather,wire_length_um,238054
+pyr_gather,wire_length_um,231728
 pyr_lane,bench_bist_cycles,2939
 pyr_lane,bench_gather_latency,16
 pyr_lane,bench_tile_cycles,668
-pyr_lane,cell_area_um2,3702.24
+pyr_lane,cell_area_um2,3735.47
 pyr_lane,core_area_um2,14409.5
 pyr_lane,die_area_um2,14680.6
 pyr_lane,excepted_endpoints,0
 pyr_lane,exceptions,4
-pyr_lane,hold_slack_ns,0.004453
+pyr_lane,hold_slack_ns,0.003012
 pyr_lane,period_ns,0.8889
-pyr_lane,power_mw,73.3362
-pyr_lane,setup_slack_ns,-0.002983
+pyr_lane,power_mw,73.434
+pyr_lane,setup_slack_ns,-0.021649
 pyr_lane,synth_cells,21162
 pyr_lane,timed_endpoints,30669
-pyr_lane,wire_length_um,195772
+pyr_lane,wire_length_um,201954
