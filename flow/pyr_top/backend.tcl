@@ -20,3 +20,7 @@ set cts_move_distance 40.0
 
 # the top's clock nets cross the bands, and on M4 one ring leaf took 174 ps at the fast corner
 set clock_bottom_layer M6
+
+# a leaf takes moved registers only up to this load, since without a limit one leaf buffer
+# of the east channel drove 106 registers over 50 um (190 ps of slew)
+set cts_leaf_limit 30

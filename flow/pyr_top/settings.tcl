@@ -44,7 +44,9 @@ set pdn_straps {
   {M8 1.6 4.65 12.5 2.0}
   {M9 1.6 4.65 12.5 2.0}
 }
-set pdn_connects {{M1 M2} {M2 M7} {M7 M8} {M8 M9 0.114}}
+# the rails' stack to M7 spaces its V6 cuts as the partitions' M6-M7 connect does, since at the
+# default pitch they stood 34 nm apart against the deck's 45
+set pdn_connects {{M1 M2} {M2 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set pdn_macro_connects {{M6 M7 0.078}}
 
 # placement

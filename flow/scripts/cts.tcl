@@ -197,6 +197,7 @@ foreach port $clock_ports {
       lassign $candidate net time cx cy
       set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
       if {!$buffered && $distance > $cts_move_distance} continue
+      if {!$buffered && [info exists cts_leaf_limit] && [llength [$net getITerms]] > $cts_leaf_limit} continue
       set cost [expr {abs($time - $goal) + $cts_wire_weight * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
@@ -310,7 +311,7 @@ proc leaf_candidates {nets} {
 
 # a leaf further than the move distance is left out, since the long wire to it broke the clock pins' slew
 proc move_outliers {nets registers target} {
-  global cts_register_tolerance cts_wire_weight cts_move_distance balance
+  global cts_register_tolerance cts_wire_weight cts_move_distance cts_leaf_limit balance
   set candidates [leaf_candidates $nets]
   foreach iterm $registers {
     set time [arrival $iterm]
@@ -321,6 +322,7 @@ proc move_outliers {nets registers target} {
       lassign $candidate net net_time cx cy
       set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
       if {$distance > $cts_move_distance} continue
+      if {[info exists cts_leaf_limit] && [llength [$net getITerms]] > $cts_leaf_limit} continue
       set cost [expr {abs($net_time - $target) + $cts_wire_weight * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
