@@ -330,16 +330,18 @@ Level   Cells    Flops   Cell area (um2)  Area at 54% (um2)           Placed cor
 lane    21,162   4,609   2,986            (2,986 + 4,458) / 0.54
                                           = 13,785                    159.8 x 90.2
 gather  19,499   4,190   3,063            3,063 / 0.54 = 5,672        34.4 x 181.4
-top     9,975    3,098   1,525            1,525 / 0.54 = 2,824        370.7 x 195.5 die
+top     9,975    3,098   1,525            1,525 / 0.54 = 2,824        378.5 x 195.5 die
 die     114,122  25,724  16,532 + 17,830  4 x 13,785 + 5,672 + 2,824
                                           = 63,636                    about 357 x 178
 ======  =======  ======  ===============  ==========================  ================
 
 At 2:1 the measured areas give a die of about 357 x 178 um. The floorplan
 scripts size each partition from its own synthesized area at 54% and place
-the levels in a die of 370.7 x 195.5 um, whose north and south bands carry
+the levels in a die of 378.5 x 195.5 um, whose north and south bands carry
 the east-west crossings of the top. Without the bands the channels did not
-route (``runs/top_placement.rst``).
+route (``runs/top_placement.rst``), and channels of 6.2 um did not either,
+since every lane pin that talks to a band runs the length of its channel
+(``runs/top_route.rst``).
 
 RTL freeze
 ~~~~~~~~~~
@@ -353,15 +355,17 @@ Level          Outline (um)          Utilization at the floorplan
 =============  ====================  ===========================================
 lane           160.866 x 91.260      54.0% (cells 3,322 um2, macros 4,458 um2)
 gather         35.478 x 182.520      53.9% (cells 3,366 um2)
-top            370.710 x 195.480     own cells 26.3% of the area outside the
-                                     partitions
+top            378.486 x 195.480     own cells 24.3% of the area outside the
+                                     partitions, after placement
 =============  ====================  ===========================================
 
-The die is 1.90:1. The partitions are sized from their synthesized areas at
-54%. The top is sized by the partitions, its two channels and its north and
-south bands of 5.94 um, so its own cells fill only about a quarter of the area
-that is left to them. Narrower bands did not route, and the top's own
-utilization stays an open item.
+The die is 1.94:1. The partitions are sized from their synthesized areas at
+54%. The top is sized by the partitions, its two channels of 10.10 um and its
+north and south bands of 5.94 um, so its own cells fill only about a quarter
+of the area that is left to them. Narrower bands and channels did not route,
+and the top's own utilization stays an open item. The channels were widened
+from 6.21 um after RTL freeze, since global routing failed in them; the
+partitions' outlines did not change.
 
 Power
 -----
