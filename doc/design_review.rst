@@ -89,9 +89,10 @@ of the revised plan.
      - The limit is split into 0.5% in each partition and 2.5% at the top, and
        each bump is modelled as its 16 um pad on the M9 straps.
      - IR-drop run at the floorplan with the macro load alone
-       (``checks/ir_floorplan.sh``: lane 0.275%, top 2.02%), then the
-       signed-off drop of each level (gather passes; the lane reads 1.24% at
-       the workload's 73 mW and stays open).
+       (``checks/ir_floorplan.sh``: lane 0.273%, top 1.99%), then the
+       signed-off drop of each level at the workload's power: the gather
+       passes at 0.44%, the lane reads 1.23% at 73 mW and the top 2.57% on
+       VDD at 318 mW, and both stay open.
    * - R8
      - Two 160 um lanes beside a 40 um column with a separate top region left
        the top's own cells at 10 to 16% utilization, so 2:1, 54% at the top
@@ -102,8 +103,9 @@ of the revised plan.
        three levels (first cut 346 x 173 um).
      - The floorplan script's utilization and channel figures for each level,
        checked in CI, and ``checks/layout_targets.tcl`` on the final layout:
-       channels 6.21 um, lane 56.6%, gather 66.2%, and the top's own cells
-       31.9%, which stays open.
+       channels 10.10 um (widened from 6.21 um, where the top did not route),
+       lane 56.9%, gather 64.9%, and the top's own cells 33.6%, which stays
+       open.
    * - R9
      - The top's bus stations took their clock at the partition pins, about
        85 ps ahead of the partition registers behind their own trees, which
@@ -112,9 +114,12 @@ of the revised plan.
      - The top's registers get a clock latency equal to the mean register
        latency of each partition, from its timing view at each corner.
      - Flat timing across the levels, with the hold slack and the count of
-       hold buffers in the run record. On the clock-tree databases the top's
-       registers came 60 ps after the lanes' and 85 ps after the gather's at
-       the slow corner, so R9 is not met yet; the routed flat run is open.
+       hold buffers in the run record. The top's tree now aims each
+       partition's clock pin at the top's mean less the partition's mean
+       register latency. On the routed levels (run 36, slow corner) the top's
+       registers average 529 ps, the gather's 502 ps, the west lanes' 499 ps
+       and the east lanes' 548 and 571 ps, and the worst boundary hold is
+       -24.4 ps at the fast corner, so R9 is not met yet.
    * - R10
      - A BIST start waited for the build to end while the lane refused pixels,
        so the build never ended, the lane's FIFO filled and ``tile_ready``

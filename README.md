@@ -23,38 +23,46 @@ macros along the south edge, ports on the east edge.*
 ## Status
 
 The design is **not signed off**. The RTL is frozen (`doc/plan.rst`, RTL
-freeze), with the outline fixed at 370.710 x 195.480 um. Both partitions are
-routed to GDS with clock trees and fill, and have had a whole `signoff run`
-(the ECO stage is kept apart, see `runs/eco.rst`); the top is placed with its
-clock tree, its global route did not converge, and its sign-off run could
-judge only its function, which passes. Every miss stands in `signoff/pending` with its figure,
-and `runs/` records what was run.
+freeze). All three levels are routed to GDS with clock trees, fill and an ECO
+stage of flavour swaps, and each has had a whole `signoff run` in the three
+modes at the slow, typical and fast corners. Every sign-off verdict is OPEN:
+all that fails stands in `signoff/pending` with its figure and cause, and
+`runs/` records what was run. The channels of the top were widened from 6.21 to
+10.10 um after RTL freeze, since its global route did not converge in them
+(`runs/top_route.rst`); the partitions' outlines did not change.
+
+![pyr_top after routing](runs/pyr_top_route.png)
+
+*`pyr_top` after detailed routing and fill: the four lanes in the corners, the
+gather in the centre column, the top's own cells in the two channels and the
+north and south bands. Most of what shows is the power grid.*
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Tile build time | at most 700 cycles | 668 cycles | bench `+test=workload`, `FIGURE tile_cycles` |
 | Gather latency without contention | 16 cycles | 16 on every uncontended request | bench `+test=workload`, `FIGURE gather_latency` |
 | BIST of all 40 macros | at most 6,000 cycles | 2,939 cycles | bench `+test=workload`, `FIGURE bist_cycles` |
-| Coverage | 90% of lines and branches | 100% of lines and branches at every level | `signoff run --only coverage` |
-| Lane size | about 22,000 cells | 21,162 synthesized, 25,384 after global routing | `make pyr_lane-grt` |
-| Gather size | about 22,000 cells | 19,451 synthesized, 29,316 after global routing | `make pyr_gather-grt` |
-| Top's own cells | about 10,000 | 9,975 synthesized, 16,781 after the clock tree | `make pyr_top-cts` |
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps, extracted parasitics | lane -3.0 ps (one output), gather -14.1 ps (ten lane data inputs); hold met in both | `signoff run`, runs 20 and 21 |
-| Top | routed and signed off | clock tree built, +15.7 ps setup and +9.6 ps hold with estimated wires; global route did not converge | run 25 and 26 |
-| Routing and DRC | clean | lane: two M4 spacing misses where stacked macros abut; gather clean; KLayout DRC passes at both | `signoff run`, routing and drc |
-| LVS (pins traced through the GDS) | clean | lane and gather pass | `signoff run`, lvs |
-| Outline | about 2:1, channels at most 12 um | 370.710 x 195.480 um (1.90:1), channels 6.21 um, bands 5.94 um; fixed at RTL freeze | `checks/layout_targets.tcl` |
-| Utilization | 54% | lane 56.6%, gather 66.2% after routing; the top's own cells 31.9% | `checks/layout_targets.tcl` |
-| SLVT share | at most 35% of cells | lane 0.4%, gather 0.1% on the final layouts, top 0.1% on its clock-tree database | `checks/layout_targets.tcl` |
-| Clock-path slew (SDC limit) | 80 ps | lane 158.6 ps, gather 201.0 ps at the root buffer behind the port | `checks/clock_slew.tcl` |
-| Static IR drop at the floorplan, macro load alone | 0.5% in a partition, 2.5% at the top | lane 0.275%, gather 0, top 2.02% | `checks/ir_floorplan.sh` |
-| Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699 on the final netlists; top 5 chains up to 685 on its clock-tree database | `checks/scan_shift.sh` |
+| Coverage | 90% of lines and branches | at least 99.1% of lines and 100% of branches at every level | `signoff run`, coverage |
+| Gate-level simulation | every bench run | 24 of 24 at every level | `signoff run`, gatesim |
+| Lane size | about 22,000 cells | 21,162 synthesized, 24,695 standard cells routed | run 27 |
+| Gather size | about 22,000 cells | 19,463 synthesized, 26,359 standard cells routed | run 28 |
+| Top's own cells | about 10,000 | 9,975 synthesized, 13,512 standard cells routed | run 36 |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane -21.6 ps (one output); gather +5.8 ps; top -55.6 ps (one endpoint, `tile_valid` to `tile_ready`) | `signoff run`, runs 27, 28 and 36 |
+| Hold, every corner | met | lane +3.0 ps, gather +3.5 ps; top -23.5 ps on 12 endpoints at the fast corner | `signoff run` |
+| Flat timing across the levels | met | setup -53.8 ps, hold -24.4 ps at the fast corner (run 36) | `checks/flat_timing.sh` |
+| Routing | clean | clean at every level | `signoff run`, routing |
+| DRC (KLayout deck) | no class beyond a stock block's | lane and gather pass; top: V6 spacing in the grid's rail-to-M7 via stacks | `signoff run`, drc |
+| LVS (pins traced through the GDS) | clean | pass at every level | `signoff run`, lvs |
+| Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um, bands 5.94 um | `checks/layout_targets.tcl` |
+| Utilization | 54% | lane 56.9%, gather 64.9% after routing; the top's own cells 33.6% | `checks/layout_targets.tcl` |
+| SLVT share | at most 35% of cells | lane 0.6%, gather 0.2%, top 0.7% | `checks/layout_targets.tcl` |
+| Clock-path slew (SDC limit) | 80 ps | lane 96.7 ps, gather 152.6 ps at the root buffer; top 198.7 ps at the leaves | `checks/clock_slew.tcl` |
+| Clock-pin slew at the typical corner | 60 ps | lane met; gather 11 pins up to 68.0 ps; top 291 pins up to 189.5 ps | `signoff run`, clocks |
+| Static IR drop at the floorplan, macro load alone | 0.5% in a partition, 2.5% at the top | lane 0.273%, gather 0, top 1.99% | `checks/ir_floorplan.sh` |
+| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | gather 0.44%; lane 1.23% at its register file; top 2.57% on VDD | `signoff run`, ir |
+| Workload power | reported | lane 73.4 mW, gather 15.8 mW, whole unit 318 mW (typical corner) | `signoff run`, power |
+| Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 685; every chain shifts on the final netlists | `checks/scan_shift.sh` |
 | Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known in every cycle | `checks/four_state.sh` |
-| Static IR drop at the workload's power | 0.5% in a partition | gather passes; lane 1.24% on VDD at its register file | `signoff run`, ir |
-| Workload power | reported | lane 73.3 mW, gather 15.9 mW (typical corner) | `signoff run`, power |
-| Flat timing across the levels | met | not run with parasitics, since the top is not routed | `checks/flat_timing.sh` |
-
-## Building and testing
 
 ## Building and testing
 
@@ -75,9 +83,9 @@ floorplan targets, layout targets and clock-path slew, IR drop at the
 floorplan, scan shift on the final netlists and flat timing. It takes hours.
 
 Stage targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
-`grt`, `route`, `final` (all levels), or one stage of one level such as
-`make pyr_lane-route`; `make eco` runs the ECO stage, which is kept apart
-from the chain for now (see `runs/index.rst`). Databases are written to
+`grt`, `route`, `eco`, `final` (all levels), or one stage of one level such as
+`make pyr_lane-route`. The ECO stage swaps cell flavours on the routed
+database, and the final stage fills and streams its result. Databases are written to
 `build/<level>/`, one a stage, and a stage is run again when the content of
 its inputs changes. Placement and earlier stages use `THREADS` (default 4)
 threads, later stages the count pinned in `flow/<level>/backend.mk`, so runs
