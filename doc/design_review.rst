@@ -116,10 +116,11 @@ of the revised plan.
      - Flat timing across the levels, with the hold slack and the count of
        hold buffers in the run record. The top's tree now aims each
        partition's clock pin at the top's mean less the partition's mean
-       register latency. On the routed levels (run 36, slow corner) the top's
-       registers average 529 ps, the gather's 502 ps, the west lanes' 499 ps
-       and the east lanes' 548 and 571 ps, and the worst boundary hold is
-       -24.4 ps at the fast corner, so R9 is not met yet.
+       register latency. On the routed levels (run 37, slow corner) the top's
+       registers average 525 ps, the gather's 502 ps, the west lanes' 500 and
+       504 ps and the east lanes' 564 and 570 ps; flat timing reads 83 hold
+       misses at the lanes' inputs at the fast corner, worst -14.2 ps, and
+       9,697 hold buffers in all, so R9 is not met yet.
    * - R10
      - A BIST start waited for the build to end while the lane refused pixels,
        so the build never ended, the lane's FIFO filled and ``tile_ready``

@@ -1,11 +1,11 @@
 Routing the top
 ===============
 
-Runs 29 to 35 took the top from an unconverged global route (run 26) to a
-routed, filled and streamed layout. Runs 29 to 33 and 35 were trial runs in a
-scratch checkout, on the partition views of run 26; run 34 is the flow's own
-run on the views of the final partitions (runs 27 and 28). Timing is at the
-slow corner.
+Runs 29 to 37 took the top from an unconverged global route (run 26) to a
+routed, filled and streamed layout with a whole sign-off run. Runs 29 to 33 and
+35 were trial runs in a scratch checkout, on the partition views of run 26;
+runs 34, 36 and 37 are the flow's own runs on the views of the final partitions
+(runs 27 and 28). Timing is at the slow corner unless a figure names another.
 
 Why the global route did not converge
 -------------------------------------
@@ -95,3 +95,43 @@ register tree. On the placement estimate the registers spread only from 567 to
 route, though, the taps' own wires took 148 and 288 ps, the taps stood in the middle of
 the channels instead of the band, and hold at the gather's pins read
 -336 ps. The trial was stopped, and the flow keeps the single tree of run 34.
+
+Runs 36 and 37
+--------------
+
+Run 34's sign-off run named four more causes, each mended for the next run at
+the top alone:
+
+- IR drop read 26.0% on VDD and 17.7% on VSS, on the rows next to the
+  partitions. The power grid keeps a micron round each partition free of vias,
+  and the last row's rail there touched the partition's edge, so it fed the
+  band's cells from the channels alone. The same rail shorted to the gather's
+  obstruction on M2. The rows now stand 1.08 um clear of the partitions
+  (run 36: 2.57% on VDD, VSS passes, routing clean).
+- The ring node's tree crossed the gather through the north band on M4, where
+  one leaf took 174 ps at the fast corner, and hold missed by 62.6 ps at global
+  route. The top's clock nets now route on M6 and M7 (run 36: hold met at
+  global route, -23.5 ps at sign-off).
+- The KLayout deck found 21,118 V6 spacing misses (23,653 in run 36) in the
+  grid's via stacks from the M2 rails to the M7 straps, whose cuts stood 34 nm
+  apart against 45. That connect now takes a cut pitch of 0.078 um, as the
+  partitions' M6-M7 connect already did (run 37).
+- In run 36, 291 register clock pins were over 60 ps at the typical corner,
+  worst 189.5 ps: the balancing step had moved up to 106 registers onto one
+  leaf of the east channel. At the top a leaf now takes moved registers only up
+  to a load of 30 (run 37: 11 pins over, worst 63.6 ps).
+
+=================================  ==============  ==============
+Sign-off figure                    Run 36          Run 37
+=================================  ==============  ==============
+setup, slow corner                 -55.6 ps        -77.5 ps
+hold, fast corner                  -23.5 ps, 12    -7.5 ps, 10
+clock pins over 60 ps, typical     291             11
+IR drop, VDD                       2.57%           2.57%
+V6 spacing (sampled windows)       23,653          see the run
+=================================  ==============  ==============
+
+The one setup miss, in both runs, is ``tile_valid`` into ``tile_ready``. In
+run 37 its register sits on a leaf 91 ps ahead of the registers' mean, from which the
+port budget counts, behind 390 ps of logic and wire from the pin.
+

@@ -10,10 +10,12 @@ set macro_count 10
 set level0_master fakeram_256x64
 set upper_master fakeram7_128x64
 set macro_pin_layer M4
-set row_depth 43.2
+# two stacked macros, the lower up to one on-track step of 2.16 um off the edge
+set row_depth 45.4
 set gap_tolerance 0.1
-# a macro may stand up to eight rows off the edge or the macro below, to put its pins on track
-set stack_tolerance 2.2
+# a stacked macro stands at least 1 um above the one below and on the next row whose pins
+# fall on M4 tracks, so up to 3.16 um above it
+set stack_tolerance 3.2
 
 # ports
 set pin_sides {
