@@ -104,7 +104,7 @@ of the revised plan.
      - The floorplan script's utilization and channel figures for each level,
        checked in CI, and ``checks/layout_targets.tcl`` on the final layout:
        channels 10.10 um (widened from 6.21 um, where the top did not route),
-       lane 56.9%, gather 64.9%, and the top's own cells 33.6%, which stays
+       lane 56.9%, gather 64.9%, and the top's own cells 33.4%, which stays
        open.
    * - R9
      - The top's bus stations took their clock at the partition pins, about

@@ -355,8 +355,8 @@ Level          Outline (um)          Utilization at the floorplan
 =============  ====================  ===========================================
 lane           160.866 x 91.260      54.0% (cells 3,322 um2, macros 4,458 um2)
 gather         35.478 x 182.520      53.9% (cells 3,366 um2)
-top            378.486 x 195.480     own cells 24.3% of the area outside the
-                                     partitions, after placement
+top            378.486 x 195.480     own cells 21.4% of the area outside the
+                                     partitions
 =============  ====================  ===========================================
 
 The die is 1.94:1. The partitions are sized from their synthesized areas at

@@ -128,7 +128,7 @@ setup, slow corner                 -55.6 ps        -77.5 ps
 hold, fast corner                  -23.5 ps, 12    -7.5 ps, 10
 clock pins over 60 ps, typical     291             11
 IR drop, VDD                       2.57%           2.57%
-V6 spacing (sampled windows)       23,653          see the run
+V6 spacing (sampled windows)       23,653          none, DRC passes
 =================================  ==============  ==============
 
 The one setup miss, in both runs, is ``tile_valid`` into ``tile_ready``. In
