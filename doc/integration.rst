@@ -26,11 +26,12 @@ SDC               constraints of each mode, ``func``, ``shift`` and ``bist``
 pin order         order of the south-edge pins, for ``pyr_top`` only
 ================  =============================================================
 
-The partitions' LEF and Liberty are written from their globally routed
-databases (``7_grt.odb``), one corner to a session and without a port driver,
-so that the top can be built while the partitions are routed in detail. Their
-timing rests on estimated wires, and the final netlists with extracted SPEF
-serve flat timing of the assembled block. The
+The partitions' LEF and Liberty are written from their final databases
+(``8_final.odb``) with their extracted parasitics, one corner to a session and
+without a port driver. Each view comes with the mean clock latency of the
+partition's registers at that corner (``<level>_<corner>_latency.txt``), at
+which the top's tree aims the partition's clock pin. The final netlists with
+extracted SPEF serve flat timing of the assembled block. The
 macros' own views (``fakeram_256x64``, ``fakeram7_128x64``,
 ``fakeregfile_32x46``) come from the ASAP7 platform of the flow and are not
 part of the hand-off.
@@ -138,4 +139,3 @@ The figures below are estimates and are marked so wherever they are reported.
 - The power of the macros, 3 mW for each active 256x64 macro and 2 mW for each
   smaller one, 96 mW for all 40. It is also the load of the IR-drop analysis.
 - Simulation results, which rest on the project's own models of the macros.
-- The outline and the areas of the levels, until they are fixed at RTL freeze.
