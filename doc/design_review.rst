@@ -91,8 +91,8 @@ of the revised plan.
      - IR-drop run at the floorplan with the macro load alone
        (``checks/ir_floorplan.sh``: lane 0.273%, top 1.99%), then the
        signed-off drop of each level at the workload's power: the gather
-       passes at 0.44%, the lane reads 1.23% at 73 mW and the top 2.57% on
-       VDD at 318 mW, and both stay open.
+       passes at 0.44% and the top at 2.26% of 318 mW, while the lane reads
+       1.23% at 73 mW and stays open.
    * - R8
      - Two 160 um lanes beside a 40 um column with a separate top region left
        the top's own cells at 10 to 16% utilization, so 2:1, 54% at the top
@@ -116,11 +116,12 @@ of the revised plan.
      - Flat timing across the levels, with the hold slack and the count of
        hold buffers in the run record. The top's tree now aims each
        partition's clock pin at the top's mean less the partition's mean
-       register latency. On the routed levels (run 37, slow corner) the top's
-       registers average 525 ps, the gather's 502 ps, the west lanes' 500 and
-       504 ps and the east lanes' 564 and 570 ps; flat timing reads 83 hold
-       misses at the lanes' inputs at the fast corner, worst -14.2 ps, and
-       9,697 hold buffers in all, so R9 is not met yet.
+       register latency. On the routed levels (run 38, slow corner) the top's
+       registers average 526 ps, the gather's 503 ps, the west lanes' 501 and
+       505 ps and the east lanes' 565 and 571 ps; flat timing reads 85 hold
+       misses at the lanes' inputs at the fast corner, worst -13.4 ps, with
+       9,697 hold buffers in the four lanes, the gather and the top, so R9 is
+       not met yet.
    * - R10
      - A BIST start waited for the build to end while the lane refused pixels,
        so the build never ended, the lane's FIFO filled and ``tile_ready``

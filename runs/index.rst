@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 and 37). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34 and 36 to 38). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -49,7 +49,8 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 34     pyr_top     route         -108.6    -186.5      -26.3   0         0      --          ``top_route.rst``, sign-off run
 35     pyr_top     global route  --        --          -336    --        --     --          ``top_route.rst``, trial, stopped
 36     pyr_top     route         -55.6     -55.6       -23.5   0         0      --          ``top_route.rst``, sign-off run
-37     pyr_top     route         -77.5     -77.5       -7.5    0         0      --          ``top_route.rst``, sign-off run, current
+37     pyr_top     route         -77.5     -77.5       -7.5    0         0      --          ``top_route.rst``, sign-off run
+38     pyr_top     route         -78.0     -78.0       -6.7    0         0      --          ``top_route.rst``, sign-off run, current
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

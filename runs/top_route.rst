@@ -1,10 +1,10 @@
 Routing the top
 ===============
 
-Runs 29 to 37 took the top from an unconverged global route (run 26) to a
+Runs 29 to 38 took the top from an unconverged global route (run 26) to a
 routed, filled and streamed layout with a whole sign-off run. Runs 29 to 33 and
 35 were trial runs in a scratch checkout, on the partition views of run 26;
-runs 34, 36 and 37 are the flow's own runs on the views of the final partitions
+runs 34 and 36 to 38 are the flow's own runs on the views of the final partitions
 (runs 27 and 28). Timing is at the slow corner unless a figure names another.
 
 Why the global route did not converge
@@ -134,4 +134,14 @@ V6 spacing (sampled windows)       23,653          none, DRC passes
 The one setup miss, in both runs, is ``tile_valid`` into ``tile_ready``. In
 run 37 its register sits on a leaf 91 ps ahead of the registers' mean, from which the
 port budget counts, behind 390 ps of logic and wire from the pin.
+
+Run 38
+------
+
+Run 37's IR drop stood at 2.57% on VDD inside lane 1, where the lanes' current
+reaches their M6 pins through the top's straps. M8 and M9 now stand 10 um
+apart instead of 12.5 um. These layers carry no signal, and placement, the tree
+and global route reported the same figures as in run 37. IR drop fell to 2.26% on VDD
+and 1.96% on VSS, within the 2.5% share, and the timing and slew figures moved
+by at most 2 ps.
 

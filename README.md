@@ -46,20 +46,20 @@ north and south bands. Most of what shows is the power grid.*
 | Gate-level simulation | every bench run | 24 of 24 at every level | `signoff run`, gatesim |
 | Lane size | about 22,000 cells | 21,162 synthesized, 24,695 standard cells routed | run 27 |
 | Gather size | about 22,000 cells | 19,463 synthesized, 26,359 standard cells routed | run 28 |
-| Top's own cells | about 10,000 | 9,975 synthesized, 13,359 standard cells routed | run 37 |
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane -21.6 ps (one output); gather +5.8 ps; top -77.5 ps (one endpoint, `tile_valid` to `tile_ready`) | `signoff run`, runs 27, 28 and 37 |
-| Hold, every corner | met | lane +3.0 ps, gather +3.5 ps; top -7.5 ps on 10 endpoints at the fast corner | `signoff run` |
-| Flat timing across the levels | met | setup -81.5 ps (two endpoints), hold -14.2 ps on 83 endpoints at the fast corner (run 37) | `checks/flat_timing.sh` |
+| Top's own cells | about 10,000 | 9,975 synthesized, 13,359 standard cells routed | run 38 |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane -21.6 ps (one output); gather +5.8 ps; top -78.0 ps (one endpoint, `tile_valid` to `tile_ready`) | `signoff run`, runs 27, 28 and 38 |
+| Hold, every corner | met | lane +3.0 ps, gather +3.5 ps; top -6.7 ps on 10 endpoints at the fast corner | `signoff run` |
+| Flat timing across the levels | met | setup -81.6 ps (two endpoints), hold -13.4 ps on 85 endpoints at the fast corner (run 38) | `checks/flat_timing.sh` |
 | Routing | clean | clean at every level | `signoff run`, routing |
 | DRC (KLayout deck) | no class beyond a stock block's | pass at every level | `signoff run`, drc |
 | LVS (pins traced through the GDS) | clean | pass at every level | `signoff run`, lvs |
 | Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um, bands 5.94 um | `checks/layout_targets.tcl` |
 | Utilization | 54% | lane 56.9%, gather 64.9% after routing; the top's own cells 33.4% | `checks/layout_targets.tcl` |
 | SLVT share | at most 35% of cells | lane 0.6%, gather 0.2%, top 0.6% | `checks/layout_targets.tcl` |
-| Clock-path slew (SDC limit) | 80 ps | lane 96.7 ps, gather 152.6 ps at the root buffer; top 147.5 ps at a balancing buffer, 40 pins over | `checks/clock_slew.tcl` |
+| Clock-path slew (SDC limit) | 80 ps | lane 96.7 ps, gather 152.6 ps at the root buffer; top 147.7 ps at a balancing buffer, 39 pins over | `checks/clock_slew.tcl` |
 | Clock-pin slew at the typical corner | 60 ps | lane met; gather 11 pins up to 68.0 ps; top 11 pins up to 63.6 ps | `signoff run`, clocks |
 | Static IR drop at the floorplan, macro load alone | 0.5% in a partition, 2.5% at the top | lane 0.273%, gather 0, top 1.99% | `checks/ir_floorplan.sh` |
-| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | gather 0.44%; lane 1.23% at its register file; top 2.57% on VDD | `signoff run`, ir |
+| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | gather 0.44%, top 2.26%; lane 1.23% at its register file | `signoff run`, ir |
 | Workload power | reported | lane 73.4 mW, gather 15.8 mW, whole unit 318 mW (typical corner) | `signoff run`, power |
 | Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 685; every chain shifts on the final netlists | `checks/scan_shift.sh` |
 | Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known in every cycle | `checks/four_state.sh` |
