@@ -25,3 +25,7 @@ fakeregfile_32x46 = 2.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 14681

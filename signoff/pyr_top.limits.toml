@@ -81,3 +81,7 @@ max = 16
 [[goal]]
 figure = "bench_bist_cycles"
 max = 6000
+
+[[goal]]
+figure = "die_area_um2"
+max = 73987
