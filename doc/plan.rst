@@ -343,6 +343,12 @@ route (``runs/top_placement.rst``), and channels of 6.2 um did not either,
 since every lane pin that talks to a band runs the length of its channel
 (``runs/top_route.rst``).
 
+The specification's locked limits hold each level's cell count to a ceiling
+of twice its estimate (44,000 for the lane and the gather, 20,000 for the
+top), because synthesis settings alone move a count by half. The estimates
+themselves are met by the frozen RTL: 21,162, 19,463 and 9,975 cells against
+about 22,000, 22,000 and 10,000.
+
 RTL freeze
 ~~~~~~~~~~
 
