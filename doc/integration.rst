@@ -10,31 +10,110 @@ and its floorplan, clocks and budgets in the plan.
 Hand-off views
 --------------
 
-Every level is built by make into ``build/<level>/``, where the level is
-``pyr_lane``, ``pyr_gather`` or ``pyr_top``.
+``make handoff`` writes the views of every level into
+``build/handoff/<level>/``, where the level is ``pyr_lane``, ``pyr_gather`` or
+``pyr_top``. Each view is made from the level's final database
+(``build/<level>/8_final.odb``) and the files that the final stage wrote
+beside it, and make first brings those stages and the partitions' views up
+to date. Nothing under ``build/handoff`` is committed. ``build/handoff/manifest.txt`` holds the
+SHA-256 of every file, and ``build/handoff/logs`` the log of each session.
+The make variables ``HANDOFF_SOURCE`` (default ``build``) and ``HANDOFF_DIR``
+(default ``build/handoff``) point the rules at another folder of final
+databases laid out as ``build/`` and at another output folder. On the
+layouts of run 38, ``make -j2 handoff`` took 4 min 20 s, most of it in the
+nine SDC sessions.
 
-================  =============================================================
-View              Content
-================  =============================================================
-GDS               layout of the level
-LEF               abstract with the outline, pins and routing obstructions
-Liberty           timing model at the slow (SS, 0.63 V, 100 C), typical (TT,
-                  0.7 V, 25 C) and fast (FF, 0.77 V, 0 C) corners
-netlist           Verilog netlist after scan insertion, clock tree and routing
-SPEF              extracted parasitics at each corner
-SDC               constraints of each mode, ``func``, ``shift`` and ``bist``
-pin order         order of the south-edge pins, for ``pyr_top`` only
-================  =============================================================
+=================  ================================  ==========================================
+View               File                              Made by
+=================  ================================  ==========================================
+GDS                ``<level>.gds``                   the final stage's stream of the routed DEF,
+                                                     with the kit's cell layouts merged
+LEF abstract       ``<level>.lef``                   ``write_abstract_lef -bloat_occupied_layers``
+Liberty            ``<level>_<corner>.lib``          ``write_timing_model``, one corner a session
+timing netlist     ``<level>.v``                     ``write_verilog`` without the cells that have
+                                                     no signal pin (taps, fill, decaps)
+LVS netlist        ``<level>_lvs.v``                 ``write_verilog -include_pwr_gnd`` with every
+                                                     cell
+SPEF               ``<level>_<corner>.spef``         the final stage's extraction
+SDC                ``<level>_<mode>.sdc``            the level's SDC read in the mode on the final
+                                                     layout, written back by ``write_sdc``
+clock latency      ``<level>_<corner>_latency.txt``  partitions only, written with the Liberty
+pin order          ``pin_order.txt``                 ``pyr_top`` only, a copy of
+                                                     ``flow/pyr_top/pin_order.txt``
+=================  ================================  ==========================================
 
-The partitions' LEF and Liberty are written from their final databases
-(``8_final.odb``) with their extracted parasitics, one corner to a session and
-without a port driver. Each view comes with the mean clock latency of the
-partition's registers at that corner (``<level>_<corner>_latency.txt``), at
-which the top's tree aims the partition's clock pin. The final netlists with
-extracted SPEF serve flat timing of the assembled block. The
-macros' own views (``fakeram_256x64``, ``fakeram7_128x64``,
-``fakeregfile_32x46``) come from the ASAP7 platform of the flow and are not
-part of the hand-off.
+The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast
+(FF, 0.77 V, 0 C). The modes are ``func``, ``shift`` and ``bist``.
+
+LEF and Liberty
+~~~~~~~~~~~~~~~
+
+The partitions' LEF and Liberty are the views that the flow writes for the
+top's own build (``flow/scripts/views.tcl``), copied unchanged. The top's are
+written in the same way by ``flow/scripts/handoff.tcl``, and read the
+partitions' views of the same corner. Each Liberty is written in a session
+that loads one corner alone, with the final netlist, its extracted SPEF and
+propagated clocks, and with the level's SDC in the flow's own mode read
+without ``set_driving_cell``. Two faults are avoided that way. With several
+corners loaded, the fast view takes the slow corner's clock to output and
+hides hold misses at the next level up. A port driver in the SDC is counted
+by ``write_timing_model`` into every arc, including those of the clock port
+(about 25 ps). Every partition port is registered on its inner side, so the
+partitions' Liberty holds setup, hold and clock-to-output arcs alone, with no
+combinational arc.
+
+Each partition's latency file gives the mean clock latency of its registers
+at that corner, from the clock pin, with the number of registers. The top's
+tree gives its own registers the same latency, so that a bus station and the
+partition register it talks to are clocked together (plan, section "Clocks,
+resets and modes").
+
+Netlists
+~~~~~~~~
+
+The timing netlist keeps every cell with a signal pin, the partitions of the
+top and the macros of the lane as instances of their own views. On the run 38
+layouts it is the same file, byte for byte, as the netlist that sign-off
+times. The LVS netlist adds the supply ports and connections and keeps the
+tap, fill and decoupling cells, since the GDS holds them too.
+
+SPEF
+~~~~
+
+ASAP7 has one set of extraction rules, so the three corner files hold one
+extraction, written by OpenROAD's extractor in the final stage. On the run 38
+layouts it equals sign-off's own extraction of every level, apart from the
+date line. The top's SPEF ends at the partitions' pins. For flat timing, each
+partition's SPEF is read once for every instance of it (``read_spef -path``),
+as ``checks/flat_timing.tcl`` does.
+
+SDC
+~~~
+
+The SDC of each mode is the level's SDC read with ``SIGNOFF_MODE`` set to the
+mode, on the final layout with its SPEF at all three corners, and written
+back by ``write_sdc`` in ps and fF. It reads on its own, without the flow's
+scripts. It holds the clocks, their uncertainty, the derates, the mode's case
+analysis on ``test_mode`` and ``scan_en``, the port drivers and loads, the
+port delays and the level's timing exceptions. Every port delay counts from
+the register nearest the mean clock arrival, named by ``-reference_pin``.
+That register is chosen over the three corners, where sign-off chooses it at
+each corner alone, so port slack can differ from sign-off's by a few ps. The
+``func`` and ``bist`` files are identical, because every level's SDC holds
+the same clocks and case values in both modes.
+
+What the views rest on
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM macros (``fakeram_256x64``, ``fakeram7_128x64``,
+``fakeregfile_32x46``) have a typical Liberty view only, which every corner
+uses with a 10% derate. Every figure on a path through a macro is therefore
+an estimate, which covers the lane's own timing and the flat timing of the
+block. No arc of a hand-off Liberty and no partition budget passes a macro.
+The kit has no layout for the macros, so they stand in the GDS as empty
+cells, and an LVS of the block can treat them only as black boxes. Their LEF
+and Liberty come from the ASAP7 platform of the flow and are not part of the
+hand-off.
 
 Port timing
 -----------
@@ -56,6 +135,124 @@ Ports                                  Clock         Modes        Outside
 The warp responses have no ``ready``, so the warp engine must take a response
 in every cycle in which it is valid. ``tile_ready`` and both
 ``warpN_req_ready`` come straight from registers.
+
+Partition budgets
+-----------------
+
+Each partition is signed off alone, with one budget for all of its ports
+(``[[timing.port]]`` in ``signoff/pyr_lane.toml`` and
+``signoff/pyr_gather.toml``, the same in both). In ``func`` and ``bist`` the
+top may use 0.6222 ns of the 888.9 ps period (0.70) before an input reaches
+the partition's pin and after an output leaves it, which leaves the partition
+0.30 (267 ps) for its own side of each port. The top must also deliver no
+input earlier than 30 ps after the edge (0.034 of the period), and may need
+no output to hold longer than 30 ps after it. In ``shift`` the top's share is
+2.5 ns, half of the 5 ns shift period, with the same 30 ps of hold. Every
+budget counts from the mean clock arrival at the partition's registers.
+
+``checks/budgets.sh`` measures what the assembled block leaves. It times the
+three levels flat at the slow corner in each mode, in the session of
+``checks/flat_timing.tcl`` (the final netlists, sign-off's extracted
+parasitics and ``constraints/pyr_top.sdc``), and writes
+``doc/budgets/pyr_lane.txt`` and ``doc/budgets/pyr_gather.txt``, with every
+lane copy on its own rows. It runs two sessions at a time and takes about
+five minutes. It reads ``build/signoff/<level>/`` by default and fails when a
+netlist or SPEF there is missing or older than the level's final database
+(``--source flow`` reads the final stage's netlist and SPEF instead). The
+committed files come from the layouts of runs 27 (lane), 28 (gather) and 38
+(top). They must be generated again from the final closure run, since the
+top's tree and bus stations set every figure in them.
+
+A port group is a port name without its bit index. Times at a partition pin
+are read at the leaf pins next to the boundary, the loads of an input and the
+driver of an output, so the short wire inside up to that cell counts to the
+top.
+
+=============  ==============================================================
+Column         Content
+=============  ==============================================================
+``pin_min``,   earliest and latest clock arrival at the partition's
+``pin_max``    ``clk_core`` pin, from the edge at the die's ``clk_core`` pin
+``regs``       mean clock arrival at the partition's registers, early and
+               late averaged, from the same edge
+``inside``     ``regs`` less the mean arrival at the partition's pin, which is
+               the partition's own tree as the top times it
+``max_die``    input: latest arrival over the group's bits; output: earliest
+               required time; both from the edge at the die's pin
+``max_pin``    ``max_die`` less the mean clock arrival at the partition's pin
+``max_dly``    the delay that the partition's SDC would need to show the
+               same: ``max_die - regs`` for an input,
+               ``period + regs - 25 ps - max_die`` for an output
+``min_die``    input: earliest arrival; output: latest hold requirement
+``min_pin``    ``min_die`` less the mean clock arrival at the partition's pin
+``min_dly``    ``min_die - regs`` for an input, ``regs + 10 ps - min_die``
+               for an output
+``budget``     the sign-off configuration's value in the mode
+``margin``     ``budget - max_dly`` and ``min_dly - budget``, negative where
+               the top takes more than the partition was signed off with
+=============  ==============================================================
+
+The 25 ps and 10 ps are the setup and hold uncertainty of the partitions'
+SDC. ``none`` marks a group without a timed path: an input that the
+partition does not read (``pix_last``, ``lane_rsp_valid``) or one held by
+case analysis (``test_mode``, ``scan_en``).
+
+The table below gives the worst group of each side. The ``bist`` figures
+equal those of ``func``, and the min side does not depend on the period, so
+it is the same in ``shift``.
+
+==========  =====  =====  ===================================  ===================================
+Partition   Mode   Dir    Largest ``max_dly`` (budget)         Least ``min_dly`` (budget)
+==========  =====  =====  ===================================  ===================================
+pyr_lane    func   in     629.1 ps, 0.708 (0.70), ``scan_in``  20.4 ps (30), ``bist_lb_addr``,
+                          of lane 0                            lane 0
+pyr_lane    func   out    633.1 ps, 0.712 (0.70),              -54.5 ps (-30), ``rd_rsp_data``,
+                          ``pix_ready`` of lane 1              lane 0
+pyr_lane    shift  in     2774.1 ps (2500), ``scan_in`` of     as ``func``
+                          lane 0
+pyr_lane    shift  out    2624.6 ps (2500), ``scan_out`` of    as ``func``
+                          lane 3
+pyr_gather  func   in     577.1 ps, 0.649 (0.70),              13.7 ps (30), ``scan_in``
+                          ``warp0_req_x``
+pyr_gather  func   out    334.3 ps, 0.376 (0.70),              -32.3 ps (-30), ``lane_req_x``
+                          ``warp1_rsp_gy``
+pyr_gather  shift  in     2722.1 ps (2500), ``warp0_req_x``    as ``func``
+pyr_gather  shift  out    2479.3 ps (2500), ``warp1_rsp_gy``   as ``func``
+==========  =====  =====  ===================================  ===================================
+
+In ``func`` and ``bist`` the gather keeps within its setup budget at every
+port, with 45.1 ps left at the warp request inputs, which cross the top on
+buffers from the south pins. The lane does not. Lane 1's ``pix_ready``
+reaches the top's ``tile_ready`` register 10.9 ps later than the budget
+allows (the flat setup slack across lane 1's boundary is -12.2 ps), and
+lane 0's ``scan_in`` arrives 6.9 ps late, timed from the top's test pins with
+their 355 ps outside delay.
+
+On the hold side the inputs of lane 0's BIST command groups, lane 3's
+``pix_valid`` and the gather's ``scan_in`` arrive up to 16.3 ps earlier than
+the 30 ps assumed. The read outputs of lanes 0 and 2 (``rd_rsp_data``,
+``rd_rsp_status``, ``rd_rsp_tile``) and the gather's lane request outputs must
+hold up to 24.5 ps longer than the partitions were signed off with. Lanes 0
+and 2 have the earliest register clocks (500.5 and 504.8 ps, against 564.9
+and 570.5 ps for lanes 1 and 3). These hold figures are read at the slow
+corner only. Hold is signed off at the fast corner as well, where flat timing
+of run 38 misses by up to 13.4 ps on 85 endpoints (``checks/flat_timing.sh``).
+
+In ``shift`` the top passes its test and warp inputs on after the 2.5 ns
+outside delay of its own port budget, so the partition pins see them up to
+274.1 ps beyond the partitions' 2.5 ns, and the lanes' ``scan_out`` is
+required up to 124.6 ps sooner. The partitions' own side of these ports is
+short, and flat timing in ``shift`` meets setup at the slow corner with
+197.5 ps to spare (run 38). The partitions' sign-off therefore rests on port
+budgets that the assembled block does not keep at the ports named above, and
+only flat timing covers them.
+
+At the slow corner the lanes' clock pins are reached 226.0 to 328.7 ps after
+the edge at the die's pin and the gather's 179.7 to 204.4 ps. Inside, the
+top times the lane's tree at 259.1 to 261.1 ps and the gather's at 310.6 ps.
+The partitions' latency files give 274.2 and 329.8 ps for the same trees,
+since they count the late arrival alone, where the tables average early and
+late.
 
 Pins
 ----
