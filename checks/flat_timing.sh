@@ -3,6 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 out=build/flat_timing
 source_kind=${FLAT_SOURCE:-auto}
+signoff_dir=build/signoff
 stage=5_place
 skip_spef=0
 while [ $# -gt 0 ]; do
@@ -10,8 +11,9 @@ while [ $# -gt 0 ]; do
     --source) source_kind=${2:-}; shift 2 ;;
     --out) out=${2:-}; shift 2 ;;
     --stage) stage=${2:-}; shift 2 ;;
+    --signoff) signoff_dir=${2:-}; shift 2 ;;
     --no-spef) skip_spef=1; shift ;;
-    *) echo "usage: $0 [--source auto|signoff|flow|database|FOLDER] [--stage 5_place] [--out FOLDER] [--no-spef]"; exit 2 ;;
+    *) echo "usage: $0 [--source auto|signoff|flow|database|FOLDER] [--stage 5_place] [--out FOLDER] [--signoff FOLDER] [--no-spef]"; exit 2 ;;
   esac
 done
 levels="pyr_lane pyr_gather pyr_top"
@@ -67,16 +69,16 @@ for level in $levels; do
   if [ "$kind" = auto ]; then
     kind=signoff
     for file in layout/final.v parasitics/SS.spef parasitics/FF.spef; do
-      if [ ! -f "build/signoff/$level/$file" ] || [ "build/$level/8_final.odb" -nt "build/signoff/$level/$file" ]; then
+      if [ ! -f "$signoff_dir/$level/$file" ] || [ "build/$level/8_final.odb" -nt "$signoff_dir/$level/$file" ]; then
         kind=flow
       fi
     done
   fi
   case $kind in
     signoff)
-      netlist[$level]=build/signoff/$level/layout/final.v
+      netlist[$level]=$signoff_dir/$level/layout/final.v
       for corner in $corners; do
-        spef[$level.$corner]=build/signoff/$level/parasitics/${signoff_corner[$corner]}.spef
+        spef[$level.$corner]=$signoff_dir/$level/parasitics/${signoff_corner[$corner]}.spef
       done
       ;;
     flow)
