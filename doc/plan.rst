@@ -154,7 +154,7 @@ levels (at most 24, fixed by the lane's write schedule below).
 
 The tile time is counted from the edge that accepts the first beat of a tile at
 ``tile_ready`` to the edge on which the lane turns ``READY``. Let S be the
-number of edges from that first beat to build cycle 0 (the stream register,
+number of edges from that first beat to build cycle 0 (the skid buffer,
 the lane's FIFO, the pair serializer and the lane's input register). With an
 unbroken flow of pairs the tile time is
 
@@ -727,8 +727,8 @@ bridges and the synchronizers that feed them.
 =======================  ======  ==============================================
 Module                   Copies  Content
 =======================  ======  ==============================================
-``pyr_tile_splitter``    1       stream register, ``tile_ready`` and lane
-                                 select
+``pyr_tile_splitter``    1       two-entry skid buffer, ``tile_ready`` and
+                                 lane select
 ``pyr_pixel_feed``       4       two-beat FIFO, pair serializer and build
                                  tracking of one lane
 ``pyr_bus_station``      8       one register stage, data on a gated clock
@@ -745,27 +745,31 @@ The first synthesis of the top with the lanes and the gather as black boxes
 (Yosys and ABC at 888 ps on the slow libraries) gives 9,978 cells, of which
 3,098 are flops. Of these, 359 are on ``clk_ring`` and take a chain of their
 own (``scan_in[38]``), and the 2,739 on ``clk_core`` take four chains of at
-most 800 (``scan_in[42:39]``), so the top has five chains.
+most 800 (``scan_in[42:39]``), so the top has five chains. With the skid
+buffer the top has 10,456 cells and 3,196 flops, 2,837 of them on
+``clk_core``, which still fit four chains.
 
 Tile splitter
 ~~~~~~~~~~~~~
 
-The stream register takes a beat on an edge where ``tile_valid`` and
-``tile_ready`` are 1. In the following cycle the beat leaves for its lane. It
-is discarded if the lane's ``bist_mode`` is 1, or if the lane waits for a first
-beat and the beat is not one. Otherwise it is written into the lane's FIFO
-when the FIFO has room, and it stays in the stream register when the FIFO is
-full.
+The splitter takes the stream into a two-entry skid buffer. A beat on offer is
+written into a free slot, and ``tile_valid`` and ``tile_ready`` are registered
+on the same edge, so no stream pin drives logic ahead of a register. In the
+following cycle the oldest beat leaves for its lane. It is discarded if the
+lane's ``bist_mode`` is 1, or if the lane waits for a first beat and the beat
+is not one. Otherwise it is written into the lane's FIFO when the FIFO has
+room, and it stays in its slot when the FIFO is full.
 
-``tile_ready`` is a register computed one cycle ahead. It is 1 when the beat
-that the stream register will hold in the next cycle, if any, will find room
-in its lane's FIFO, so the stream register is never overwritten. A beat that
-would be discarded can cost one cycle when its lane's FIFO is full. When a
-beat is taken, its lane comes from ``tile_data[81:80]``, so the stream's input
-delay reaches the ``tile_ready`` register through one 4:1 multiplexer and a
-few gates. The data of the stream register loads whenever ``tile_ready`` is 1,
-and a free FIFO entry loads the beat on offer whether or not it is pushed, so
-that neither ``tile_valid`` nor the admission logic drives a wide enable.
+``tile_ready`` is a register whose input depends on registered state alone.
+Because a beat can arrive on every edge where ``tile_ready`` is 1, the next
+cycle is ready only while the buffer, after this cycle's departure, holds no
+beat, or holds one and ``tile_ready`` is 0. A beat is therefore never
+overwritten, and a beat held behind a full lane FIFO costs the stream one
+cycle. The skid buffer replaced a single stream register after RTL freeze,
+since the stream's input delay reached that register's ``tile_ready`` through
+390 ps of logic (``runs/tile_ready.rst``). A free FIFO entry loads the beat on
+offer whether or not it is pushed, so that the admission logic drives no wide
+enable.
 
 Each lane's FIFO holds two beats. The head beat is serialized in place: the
 pair register loads pair i (pixels 2i and 2i+1) of the head whenever it is

@@ -10,7 +10,6 @@ module pyr_pixel_feed (
   input  logic [7:0]  beat_tag,
   output logic        beat_taken,
   output logic        beat_discarded,
-  output logic        space_next,
 
   output logic        pix_valid,
   input  logic        pix_ready,
@@ -47,7 +46,6 @@ module pyr_pixel_feed (
   assign pop = pix_load && (pair_index == 2'd3);
 
   assign count_next = count + {1'b0, push} - {1'b0, pop};
-  assign space_next = bist_mode || (count_next != 2'd2);
 
   // fifo
   // the free entry takes the offered beat whether or not it is pushed, which
