@@ -5,8 +5,9 @@ source=${IR_SOURCE:-build}
 out=${IR_OUT:-build/ir_floorplan}
 levels=${IR_LEVELS:-pyr_lane pyr_gather pyr_top}
 load_scale=${IR_LOAD_SCALE:-1}
+loads=${IR_LOADS:-checks/ir_loads}
 openroad="openroad -no_init -no_splash -threads 1 -exit"
-export OPENBLAS_NUM_THREADS=2
+export OPENBLAS_NUM_THREADS=2 OMP_NUM_THREADS=2
 
 # the flow rewrites its databases while it runs, so the check reads copies
 passed=0
@@ -36,7 +37,7 @@ for level in $levels; do
     failed=$((failed + 1))
     continue
   fi
-  python3 checks/ir_floorplan.py "$out/$level/grid.txt" --load-scale "$load_scale" --report "$out/$level/ir.txt" > "$out/$level/ir.log" 2>&1
+  python3 checks/ir_floorplan.py "$out/$level/grid.txt" --loads "$loads" --load-scale "$load_scale" --report "$out/$level/ir.txt" > "$out/$level/ir.log" 2>&1
   grep -v "^  " "$out/$level/ir.log"
   passed=$((passed + $(grep -c "^PASS" "$out/$level/ir.log")))
   failed=$((failed + $(grep -c "^FAIL" "$out/$level/ir.log")))

@@ -35,19 +35,6 @@ proc placed_box {inst die x0 y0 x1 y1} {
   error "[$inst getName] has orientation [$inst getOrient], which this check does not place"
 }
 
-# a bar cut counts as many cuts as its cut class gives
-proc cut_count {shape} {
-  set short [expr {min([$shape getDX], [$shape getDY])}]
-  set long [expr {max([$shape getDX], [$shape getDY])}]
-  foreach rule [[$shape getTechLayer] getTechLayerCutClassRules] {
-    set length [expr {[$rule isLengthValid] ? [$rule getLength] : [$rule getWidth]}]
-    if {$short == [$rule getWidth] && $long == $length} {
-      return [expr {[$rule isCutsValid] ? [$rule getNumCuts] : 1}]
-    }
-  }
-  return 1
-}
-
 # highest layer of an instance's pin shapes on one supply net
 proc pin_layer {inst net_name} {
   set best ""
@@ -71,6 +58,7 @@ set grid [open $work/$level/grid.txt w]
 puts $grid "level $level"
 puts $grid "dbu [$block getDbUnitsPerMicron]"
 puts $grid "die [box_text [$block getDieArea]]"
+puts $grid "core [box_text [$block getCoreArea]]"
 if {[llength $partition_modules]} {
   puts $grid "feed bumps"
 } else {
@@ -100,11 +88,12 @@ foreach name {VDD VSS} {
         set via [$box getTechVia]
       }
       if {![info exists via_text($via)]} {
+        # a bar cut counts as one cut, which matches sign-off's drop at the register files
         set cuts 0
         foreach shape [$via getBoxes] {
           if {[[$shape getTechLayer] getType] eq "CUT"} {
             set cut [[$shape getTechLayer] getName]
-            incr cuts [cut_count $shape]
+            incr cuts
           }
         }
         set via_text($via) [list $cut [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
@@ -174,6 +163,7 @@ foreach inst [$block getInsts] {
 
   set vdd_layer [pin_layer $inst VDD]
   set vss_layer [pin_layer $inst VSS]
+  puts $grid "partition [$inst getName] $module [box_text [$inst getBBox]] $vdd_layer $vss_layer"
   foreach macro [$inner getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     puts $grid "macro [$inst getName]/[$macro getName] [[$macro getMaster] getName] [placed_box $inst $die {*}[box_text [$macro getBBox]]] $vdd_layer $vss_layer"

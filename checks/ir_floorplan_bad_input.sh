@@ -64,6 +64,13 @@ stripped=$?
 IR_SOURCE=$out/original IR_OUT=$out/double_load IR_LEVELS=$level IR_LOAD_SCALE=2 sh checks/ir_floorplan.sh > $out/double_load.txt 2>&1
 double_load=$?
 
+# the lane's power table loses a macro, which the lane and the top both hold
+mkdir -p $out/short_table/loads
+cp checks/ir_loads/*.tsv $out/short_table/loads/
+awk '!(/^macro/ && !dropped++)' checks/ir_loads/pyr_lane.tsv > $out/short_table/loads/pyr_lane.tsv
+IR_SOURCE=$out/original IR_OUT=$out/short_table IR_LEVELS=$level IR_LOADS=$out/short_table/loads sh checks/ir_floorplan.sh > $out/short_table.txt 2>&1
+short_table=$?
+
 # each bad input must fail on the drop, which the original meets
 status=0
 for case in "stripped $stripped" "double_load $double_load"; do
@@ -79,4 +86,14 @@ for case in "stripped $stripped" "double_load $double_load"; do
     echo "PASS $1: $(grep -m1 "^FAIL $level ir_drop_" $out/$1.txt)"
   fi
 done
+if [ "$short_table" = 0 ]; then
+  echo "FAIL short_table: the check passes a power table without one macro"
+  status=1
+elif ! grep -q "^FAIL cannot evaluate: no power for macro" $out/short_table.txt; then
+  cat $out/short_table.txt
+  echo "FAIL short_table: the check fails, but not on the missing macro"
+  status=1
+else
+  echo "PASS short_table: $(grep -m1 "^FAIL cannot evaluate" $out/short_table.txt)"
+fi
 exit $status
