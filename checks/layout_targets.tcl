@@ -159,6 +159,69 @@ proc channels {block} {
   return [list $found $faults]
 }
 
+# the pin-order file against the placed pins, west to east along the edge
+proc pin_file_result {block path edge groups} {
+  set file [open $path]
+  set names [lsearch -all -inline -not [split [read $file] \n] {}]
+  close $file
+
+  set faults {}
+  set listed {}
+  set group_index 0
+  set previous ""
+  set previous_name ""
+  foreach name $names {
+    if {[dict exists $listed $name]} {
+      lappend faults "$name listed twice"
+      continue
+    }
+    dict set listed $name 1
+
+    # the file itself must run through the groups in their order
+    set index [lsearch -exact [lmap group $groups {string match $group $name}] 1]
+    if {$index < 0} {
+      lappend faults "$name is in no group of the $edge edge"
+    } elseif {$index < $group_index} {
+      lappend faults "$name is listed after the group [lindex $groups $group_index]"
+    } else {
+      set group_index $index
+    }
+
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend faults "$name is no pin of the die"
+      continue
+    }
+    lassign [pin_place $bterm] side place
+    if {$side ne $edge} {
+      lappend faults "$name is on the $side edge"
+      continue
+    }
+    if {$previous ne "" && $place <= $previous} {
+      lappend faults [format "%s at %.3f um is not east of %s at %.3f um" $name $place $previous_name $previous]
+    }
+    set previous $place
+    set previous_name $name
+  }
+
+  # every pin on the edge is in the file
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[lindex [pin_place $bterm] 0] eq $edge && ![dict exists $listed [$bterm getName]]} {
+      lappend faults "[$bterm getName] is on the $edge edge but not in the file"
+    }
+  }
+
+  set shown [lrange $faults 0 2]
+  if {[llength $faults] > 3} {
+    lappend shown "[expr {[llength $faults] - 3}] more"
+  }
+  if {![llength $faults]} {
+    return [list [expr {[llength $names] > 0}] "[llength $names] pins of $path placed west to east in its order on the $edge edge"]
+  }
+  list 0 "[llength $names] pins of $path, [llength $faults] out of order or place: [join $shown {, }]"
+}
+
 foreach level $levels {
   puts $level
   if {[catch {read_values checks/targets/$level.tcl} targets]} {
@@ -234,6 +297,13 @@ foreach level $levels {
         }
       }
       pin_order_result $signal_ports [target pin_order]
+    }
+  }
+
+  if {![catch {target pin_order_file} order_file]} {
+    check pin_order_file {
+      set edge [target pin_order_edge]
+      pin_file_result $block $order_file $edge [dict get [target pin_order] $edge]
     }
   }
 

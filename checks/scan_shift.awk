@@ -144,6 +144,16 @@ END {
   print rule
   print ""
 
+  # one line a chain for the results table
+  if (rows != "") {
+    for (chain = 0; chain < chains; chain++) {
+      printf "%d\t%s\t%s\t%s\t%s\t%s\n", chain, chain in clock ? clock[chain] : "none", \
+        chain in length_of ? length_of[chain] : "-", chain in stitched ? stitched[chain] : "-", \
+        chain in partition_pin ? partition_pin[chain] : "-", result[chain] > rows
+    }
+    close(rows)
+  }
+
   if (failures) {
     print "FAIL " level ": " failures " faults in the scan shift"
     exit 1

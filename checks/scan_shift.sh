@@ -1,13 +1,20 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
-out=build/scan_shift
+out=${OUT_DIR:-build/scan_shift}
 build=${BUILD_DIR:-build}
+table=${TABLE:-runs/scan.txt}
 stage=${STAGE:-8_final}
 levels=${LEVELS:-pyr_lane pyr_gather pyr_top}
 limit=800
 models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
+: > "$out/verdicts.txt"
+
+say() {
+  echo "$*"
+  echo "$*" >> "$out/verdicts.txt"
+}
 
 # chains that cross the top to a partition, as instance, first chain and count
 declare -A partitions=(
@@ -64,20 +71,20 @@ prepare() {
     source=$out/$level.$stage.v
   fi
   if [ ! -f "$input" ]; then
-    echo "FAIL $level: $input is missing"
+    say "FAIL $level: $input is missing"
     return 1
   fi
   if [ "$stage" != 8_final ]; then
     printf 'read_db %s\nwrite_verilog %s\n' "$input" "$source" > "$out/$level.tcl"
     if ! openroad -no_init -no_splash -threads 2 -exit "$out/$level.tcl" > "$out/$level.openroad.log" 2>&1; then
-      echo "FAIL $level: no netlist could be written from $input (log: $out/$level.openroad.log)"
+      say "FAIL $level: no netlist could be written from $input (log: $out/$level.openroad.log)"
       return 1
     fi
   fi
 
   local report=$build/$level/reports/scan_chains.txt
   if [ ! -f "$report" ]; then
-    echo "FAIL $level: the stitching report $report is missing"
+    say "FAIL $level: the stitching report $report is missing"
     return 1
   fi
   cp "$report" "$out/$level.scan_chains.txt"
@@ -92,7 +99,7 @@ prepare() {
   : > "$out/$level.macros.v"
   for macro in $(grep -oE '^ [A-Za-z_][A-Za-z0-9_]* ' "$out/$level.v" | sort -u | grep -vE '^ (input|output|inout|wire|assign)|_ASAP7_75t_R $'); do
     if ! macro_stub "$macro" >> "$out/$level.macros.v"; then
-      echo "FAIL $level: no abstract for macro $macro"
+      say "FAIL $level: no abstract for macro $macro"
       return 1
     fi
   done
@@ -104,7 +111,7 @@ prepare() {
   elif grep -q '^ input scan_in;$' "$out/$level.v"; then
     chains=1
   else
-    echo "FAIL $level: the netlist has no scan_in port"
+    say "FAIL $level: the netlist has no scan_in port"
     return 1
   fi
   flops=$(grep -cE '^ (DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_R ' "$out/$level.v")
@@ -122,7 +129,7 @@ simulate() {
       checks/scan_shift_tb.sv "$models"/asap7sc7p5t_*.v "$out/$level.macros.v" "$netlist" \
       > "$out/$tag.compile.log" 2>&1; then
     tail -20 "$out/$tag.compile.log"
-    echo "FAIL $level: $tag does not compile"
+    say "FAIL $level: $tag does not compile"
     return 1
   fi
   vvp -n "$out/$tag.vvp" > "$out/$tag.txt" 2>&1
@@ -135,8 +142,9 @@ judge() {
   local report=$3
   local chain_limit=$4
   local partition_map=$5
+  local rows=${6:-}
   awk -v level="$level" -v netlist="$input" -v chains="$chains" -v flops="$flops" \
-    -v partitions="$partition_map" -v limit="$chain_limit" -v report="$report" \
+    -v partitions="$partition_map" -v limit="$chain_limit" -v report="$report" -v rows="$rows" \
     -f checks/scan_shift.awk "$report" "$measured"
 }
 
@@ -149,10 +157,10 @@ expect_fail() {
   local status=$5
   grep '^FAIL' "$output" | grep -v 'faults in the scan shift$' | head -4 | sed "s/^/  /"
   if [ "$status" != 0 ] && grep -q "^FAIL .*$reason" "$output"; then
-    echo "PASS $level: $what fails"
+    say "PASS $level: $what fails"
     passed=$((passed + 1))
   else
-    echo "FAIL $level: $what does not fail for \"$reason\""
+    say "FAIL $level: $what does not fail for \"$reason\""
     failed=$((failed + 1))
   fi
 }
@@ -160,6 +168,7 @@ expect_fail() {
 passed=0
 failed=0
 begin=$SECONDS
+rm -f "$out"/*.rows
 for level in $levels; do
   start=$SECONDS
   if ! prepare "$level"; then
@@ -183,12 +192,13 @@ for level in $levels; do
   broken_status=$?
 
   if [ "$original_status" != 0 ]; then
-    echo "FAIL $level: the simulation did not run (log: $out/$level.txt)"
+    say "FAIL $level: the simulation did not run (log: $out/$level.txt)"
     failed=$((failed + 1))
   else
-    judge "$level" "$out/$level.txt" "$out/$level.scan_chains.txt" "$limit" "$map" > "$out/$level.summary"
+    judge "$level" "$out/$level.txt" "$out/$level.scan_chains.txt" "$limit" "$map" "$out/$level.rows" > "$out/$level.summary"
     status=$?
     cat "$out/$level.summary"
+    grep -E '^(PASS|FAIL)' "$out/$level.summary" >> "$out/verdicts.txt"
     if [ "$status" = 0 ]; then
       passed=$((passed + 1))
     else
@@ -216,10 +226,10 @@ for level in $levels; do
   fi
 
   if cmp -s "$out/$level.v" "$out/$level.broken.v"; then
-    echo "FAIL $level: the broken copy could not be made"
+    say "FAIL $level: the broken copy could not be made"
     failed=$((failed + 1))
   elif [ "$broken_status" != 0 ]; then
-    echo "FAIL $level: the broken copy did not run (log: $out/$level.broken.txt)"
+    say "FAIL $level: the broken copy did not run (log: $out/$level.broken.txt)"
     failed=$((failed + 1))
   else
     judge "$level" "$out/$level.broken.txt" "$out/$level.scan_chains.txt" "$limit" "$map" > "$out/$level.broken.summary"
@@ -229,4 +239,52 @@ for level in $levels; do
 done
 
 echo "$passed passed, $failed failed in $((SECONDS - begin)) s"
+
+# results table, with the length of a partition chain taken from that level's own flush
+{
+  echo "Scan chains of the final netlists, flushed in shift mode"
+  echo "Generated by checks/scan_shift.sh, do not edit."
+  echo
+  for level in $levels; do
+    netlist=$(readlink -m "$build/$level/8_final.v")
+    [ "$stage" != 8_final ] && netlist=$(readlink -m "$build/$level/$stage.odb")
+    echo "$level: $netlist, sha256 $(sha256sum "$netlist" 2>/dev/null | cut -c1-16)"
+    echo "  stitching report $(readlink -m "$build/$level/reports/scan_chains.txt")"
+  done
+  echo
+  echo "A chain of the top that passes through a partition holds no flop of the top. Its length is that of"
+  echo "the partition chain that it reaches, from the partition's own flush."
+  echo
+  printf '%-10s  %5s  %-12s  %-13s  %-8s  %5s  %5s  %s\n' level chain "scan input" "scan output" clock flops limit flush
+  for level in $levels; do
+    if [ ! -f "$out/$level.rows" ]; then
+      printf '%-10s  %5s  %-12s  %-13s  %-8s  %5s  %5s  %s\n' "$level" - - - - - "$limit" "not run"
+      continue
+    fi
+    while IFS=$'\t' read -r chain clock length stitched reached result; do
+      flops=$length
+      if [ "$reached" != - ]; then
+        set -- $reached
+        case $1 in
+          g_lane*) partition=pyr_lane ;;
+          u_gather) partition=pyr_gather ;;
+          *) partition="" ;;
+        esac
+        flops=$(awk -F '\t' -v chain="$2" '$1 == chain && $3 != "-" { print $3 }' "$out/$partition.rows" 2>/dev/null)
+        result="$result, through $1 scan_in[$2]"
+        clock=$(awk -F '\t' -v chain="$2" '$1 == chain { print $2 }' "$out/$partition.rows" 2>/dev/null)
+        [ -z "$flops" ] && result="$result, whose length this run did not measure"
+      fi
+      printf '%-10s  %5s  %-12s  %-13s  %-8s  %5s  %5s  %s\n' "$level" "$chain" "scan_in[$chain]" "scan_out[$chain]" \
+        "${clock:--}" "${flops:--}" "$limit" "$result"
+    done < "$out/$level.rows"
+  done
+  echo
+  cat "$out/verdicts.txt"
+  echo "$passed passed, $failed failed"
+} > "$table" || {
+  echo "FAIL the table $table could not be written"
+  failed=$((failed + 1))
+}
+
 [ "$failed" = 0 ]

@@ -318,6 +318,35 @@ fail 0. The longest test (256 words) takes about 2,600 cycles.
 A ring access during BIST is served as at any other time. A write of
 ``BIST_SELECT_n`` during BIST of lane n takes effect at the next start.
 
+Pin order
+---------
+
+The south edge of ``pyr_top`` carries the tile stream and both warp ports.
+From west to east the pins follow the warp engine's order, grouped by port
+with the request ahead of the response.
+
+=====  ====================  ====  ==============================================
+Order  Group                 Pins  Signals, west to east
+=====  ====================  ====  ==============================================
+1      tile stream           98    ``tile_valid``, ``tile_ready``,
+                                   ``tile_data[0]`` to ``[95]``
+2      ``warp0`` request     40    ``valid``, ``ready``, ``x``, ``y``,
+                                   ``level``, ``cam``, ``tag``
+3      ``warp0`` response    88    ``valid``, ``int``, ``gx``, ``gy``, ``mag``,
+                                   ``tag``, ``tile``, ``status``
+4      ``warp1`` request     40    as ``warp0``
+5      ``warp1`` response    88    as ``warp0``
+=====  ====================  ====  ==============================================
+
+Every bus runs from bit 0 in the west to its top bit in the east. The
+pin-order file ``flow/pyr_top/pin_order.txt`` lists the 354 pins one a line
+from west to east and is the reference for this order. The floorplans of
+``pyr_top`` and ``pyr_gather`` place the south pins from it. The layout target
+check of ``pyr_top`` compares it with the final database: every listed pin
+must lie on the south edge east of the pin listed before it, the file must
+run through the five groups in the order above, and no other signal pin may
+sit on the south edge. Clock, reset, ring and test pins are on the north edge.
+
 Lane read behaviour
 -------------------
 

@@ -16,6 +16,8 @@ set pin_sides {
 set pin_order {
   south {tile_* warp0_req_* warp0_rsp_* warp1_req_* warp1_rsp_*}
 }
+set pin_order_file flow/pyr_top/pin_order.txt
+set pin_order_edge south
 
 # scan
 set chain_limit 800

@@ -1,0 +1,60 @@
+Scan chains on the final netlists
+=================================
+
+``checks/scan_shift.sh`` flushes every chain of every level on its final
+netlist in Icarus with the platform's cell models, in shift mode with
+``scan_en`` and ``test_mode`` high. Each clock is pulsed alone, so a chain
+that mixes clocks shifts on neither. A random stream enters every
+``scan_in`` pin and the delay at which it leaves ``scan_out`` gives the
+chain's length, which must equal the stitching report and be at most the
+specification's 800 flops. The sum of the lengths must equal the flops of
+the netlist. At the top a walking one shows which partition pin each pass-through
+chain reaches, with the partitions modelled from their abstracts as straight
+wires. The script also writes ``runs/scan.txt``, one row a chain with its
+pins, clock, length and flush result.
+
+.. code-block:: text
+
+   BUILD_DIR=/var/cache/pyr_build/bist_scan_pins/snap \
+   OUT_DIR=/var/cache/pyr_build/bist_scan_pins/scan TABLE=runs/scan.txt \
+     bash checks/scan_shift.sh
+
+``BUILD_DIR`` held links to the final netlists and abstracts of the frozen
+copy of run 38 in ``/var/cache/pyr_snap38``. That copy has no stitching
+reports, so ``reports/scan_chains.txt`` of each level was taken from the
+scan stage of the same run in ``build/``, which predates the final netlists
+of the copy. The run took about four minutes, two simulations at a time.
+After ``make final`` the script needs no setting.
+
+Results
+-------
+
+==============  ======  =====  ==============  ======================  =======
+Level           Chains  Flops  Longest         Clocks                  Flush
+==============  ======  =====  ==============  ======================  =======
+``pyr_lane``    8       4,609  577 of 800      ``clk_core``            pass
+``pyr_gather``  6       4,190  699 of 800      ``clk_core``            pass
+``pyr_top``     43      3,098  685 of 800      38 partition chains,    pass
+                                               4 ``clk_core`` and 1
+                                               ``clk_ring``
+==============  ======  =====  ==============  ======================  =======
+
+The lane's chains hold 576 flops each and one holds 577. The gather's hold 698
+or 699. The top's chains 0 to 31 pass straight through to the eight chains of
+each lane, in lane order, and chains 32 to 37 to the six of the gather. Its
+own flops are on chain 38 (``clk_ring``, 359 flops) and chains 39 to 42
+(``clk_core``, 684 or 685 flops). The whole unit has 25,724 scan flops on the
+43 chains of the top's pins, the longest with 699 flops.
+
+Each level's flush was also judged against bad inputs, and every one failed
+as it must: a stitching report with one length or one clock changed, a limit
+one below the longest chain, a copy of the netlist with the SI pin of its
+middle flop tied to ``scan_en``, and at the top a pin map with two partitions
+swapped. 16 of 16 checks passed.
+
+Not checked
+-----------
+
+The flush has no delays, so it shows the order and length of each chain and
+not its timing at 200 MHz, which the sign-off timing of the ``shift`` mode
+covers. Capture was not simulated.
