@@ -40,7 +40,11 @@ step floorplan-targets openroad -no_init -no_splash -exit checks/floorplan.tcl
 step layout-targets bash checks/layout_checks.sh
 step ir-floorplan bash checks/ir_floorplan.sh
 step scan-shift bash checks/scan_shift.sh
+step bist-results bash checks/bist_results.sh
 step flat-timing bash checks/flat_timing.sh
+step macro-paths bash checks/macro_paths.sh
+step budgets bash checks/budgets.sh
+step timing-excerpts python3 checks/timing_excerpts.py
 
 echo "$(grep -c '^PASS' "$out/results.txt") passed, $(grep -c '^FAIL' "$out/results.txt") failed"
 ! grep -q '^FAIL' "$out/results.txt"

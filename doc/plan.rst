@@ -87,14 +87,19 @@ the case values below. The ring domain lives in the top alone, so each partition
 Mode       ``clk_core``    ``clk_ring``    ``test_mode``  ``scan_en``  ``bist_mode`` at
                                                                        each lane
 =========  ==============  ==============  =============  ===========  =================
-``func``   888.9 ps        10 ns           0              0            0
+``func``   888.9 ps        10 ns           0              0            not set
 ``shift``  5 ns            5 ns            1              1            not set
-``bist``   888.9 ps        10 ns           0              0            1
+``bist``   888.9 ps        10 ns           0              0            not set
 =========  ==============  ==============  =============  ===========  =================
 
 In ``bist`` the collars own the macros and the sequencers run at the full core
-clock. ``bist_mode`` is driven by the BIST controller of each lane in the top,
-so the top sets its case on the lane pins.
+clock. ``bist_mode`` is driven by the BIST controller of each lane in the top.
+Inside the lane the collars' select is a register behind ``bist_mode``, so a
+case value on the pin would not reach the multiplexers, and no SDC sets one.
+``func`` and ``bist`` therefore time the functional and the BIST legs together
+and give the same reports. The macro path report holds the select register's
+output to each value in turn and times the two legs apart
+(``runs/macro_paths.rst``).
 
 ``clk_core`` enters at the north edge next to the channels. The top carries it
 on a balanced trunk down the two channels to the clock pins of the five
