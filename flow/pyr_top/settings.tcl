@@ -38,12 +38,13 @@ set scan_keep_off_chain_end {*stage1*}
 set scan_domain_ports {clk_ring {scan_in[38]}}
 
 # power grid, rails in the channels and bands straight up to M7, whose pitch leaves a pair in every channel;
-# M8 and M9 stand 10 um apart, since at 12.5 um the lanes' current dropped 2.57% on VDD
+# M8 and M9 pairs stand 5.2 um apart at the deck's 1 um spacing, since at 10 um each bump pad covered a
+# single M9 strap of its rail and the lanes' far corners dropped 2.84% on VDD and 3.02% on VSS
 set supply_pin_layer M9
 set pdn_straps {
   {M7 0.544 0.448 5.4 1.0}
-  {M8 1.6 3.4 10.0 2.0}
-  {M9 1.6 3.4 10.0 2.0}
+  {M8 1.6 1.0 5.2 2.0}
+  {M9 1.6 1.0 5.2 2.0}
 }
 # the rails' stack to M7 spaces its V6 cuts as the partitions' M6-M7 connect does, since at the
 # default pitch they stood 34 nm apart against the deck's 45
