@@ -160,10 +160,10 @@ of the revised plan.
      - high
      - The register after each line-buffer macro loads exactly one cycle after
        a read and then holds.
-     - ``+test=stalls``, with one-cycle and longer gaps in the tile stream.
-       A beat carries four pairs, so the stream can starve a lane only after
-       an odd pair position. Gaps after the even positions need a bench at the
-       lane's pixel port, which does not exist yet.
+     - ``+test=stalls`` of the top-level bench, with gaps that the tile
+       stream can make only between beats, and ``+test=stalls`` of the lane
+       bench, with one-cycle and longer gaps after every pair position of a
+       row, even and odd, followed by a read of every quad of every level.
    * - S1
      - With pairs accepted in cycles 0, 1 and 3, the line-buffer register shows
        column c in cycle 2 and c+1 from cycle 3. A stage after it that advances
@@ -173,8 +173,10 @@ of the revised plan.
      - Every stage after the macro register, line-buffer write-back and bank
        writes included, advances on the acceptance enable delayed by two
        cycles, and the pixel pair is delayed to match.
-     - ``+test=stalls``, with gaps after the odd pair positions that the
-       tile stream can produce (see R13).
+     - ``+test=stalls`` of the lane bench, whose gaps after single pairs
+       make the failing case (pairs in cycles 0, 1 and 3) at every pair
+       position, and ``+test=stalls`` of the top-level bench at the positions
+       that the tile stream can starve (see R13).
    * - S2
      - Discarding a lane's beats until ``bist_mode`` fell let the rest of a
        tile into the lane after BIST. Holding a first beat until its lane left

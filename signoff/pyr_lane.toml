@@ -54,6 +54,15 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 name = "fakeregfile_32x46"
 model = ["rtl/sim/fakeregfile_32x46.sv"]
 
+# lane bench: the tile stream can stall a lane only between beats and never drives the bist
+# command groups, so these runs drive the lane's own ports. An extra bench counts for coverage
+# and mutants but not at a release.
+[[extra_bench]]
+top = "pyr_lane_tb"
+files = ["tb/pyr_ref_pkg.sv", "tb/pyr_lane_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=stalls +seed=1", "+test=stalls +seed=2", "+test=states", "+test=bist"]
+
 [[allow]]
 what = "unread_input"
 names = ["pix_last"]

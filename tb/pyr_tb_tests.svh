@@ -503,6 +503,16 @@
     wait_tiles(tags, 2000);
     scan_tiles(lanes);
     expect_register(REG_TILE_TAG, 32'hff, 32'(tags[1]), "TILE_TAG");
+
+    // The same on the other lanes, one at a time so that both ports poll it. Each pixel feed then
+    // holds the next first pair until the lane is READY.
+    for (int lane = 1; lane < 4; lane++) begin
+      tags.delete();
+      for (int index = 0; index < 2; index++)
+        tags.push_back(queue_tile(lane, pyramid_reference::random_tile(), 4, 0));
+      wait_tiles(tags, 2000);
+    end
+    drain();
   endtask
 
   // gaps in the pixel stream between beats
