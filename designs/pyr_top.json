@@ -14,7 +14,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=contention", "+test=seams", "+test=tiles", "+test=stalls", "+test=bist", "+test=bist_fault +macro_fault=bank1.u_macro", "+test=bist_fault +macro_fault=[0].u_lane.u_lb1.u_macro", "+test=bist_fault +macro_fault=[0].u_lane.u_l0_bank3.u_macro", "+test=resets +seed=1", "+test=resets +seed=2", "+test=reset_sweep"]
+    "plusargs": ["+test=workload", "+test=contention", "+test=seams", "+test=tiles", "+test=stalls", "+test=bist", "+test=bist_fault +macro_fault=1.u_macro", "+test=bist_fault +macro_fault=0.u_macro", "+test=bist_fault +macro_fault=[0].u_lane.u_l0_bank3.u_macro", "+test=resets +seed=1", "+test=resets +seed=2", "+test=reset_sweep"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pyramid.py",

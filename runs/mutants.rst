@@ -1,0 +1,60 @@
+Surviving mutants
+=================
+
+Sign-off draws 30 mutants of each level's RTL and a control draw of 20, and
+runs every bench run on each. The lane is judged with the top-level bench and
+the lane's own bench (``tb/pyr_lane_tb.sv``), which stalls the pixel stream
+after every pair position and reads every answer word by word. The runs below
+are ``signoff run --only bench,coverage,mutants`` at ``pyr_lane`` and
+``pyr_top`` with the lane bench and the RTL of the skid buffer.
+
+=========  ====================  ====================  =================================
+Level      Caught, all           Caught, control       Survivors
+=========  ====================  ====================  =================================
+pyr_lane   28 of 30 (27 before)  20 of 20              13, 29 (both equivalent)
+pyr_top    26 of 30              19 of 20 (18 before)  13, 15, 26, 29, 90
+=========  ====================  ====================  =================================
+
+The lane bench kills lane mutant 10 in its ``bist`` run, where the status-2
+answers carry data bit 58. Two tiles back to back on lanes 1 to 3 at the end
+of the top's ``tiles`` run kill top mutant 109.
+
+Equivalent survivors
+--------------------
+
+========  =====  ==================================================================
+Level     Index  Why no test at the pins can see it
+========  =====  ==================================================================
+pyr_lane  13     Line buffer 1's register inverts bit 21 while it holds. The build
+                 and the BIST compare read that register only in the cycle after it
+                 loads. A held value is used only in the flush after the last pair,
+                 and nothing computed there is written to a bank.
+pyr_lane  29     ``level1_row[5]`` stuck at 0 in the partial-row flag. The flag
+                 differs only at row count 36, which exists only in the flush, and
+                 level-1 row 15 is written from row-35 data. Ten tiles read back at
+                 every level-1 quad still match.
+pyr_top   13     Upper bank 2's write bit 61. The gather drops bits 63 to 57 of a
+                 word, and the BIST path does not use the mutated bit.
+pyr_top   26     Lane 3's level-0 background stuck at 1. March C- writes and expects
+                 the same bit, the macro models fail only by inverting bit 0, and a
+                 build rewrites every word before it is read.
+pyr_top   90     Lane 0's level-2 ``correction_y_1`` loads every cycle. The fault
+                 needs a stall after a pair at position 1 mod 4, inside a beat, and
+                 the tile stream stalls a lane only between beats. The lane bench,
+                 which can make that stall, kills the same fault applied at the lane.
+========  =====  ==================================================================
+
+Survivors that are not equivalent
+---------------------------------
+
+Top mutant 15 keeps lane 3's line buffer 0 from setting its fail bit. Only a
+faulty line buffer 0 shows it. The top bench's fault runs were changed to
+fault every macro whose name ends in 0 or 1 in one run each
+(``+macro_fault=0.u_macro`` and ``1.u_macro``), which puts a fault in line
+buffer 0 of every lane; the mutant draw after that change is the one that CI
+and the closure run give.
+
+Top mutant 29 removes the test-mode bypass of the core-side copy of the ring
+reset. Without the bypass the copy moves by two ``clk_core`` cycles, which is
+inside the specification's ring-reset windows, so no check at the pins can
+see it. It stays listed.
