@@ -12,12 +12,16 @@ are ``signoff run --only bench,coverage,mutants`` at ``pyr_lane`` and
 Level      Caught, all           Caught, control       Survivors
 =========  ====================  ====================  =================================
 pyr_lane   28 of 30 (27 before)  20 of 20              13, 29 (both equivalent)
-pyr_top    26 of 30              19 of 20 (18 before)  13, 15, 26, 29, 90
+pyr_top    27 of 30 (26 before)  19 of 20 (18 before)  13, 26, 29, 90
 =========  ====================  ====================  =================================
 
 The lane bench kills lane mutant 10 in its ``bist`` run, where the status-2
 answers carry data bit 58. Two tiles back to back on lanes 1 to 3 at the end
-of the top's ``tiles`` run kill top mutant 109.
+of the top's ``tiles`` run kill top mutant 109. Top mutant 15 kept lane 3's
+line buffer 0 from setting its fail bit, which only a faulty line buffer 0
+shows. The top bench's two broad fault runs now fault every macro whose name
+ends in 0 (``+macro_fault=0.u_macro``) and every one ending in 1, line buffer
+0 of every lane among them, and the mutant run on them (603 s) kills it.
 
 Equivalent survivors
 --------------------
@@ -44,15 +48,8 @@ pyr_top   90     Lane 0's level-2 ``correction_y_1`` loads every cycle. The faul
                  which can make that stall, kills the same fault applied at the lane.
 ========  =====  ==================================================================
 
-Survivors that are not equivalent
----------------------------------
-
-Top mutant 15 keeps lane 3's line buffer 0 from setting its fail bit. Only a
-faulty line buffer 0 shows it. The top bench's fault runs were changed to
-fault every macro whose name ends in 0 or 1 in one run each
-(``+macro_fault=0.u_macro`` and ``1.u_macro``), which puts a fault in line
-buffer 0 of every lane; the mutant draw after that change is the one that CI
-and the closure run give.
+Survivor that is not equivalent
+-------------------------------
 
 Top mutant 29 removes the test-mode bypass of the core-side copy of the ring
 reset. Without the bypass the copy moves by two ``clk_core`` cycles, which is
