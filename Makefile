@@ -25,7 +25,7 @@ run = LEVEL=$(1) THREADS=$(THREADS) $(4) $(OPENROAD) flow/scripts/$(2).tcl > bui
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place cts grt route eco final views ci check-faults check signoff clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final views handoff ci check-faults check signoff clean FORCE
 
 synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/2_floorplan.odb)
@@ -88,20 +88,20 @@ build/%/4_pdn.odb: build/%/4_pdn.hash
 	$(call run,$*,pdn,4_pdn)
 
 build/%/5_place.hash: FORCE | build/%/4_pdn.odb
-	@$(call stamp,build/$*/4_pdn.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/checks.tcl $(COMMON) $(SETTINGS),$(THREADS))
+	@$(call stamp,build/$*/4_pdn.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/place.tcl flow/scripts/ports.tcl flow/scripts/stitch.tcl flow/scripts/checks.tcl $(COMMON) $(SETTINGS),$(THREADS))
 
 build/%/5_place.odb: build/%/5_place.hash
 	$(call run,$*,place,5_place)
 
 # after placement each level runs at its own pinned thread count
 build/%/6_cts.hash: FORCE | build/%/5_place.odb
-	@$(call stamp,build/$*/5_place.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/cts.tcl flow/scripts/checks.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+	@$(call stamp,build/$*/5_place.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/cts.tcl flow/scripts/ports.tcl flow/scripts/checks.tcl $($*_CTS_SCRIPTS) $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
 
 build/%/6_cts.odb: build/%/6_cts.hash
 	$(call run2,$*,cts,6_cts)
 
 build/%/7_grt.hash: FORCE | build/%/6_cts.odb
-	@$(call stamp,build/$*/6_cts.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/grt.tcl flow/scripts/checks.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+	@$(call stamp,build/$*/6_cts.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/grt.tcl flow/scripts/checks.tcl $($*_GRT_SCRIPTS) $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
 
 build/%/7_grt.odb: build/%/7_grt.hash
 	$(call run2,$*,grt,7_grt)
@@ -147,3 +147,5 @@ $(foreach level,$(PARTITIONS),$(eval $(call views_rule,$(level))))
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+include flow/handoff.mk

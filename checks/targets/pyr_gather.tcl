@@ -1,6 +1,7 @@
 # outline
 set utilization 0.54
-set aspect_ratio settings
+# as tall as the two lanes beside it, 182.520 um by 35.478 um in the specification's outline
+set aspect_ratio 5.144
 set aspect_tolerance 0.02
 set floorplan_tolerance 1.0
 set placed_band {50.0 65.0}
@@ -13,6 +14,7 @@ set pin_sides {
   warp* south
   lane_req_* {west east west east}
   lane_rsp_* {west east west east}
+  clk_core west
   * north
 }
 set pin_order {

@@ -47,3 +47,9 @@ foreach pattern $north_ports {
 set port_groups [list \
   [list south $warp_layer 0.0 $die_width $warp_names] \
   [list north $north_layer 0.0 $die_width $north_names]]
+
+# the clock pin faces the top's trunk in the west channel at the die's middle, near the
+# registers' centroid, since from the north corner its wire ran 120 um to the tree's root
+lassign $clock_pin_track pitch offset
+set middle [expr {$offset + round(($die_height / 2 - $offset) / $pitch) * $pitch}]
+lappend port_places [list clk_core $clock_pin_layer 0.0 $middle]

@@ -25,7 +25,10 @@ set lane_fields {
 set lane_sides {0 west 1 1 east 1 2 west 0 3 east 0}
 
 set warp_layer M5
-set north_ports {clk_core rst_core_n test_mode scan_en scan_in* scan_out*}
+set north_ports {rst_core_n test_mode scan_en scan_in* scan_out*}
+set clock_pin_layer M4
+# M4 track pitch and offset of the platform's track grid
+set clock_pin_track {0.048 0.012}
 set north_layer M5
 
 # scan
@@ -45,3 +48,6 @@ set pdn_macro_connects {{M4 M5}}
 set max_routing_layer M6
 set place_density 0.60
 set place_repair_timing 1
+# only the registers of outputs are held at their pins, since with the 1,112 input registers
+# held as well the lanes' response pins overfilled M3 and M5 between them (994 gcells over)
+set held_port_sides {OUTPUT}

@@ -89,9 +89,10 @@ foreach column $columns {
 set row_east $x
 set row_east_top $y
 
-# ports on the east edge, clear of a macro that reaches it
+# ports on the east edge, clear of a macro whose strip to the edge is too narrow for rows,
+# since the port registers beside it were legalized 30 um away from their pins
 set edge_low 0.0
-if {$row_east > $die_width - $core_margin - 1.0} {
+if {$row_east + $gap > $die_width - $core_margin} {
   set edge_low [expr {$row_east_top + $macro_halo}]
 }
 set names {}

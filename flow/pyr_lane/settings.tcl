@@ -49,6 +49,10 @@ set pdn_straps {
 }
 set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
 set pdn_macro_connects {{M4 M5}}
+# the register files draw 8.2 mW each through eleven thin M4 rails, which dropped 1.23% at
+# sign-off under the core straps alone; straps of their own 0.6 um apart keep 1.7 um clear
+# of the west pin edge
+set pdn_macro_straps {{fakeregfile_32x46 M5 0.216 0.072 0.6 1.8}}
 
 # placement
 set max_routing_layer M6

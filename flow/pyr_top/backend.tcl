@@ -24,3 +24,13 @@ set clock_bottom_layer M6
 # a leaf takes moved registers only up to this load, since without a limit one leaf buffer
 # of the east channel drove 106 registers over 50 um (190 ps of slew)
 set cts_leaf_limit 30
+
+# the partitions' clock pins hang on a trunk of the top's own, mirrored about the die's axis,
+# since the tree builder's branches to the east lanes came out 40 to 45 ps late once routed
+set cts_before_tree flow/pyr_top/cts_before.tcl
+set cts_after_tree flow/pyr_top/cts_after.tcl
+set cts_partition_trunk_length 30.0
+set grt_after_route flow/pyr_top/grt_after.tcl
+
+# the top's tree roots lie beyond the gather from the clock pin, so no straight trunk reaches them
+set cts_trunk_length 1000.0

@@ -21,8 +21,14 @@ set cts_macro_advance 110.0
 set cts_wire_weight 0.2
 # registers further than this from the mean move too, since sign-off holds port registers to 44 ps
 set cts_register_tolerance 35.0
+set cts_port_tolerance 10.0
 set cts_move_distance 20.0
 set cts_buffer_delay 25.0
+
+# clock wires longer than this from the port buffer to the roots are buffered, and a leaf whose
+# registers spread further than this (x plus y) is split
+set cts_trunk_length 45.0
+set cts_leaf_span 40.0
 
 # long routed wires get buffers, since a weak port buffer on 140 um of M2 took 140 ps
 set max_wire_length 80

@@ -19,6 +19,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {[info exists cts_before_tree]} {
+  source $cts_before_tree
+}
+
 # the project's tree: sized buffers of the first flavour, clock wires estimated on M5
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -50,6 +54,80 @@ foreach port $clock_ports {
   }
   [$port_buffer findITerm A] connect $port_net
   [$port_buffer findITerm Y] connect $root_net
+
+  # a root far from the port takes a buffered trunk, since one port buffer on 85 to 120 um of
+  # wire gave the roots 97 to 153 ps of slew against the SDC's 80
+  if {![llength $root_pins]} continue
+  set centre_x 0
+  set centre_y 0
+  foreach iterm $root_pins {
+    lassign [[$iterm getInst] getLocation] root_x root_y
+    set centre_x [expr {$centre_x + $root_x / double([llength $root_pins])}]
+    set centre_y [expr {$centre_y + $root_y / double([llength $root_pins])}]
+  }
+  set distance [ord::dbu_to_microns [expr {int(abs($centre_x - $x) + abs($centre_y - $y))}]]
+  set count [expr {int(ceil($distance / $cts_trunk_length))}]
+  if {$count < 2} continue
+  set trunk_master [$db findMaster [lindex $cts_buffers 0]]
+  set trunk_net $root_net
+  for {set step 1} {$step <= $count} {incr step} {
+    set trunk [odb::dbInst_create $block $trunk_master [$block makeNewInstName NULL clktrunk]]
+    $trunk setLocation [expr {int($x + ($centre_x - $x) * $step / $count)}] [expr {int($y + ($centre_y - $y) * $step / $count)}]
+    $trunk setPlacementStatus PLACED
+    [$trunk findITerm A] connect $trunk_net
+    set trunk_net [odb::dbNet_create $block [$block makeNewNetName NULL clktrunk]]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm Y] connect $trunk_net
+  }
+  foreach iterm $root_pins {
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+  puts "$port trunk of $count buffers over [format %.1f $distance] um"
+}
+
+# port registers, which sign-off holds to the registers' mean more closely than the rest
+source flow/scripts/ports.tcl
+set port_register_names [dict create]
+foreach pair [port_registers] {
+  dict set port_register_names [string map {\\ {}} [[lindex $pair 0] getName]] 1
+}
+
+# registers that capture from a data input through logic may not be early, and registers that
+# launch to an output may not be late, since the port budgets count from the mean and a lane
+# register 34 ps early missed a pix_valid path by 22 ps at global route
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk_|rst_|scan_|test_mode)} [get_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set input_facing [dict create]
+set output_facing [dict create]
+if {[llength $data_inputs]} {
+  foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    dict set input_facing [string map {\\ {}} [get_name $cell]] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  dict set output_facing [string map {\\ {}} [get_name $cell]] 1
+}
+puts "registers facing inputs [dict size $input_facing], facing outputs [dict size $output_facing]"
+proc off_target {iterm time target} {
+  global port_register_names input_facing output_facing cts_register_tolerance cts_port_tolerance
+  set name [string map {\\ {}} [[$iterm getInst] getName]]
+  if {[dict exists $port_register_names $name]} {
+    return [expr {abs($time - $target) > $cts_port_tolerance}]
+  }
+  if {[dict exists $input_facing $name] && $time < $target - $cts_port_tolerance} {
+    return 1
+  }
+  if {[dict exists $output_facing $name] && $time > $target + $cts_port_tolerance} {
+    return 1
+  }
+  return [expr {abs($time - $target) > $cts_register_tolerance}]
 }
 
 # the tree's arrival at a pin, at the slow corner
@@ -147,7 +225,7 @@ foreach port $clock_ports {
     lappend moves [list [list $iterm] [expr {$target - ([mean $gated_arrivals] - [arrival $iterm])}] 1]
   }
   foreach iterm $registers time $register_arrivals {
-    if {abs($time - $target) > $cts_register_tolerance} {
+    if {[off_target $iterm $time $target]} {
       lappend moves [list [list $iterm] $target 0]
     }
   }
@@ -311,11 +389,11 @@ proc leaf_candidates {nets} {
 
 # a leaf further than the move distance is left out, since the long wire to it broke the clock pins' slew
 proc move_outliers {nets registers target} {
-  global cts_register_tolerance cts_wire_weight cts_move_distance cts_leaf_limit balance
+  global cts_wire_weight cts_move_distance cts_leaf_limit balance
   set candidates [leaf_candidates $nets]
   foreach iterm $registers {
     set time [arrival $iterm]
-    if {abs($time - $target) <= $cts_register_tolerance} continue
+    if {![off_target $iterm $time $target]} continue
     lassign [[$iterm getInst] getLocation] x y
     set best ""
     foreach candidate $candidates {
@@ -363,9 +441,87 @@ foreach port $clock_ports {
     }
   }
 }
+# a leaf whose registers spread wide is split by location, since one gated leaf of the gather
+# drove 15 registers over 81 um with 68 ps of slew at the typical corner
+proc leaf_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set split_count 0
+set pending {}
+foreach inst [$block getInsts] {
+  if {[is_clock_buffer $inst]} {
+    lappend pending $inst
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending buffer]
+  set net [[$buffer findITerm Y] getNet]
+  set input [[$buffer findITerm A] getNet]
+  if {$net eq "NULL" || $input eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getInst] eq $buffer} continue
+    if {[is_clock_buffer [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]} {
+      set leaf 0
+    }
+    lappend sinks $iterm
+  }
+  if {!$leaf || [llength $sinks] < 2} continue
+  lassign [leaf_span $sinks] span_x span_y
+  if {[ord::dbu_to_microns [expr {$span_x + $span_y}]] <= $cts_leaf_span} continue
+  set index [expr {$span_x > $span_y ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{index a b} {
+    expr {[lindex [[$a getInst] getLocation] $index] - [lindex [[$b getInst] getLocation] $index]}
+  }} $index] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set kept [lrange $sorted 0 [expr {$half - 1}]]
+  set moved [lrange $sorted $half end]
+  set twin [odb::dbInst_create $block [$buffer getMaster] [$block makeNewInstName NULL clksplit]]
+  set twin_net [odb::dbNet_create $block [$block makeNewNetName NULL clksplit]]
+  $twin_net setSigType CLOCK
+  lassign [centre_of $moved] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect $input
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lassign [centre_of $kept] x y
+  $buffer setLocation $x $y
+  incr split_count
+  lappend pending $buffer $twin
+}
+puts $balance "leaves split by location: $split_count"
+
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+if {[info exists cts_after_tree]} {
+  source $cts_after_tree
+}
 
 # arrivals after the moves
 foreach port $clock_ports {

@@ -20,6 +20,119 @@ foreach line [split [string trim [read $file]] \n] {
   $inst swapMaster $new
 }
 close $file
+
+# what the swaps left on the extracted wires is sized and buffered, and only the nets of the
+# changed cells are routed again, in this session, which extracts nothing before its database is written
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/7_eco_swapped.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set_routing_layers -signal M2-$max_routing_layer -clock [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $grt_adjustment
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# the margins cover the new cells' own wires, which the extracted parasitics do not hold;
+# at none, the top's hold repair went from -6.7 ps to -2.0 ps once routed
+set eco_margin 5.0
+if {[sta::worst_slack -max] < $eco_margin} {
+  repair_timing -setup -setup_margin $eco_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap_pins"
+}
+if {[sta::worst_slack -min] < $eco_margin} {
+  repair_timing -hold -hold_margin $eco_margin -setup_margin 0 -allow_setup_violations
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set eco_report [open $report_dir/eco_route.txt w]
+puts $eco_report "changed_cells [llength $changed]"
+if {[llength $changed]} {
+  # unchanged cells stay where they are while the changed ones are legalized
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend statuses $inst
+    }
+  }
+  detailed_placement
+  foreach inst $statuses {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  proc nets_of {insts} {
+    set nets {}
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    return [dict values $nets]
+  }
+
+  proc reroute {nets} {
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+
+  # a pin that loses its access point to the wires round it stops the router (DRT-1231),
+  # so the nets of that pin's cell are routed again as well
+  reroute [nets_of $changed]
+  for {set round 0} {$round < 4} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set blocked {}
+    foreach {match name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} "$log $message"] {
+      set inst [$block findInst [string map {\\ {}} $name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+      }
+      if {$inst ne "NULL"} {
+        lappend blocked $inst
+      }
+    }
+    puts $eco_report "round $round: router stopped, [llength $blocked] cells without access"
+    if {![llength $blocked]} {
+      error "the ECO's detailed route failed: $message"
+    }
+    reroute [nets_of $blocked]
+  }
+  if {$failed} {
+    error "the ECO's detailed route still failed after [expr {$round}] rounds"
+  }
+  set drc_count 0
+  if {[file exists $report_dir/eco_drc.rpt]} {
+    set file [open $report_dir/eco_drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $file]]
+    close $file
+  }
+  puts $eco_report "drc_violations $drc_count"
+  puts $eco_report "antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]"
+}
+close $eco_report
 write_db $out_dir/7_eco.odb
 
 # figures on the extracted wires, after the database is written

@@ -28,6 +28,9 @@ regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> 
 
 # electrical, then timing repair with global-route wires
 estimate_parasitics -global_routing
+if {[info exists grt_after_route]} {
+  source $grt_after_route
+}
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
 route_incremental
 estimate_parasitics -global_routing

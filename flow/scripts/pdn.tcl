@@ -31,6 +31,20 @@ foreach inst [$block getInsts] {
     lappend macro_masters $master
   }
 }
+# macros that draw more current than their pins take from the core straps get straps of their own
+if {[info exists pdn_macro_straps]} {
+  foreach entry $pdn_macro_straps {
+    lassign $entry master layer width spacing pitch offset
+    define_pdn_grid -name $master -voltage_domains CORE -macro -cells [list $master] -halo {1 1 1 1}
+    add_pdn_stripe -grid $master -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    foreach connect $pdn_macro_connects {
+      add_pdn_connect -grid $master -layers [lrange $connect 0 1]
+    }
+    add_pdn_connect -grid $master -layers [list $layer $supply_pin_layer]
+    set macro_masters [lsearch -all -inline -not -exact $macro_masters $master]
+  }
+}
+
 if {[llength $macro_masters]} {
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {1 1 1 1}
   foreach connect $pdn_macro_connects {

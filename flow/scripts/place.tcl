@@ -6,10 +6,92 @@ set_parasitics
 set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# port registers stand at their pins, on free sites found nearest each pin and held there
+# through global placement, so that a port's path inside the level is the register and its
+# repeaters; the first micron from the edge is left to the repeaters
+source flow/scripts/ports.tcl
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set keep_out [list]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu 1.0]
+    lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set inset [ord::microns_to_dbu 1.0]
+
+proc site_free {x0 y0 x1 y1} {
+  global keep_out core taken
+  if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+    return 0
+  }
+  foreach box $keep_out {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 0
+    }
+  }
+  if {[dict exists $taken $y0]} {
+    foreach {tx0 tx1} [dict get $taken $y0] {
+      if {$x0 < $tx1 && $tx0 < $x1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# candidate offsets in rows and register widths, nearest first
+set offsets {}
+for {set rows -60} {$rows <= 60} {incr rows} {
+  for {set step -12} {$step <= 12} {incr step} {
+    lappend offsets [list [expr {abs($rows) * 0.27 + abs($step) * 1.35}] $rows $step]
+  }
+}
+set offsets [lsort -real -index 0 $offsets]
+
+set taken [dict create]
+set held {}
+foreach pair [port_registers] {
+  lassign $pair inst bterm
+  if {[info exists held_port_sides] && [$bterm getIoType] ni $held_port_sides} continue
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {min(max([$pin xCenter], [$core xMin] + $inset), [$core xMax] - $inset - $width)}]
+  set pin_y [expr {min(max([$pin yCenter], [$core yMin] + $inset), [$core yMax] - $inset - $row_height)}]
+  set row [expr {($pin_y - [$core yMin]) / $row_height}]
+  set best ""
+  foreach offset $offsets {
+    lassign $offset cost rows step
+    set y [expr {[$core yMin] + ($row + $rows) * $row_height}]
+    set x [expr {[$core xMin] + ($pin_x - [$core xMin] + $step * $width) / $site_width * $site_width}]
+    if {[site_free $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
+      set best [list $x $y]
+      break
+    }
+  }
+  if {$best eq ""} continue
+  lassign $best x y
+  dict lappend taken $y $x [expr {$x + $width}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+puts "port registers held at their pins: [llength $held]"
 
 # the placer's own buffering is not kept, since the trees below replace it on the widest nets
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 \
   -keep_resize_below_overflow 0
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 source flow/scripts/stitch.tcl
 buffer_ports -inputs -outputs
