@@ -71,7 +71,7 @@ proc on_track_row {inst y} {
 }
 
 # no rows in the gaps, which carry the macro pins' wiring
-set row_halo [list $gap $macro_halo]
+set row_halo [list $gap $macro_row_clearance]
 set macro_places {}
 set x $core_margin
 foreach column $columns {

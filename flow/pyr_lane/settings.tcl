@@ -13,6 +13,10 @@ set macro_halo 1.0
 # a stacked macro stands clear of the one below, since M4 wires to its lowest pins broke
 # the spacing rule where the two abutted; on-track rows repeat every 2.16 um
 set macro_stack_gap 1.0
+# rows stand this far above and below a macro, which clears the gap between stacked macros,
+# since the cells there sat under no strap once the register files had straps of their own
+# and dropped 1.65% at sign-off
+set macro_row_clearance 1.35
 # M4 track pitch and offset of the platform's track grid
 set macro_pin_track {0.048 0.012}
 set macro_index_pattern {([0-9]+)\.u_macro$}

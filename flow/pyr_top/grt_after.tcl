@@ -2,30 +2,165 @@ source flow/scripts/grt_balance.tcl
 
 # the partitions' clock pins against the top's register mean on global-route wires, which
 # differed from the tree stage's placement estimate by 40 to 45 ps on the east lanes
-set clock_report [open $report_dir/grt_clock_pins.txt w]
-foreach port $clock_ports {
+proc partition_latency {partition port} {
+  global corners
+  set file [open build/$partition/views/${partition}_[lindex $corners 0]_latency.txt]
+  set latency ""
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq $port} {
+      set latency [lindex $line 1]
+    }
+  }
+  close $file
+  if {$latency eq ""} {
+    error "the view of $partition gives no latency behind $port"
+  }
+  return $latency
+}
+
+# per partition master, the mean of (pin arrival plus the partition's latency) less the top's mean
+proc clock_errors {port clock_report} {
+  global block partition_modules
   set arrivals {}
   foreach pin [all_registers -clock $port -clock_pins] {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
-  if {![llength $arrivals]} continue
+  if {![llength $arrivals]} {
+    return {}
+  }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   puts $clock_report "$port registers [llength $arrivals] mean [format %.1f $target]"
+  set errors {}
   foreach inst [$block getInsts] {
     set partition [[$inst getMaster] getName]
     if {[lsearch -exact $partition_modules $partition] < 0} continue
     set iterm [$inst findITerm $port]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set file [open build/$partition/views/${partition}_[lindex $corners 0]_latency.txt]
-    set latency ""
-    foreach line [split [read $file] \n] {
-      if {[lindex $line 0] eq $port} {
-        set latency [lindex $line 1]
+    set latency [partition_latency $partition $port]
+    set pin_arrival [get_property [get_pins "[$inst getName]/$port"] arrival_max_rise]
+    set error [expr {$pin_arrival + $latency - $target}]
+    dict lappend errors $partition $error
+    puts $clock_report "[$inst getName]/$port at [format %.1f $pin_arrival], registers at [format %.1f [expr {$pin_arrival + $latency}]], [format %+.1f $error] from the top's mean"
+  }
+  return $errors
+}
+
+proc chain_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# the buffers behind a pin, nearest first, through buffers alone
+proc feed_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc insert_delay {iterm count} {
+  global block db cts_buffers
+  set master [$db findMaster [lindex $cts_buffers 0]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set x [expr {int($x)}]
+  set y [expr {int($y)}]
+  set net [$iterm getNet]
+  $iterm disconnect
+  for {set step 0} {$step < $count} {incr step} {
+    set inst [odb::dbInst_create $block $master [$block makeNewInstName NULL clkdelay]]
+    set next [odb::dbNet_create $block [$block makeNewNetName NULL clkdelay]]
+    $next setSigType CLOCK
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $next
+    set net $next
+  }
+  $iterm connect $net
+}
+
+set clock_report [open $report_dir/grt_clock_pins.txt w]
+puts $clock_report "before the trunk's correction"
+set corrected 0
+foreach port $clock_ports {
+  set errors [clock_errors $port $clock_report]
+  if {![dict exists $errors pyr_lane]} continue
+  set lane_error [chain_mean [dict get $errors pyr_lane]]
+  set gather_error [expr {[dict exists $errors pyr_gather] ? [chain_mean [dict get $errors pyr_gather]] : $lane_error}]
+
+  # partitions that arrive early wait at the trunk's head, shared by every partition; when they
+  # arrive late the top's tree waits instead, ahead of its roots
+  set lane_pins {}
+  set gather_pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "pyr_lane"} {
+      lappend lane_pins [$inst findITerm $port]
+    } elseif {$master eq "pyr_gather"} {
+      lappend gather_pins [$inst findITerm $port]
+    }
+  }
+  set first [feed_chain [lindex $lane_pins 0]]
+  set head ""
+  foreach inst $first {
+    set shared 1
+    foreach iterm [lrange $lane_pins 1 end] {
+      if {[lsearch -exact [feed_chain $iterm] $inst] < 0} {
+        set shared 0
       }
     }
-    close $file
-    set pin_arrival [get_property [get_pins "[$inst getName]/$port"] arrival_max_rise]
-    puts $clock_report "[$inst getName]/$port at [format %.1f $pin_arrival], registers at [format %.1f [expr {$pin_arrival + $latency}]], [format %+.1f [expr {$pin_arrival + $latency - $target}]] from the top's mean"
+    if {$shared} {
+      set head $inst
+      break
+    }
   }
+  set common [expr {-max($lane_error, $gather_error)}]
+  set steps [expr {int(round(abs($common) / $cts_buffer_delay))}]
+  if {$steps > 0 && $common > 0 && $head ne ""} {
+    insert_delay [$head findITerm A] $steps
+    incr corrected $steps
+  } elseif {$steps > 0 && $common < 0} {
+    set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set root_net [[$port_buffer findITerm Y] getNet]
+    foreach iterm [$root_net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getInst] eq $head || [lsearch -exact $first [$iterm getInst]] >= 0} continue
+      insert_delay $iterm $steps
+      incr corrected $steps
+    }
+  }
+  set gather_steps [expr {int(round(($lane_error - $gather_error) / $cts_buffer_delay))}]
+  if {$gather_steps > 0} {
+    foreach iterm $gather_pins {
+      insert_delay $iterm $gather_steps
+      incr corrected $gather_steps
+    }
+  } elseif {$gather_steps < 0} {
+    foreach iterm $lane_pins {
+      insert_delay $iterm [expr {-$gather_steps}]
+      incr corrected [expr {-$gather_steps}]
+    }
+  }
+}
+puts $clock_report "delay buffers added $corrected"
+
+if {$corrected} {
+  detailed_placement
+  estimate_parasitics -placement
+  global_route -congestion_iterations 30 -congestion_report_file $report_dir/grt_congestion.rpt
+  estimate_parasitics -global_routing
+}
+
+puts $clock_report "after the trunk's correction"
+foreach port $clock_ports {
+  clock_errors $port $clock_report
 }
 close $clock_report

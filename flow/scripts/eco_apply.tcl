@@ -86,11 +86,18 @@ if {[llength $changed]} {
     return [dict values $nets]
   }
 
+  # each net is touched once the incremental route listens, since nets that the repair added
+  # before it were never routed and came out open (15 slew-buffer nets of the lane)
   proc reroute {nets} {
     global_route -start_incremental
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
       }
     }
     global_route -end_incremental

@@ -88,7 +88,13 @@ foreach net [$block getNets] {
   }
 }
 
-set limit [expr {[info exists cts_leaf_limit] ? $cts_leaf_limit : 40}]
+# a leaf takes moved registers only up to this load, counting the moves, since 135 moves on
+# the lane piled onto a few leaves and 93 clock pins then slewed past 60 ps at the typical corner
+set limit [expr {[info exists cts_leaf_limit] ? $cts_leaf_limit : 30}]
+set loads [dict create]
+foreach leaf $leaves {
+  dict set loads [[lindex $leaf 0] getName] [lindex $leaf 4]
+}
 set moved 0
 dict for {source entries} $registers {
   set target [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / double([llength $entries])}]
@@ -105,7 +111,7 @@ dict for {source entries} $registers {
     set best ""
     foreach leaf $leaves {
       lassign $leaf net leaf_time leaf_x leaf_y count leaf_root
-      if {$leaf_root ne $root || $count >= $limit} continue
+      if {$leaf_root ne $root || [dict get $loads [$net getName]] >= $limit} continue
       set distance [ord::dbu_to_microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
       if {$distance > $cts_move_distance} continue
       set cost [expr {abs($leaf_time - $target) + $cts_wire_weight * $distance}]
@@ -116,8 +122,10 @@ dict for {source entries} $registers {
       }
     }
     if {$best eq "" || abs($best_time - $target) >= abs($error) - 5.0} continue
+    dict incr loads [[$iterm getNet] getName] -1
     $iterm disconnect
     $iterm connect $best
+    dict incr loads [$best getName]
     incr moved
     puts $balance_report "$name at [format %.1f $time] to [$best getName] at [format %.1f $best_time]"
   }
