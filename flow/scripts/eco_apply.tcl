@@ -38,7 +38,9 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal M2-$max_routing_layer -clock [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $grt_adjustment
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# only real slew and load misses, since the flow's 15% margin buffered four lane nets whose reroute
+# left 62 spacing misses
+repair_design -slew_margin 0 -cap_margin 0
 # the margins cover the new cells' own wires, which the extracted parasitics do not hold;
 # at none, the top's hold repair went from -6.7 ps to -2.0 ps once routed
 set eco_margin 5.0
@@ -155,6 +157,8 @@ foreach corner $corners {
 }
 read_constraints
 set_propagated_clock [all_clocks]
-set report [open $report_dir/eco.txt a]
-puts $report "after setup_wns_ps [format %.1f [sta::worst_slack -max]] hold_wns_ps [format %.1f [sta::worst_slack -min]]"
-close $report
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+set eco_figures [open $report_dir/eco.txt a]
+puts $eco_figures "after setup_wns_ps [format %.1f $setup_after] hold_wns_ps [format %.1f $hold_after]"
+close $eco_figures
