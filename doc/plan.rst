@@ -373,7 +373,16 @@ top            378.486 x 195.480     own cells 21.4% of the area outside the
 The die is 1.94:1. The partitions are sized from their synthesized areas at
 54%. The top is sized by the partitions, its two channels of 10.10 um and its
 north and south bands of 5.94 um, so its own cells fill only about a quarter
-of the area that is left to them. Narrower bands and channels did not route,
+of the area that is left to them. After routing (run 38) the top's own cells
+took 2,202 um2 of the 6,600 um2 left to them (33.4%); at 54% they would need
+4,077 um2. The channels and bands are set by the wiring that crosses them
+instead. In run 38's global route up to 268 nets crossed a channel at one
+height (M3, M5 and M7 give a 10.10 um channel about 520 vertical tracks once a
+fifth is kept back), and up to 242 nets crossed a band at one place (M2, M4
+and M6 give a 5.94 um band about 295 horizontal tracks), so the bands run at
+about 82% of their capacity and the channels at about 52% before the channels'
+own cells and clock wires. Channels of 6.21 um did not route (run 29), and
+9.0 um routed globally only without the tree and hold cells (run 30). Narrower bands and channels did not route,
 and the top's own utilization stays an open item. The channels were widened
 from 6.21 um after RTL freeze, since global routing failed in them; the
 partitions' outlines did not change.

@@ -39,8 +39,8 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 24     pyr_top     clock tree    -482.4    -65,851     9.6     --        --     --          ``top_clock_tree.rst``
 25     pyr_top     clock tree    +15.7     0           9.6     --        --     --          ``top_clock_tree.rst``
 26     pyr_top     global route  --        --          --      stop      --     --          ``top_clock_tree.rst``
-27     pyr_lane    route         -21.6     -21.6       met     0         0      --          ``eco.rst``, sign-off run, current
-28     pyr_gather  route         +5.8      0           met     0         0      --          ``eco.rst``, sign-off run, current
+27     pyr_lane    route         -21.6     -21.6       met     0         0      --          ``eco.rst``, sign-off run
+28     pyr_gather  route         +5.8      0           met     0         0      --          ``eco.rst``, sign-off run
 29     pyr_top     global route  --        --          --      539       --     --          ``top_route.rst``, trial on run 22
 30     pyr_top     placement     +8.3      0           --      0         --     --          ``top_route.rst``, trial, 9.0 um channels
 31     pyr_top     clock tree    -8.3      -8.3        1.7     stop      --     --          ``top_route.rst``, trial, 10.1 um channels
@@ -50,7 +50,14 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 35     pyr_top     global route  --        --          -336    --        --     --          ``top_route.rst``, trial, stopped
 36     pyr_top     route         -55.6     -55.6       -23.5   0         0      --          ``top_route.rst``, sign-off run
 37     pyr_top     route         -77.5     -77.5       -7.5    0         0      --          ``top_route.rst``, sign-off run
-38     pyr_top     route         -78.0     -78.0       -6.7    0         0      --          ``top_route.rst``, sign-off run, current
+38     pyr_top     route         -78.0     -78.0       -6.7    0         0      --          ``top_route.rst``, sign-off run
+39     pyr_lane    placement     -99.2     -735.7      --      0         --     2,986       ``closure.rst``, port registers beside the macro row
+40     pyr_lane    global route  -21.7     -194.8      9.8     0         --     --          ``closure.rst``, before the port balancing
+41     pyr_lane    route         +6.9      0           +5.6    0         0      --          ``closure.rst``, flow's extraction; sign-off found opens and 1.65% IR drop
+42     pyr_gather  global route  --        --          --      994       --     --          ``closure.rst``, trial, every port register held
+43     pyr_gather  global route  --        --          --      stop      --     --          ``closure.rst``, second route over capacity
+44     pyr_lane    route         +1.0      0           +6.1    0         0      --          ``closure.rst``, sign-off run, current
+46     pyr_top     global route  -2.1      -2.6        9.7     0         --     --          ``closure.rst``, trial on run 38's views
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

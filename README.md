@@ -80,12 +80,21 @@ the lane's IR-drop check at the floorplan with its bad-input test, and
 `make signoff` builds every level to GDS and runs `signoff run` at each level,
 then the project's own checks (`checks/signoff.sh`): four-state simulation,
 floorplan targets, layout targets and clock-path slew, IR drop at the
-floorplan, scan shift on the final netlists and flat timing. It takes hours.
+floorplan, scan shift and March C- of every macro on the final netlists, flat
+timing, the macro paths with the test logic, the partition budgets and the
+timing excerpts in `runs/timing/`. It takes hours.
+
+`make handoff` writes each level's views from its final database to
+`build/handoff/<level>/`: GDS, LEF abstract, Liberty at the slow, typical and
+fast corners, the timing and LVS netlists, SPEF for each corner and the SDC of
+each mode (`doc/integration.rst`, Hand-off views).
 
 Stage targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
 `grt`, `route`, `eco`, `final` (all levels), or one stage of one level such as
 `make pyr_lane-route`. The ECO stage swaps cell flavours on the routed
-database, and the final stage fills and streams its result. Databases are written to
+database, then sizes, buffers and repairs hold where the extracted wires still
+miss, and routes again only the nets of the changed cells. The final stage
+fills and streams its result. Databases are written to
 `build/<level>/`, one a stage, and a stage is run again when the content of
 its inputs changes. Placement and earlier stages use `THREADS` (default 4)
 threads, later stages the count pinned in `flow/<level>/backend.mk`, so runs
@@ -104,13 +113,13 @@ views are read in place and not copied.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` wrappers, `lane/`, `gather/`, `top/`, and `sim/` the project's own simulation models of the three macros |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the lane's own bench |
 | `model/` | the Python reference model and the proof of the bank map |
 | `tests/cases/` | test inputs the project writes, with their generator named in the bench |
 | `constraints/` | SDC of each level, one file for the three modes |
 | `flow/` | the flow's stage scripts and each level's settings |
-| `checks/` | the project's own checks (floorplan and layout targets, clock slew, IR drop at the floorplan, scan shift, four-state, flat timing), CI and `make signoff` drivers |
+| `checks/` | the project's own checks (floorplan and layout targets, clock slew, IR drop at the floorplan, scan shift, BIST results, four-state, flat timing, macro paths, budgets, timing excerpts), CI and `make signoff` drivers |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `designs/` | design descriptions read by `signoff` |
-| `doc/` | specification, review table and integration notes |
+| `doc/` | specification, review table, integration notes and the partition budgets |
 | `runs/` | the run table, run records and layout pictures |
