@@ -93,3 +93,28 @@ DRT-1231, on a pin that the ECO had not touched; the stage routes that cell's
 nets again and goes on, and it ended with no violation. The first lane run
 (41) left the repair's 15 new nets open, since they were made before the
 incremental route listened; each net is now touched once it does.
+
+Results
+-------
+
+The lane's sign-off run 44 is OPEN on IR drop alone.
+
+==========================================  =========================  =========================
+Figure (sign-off, slow corner unless named)  Run 27                     Run 44
+==========================================  =========================  =========================
+setup                                       -21.6 ps (one output)      +1.0 ps
+hold                                        +3.0 ps                    +6.1 ps
+clock pins at the typical corner            met                        met, 32.2 ps at most
+port registers from the mean                --                         13.6 ps at most (44.4)
+IR drop on VDD, VSS                         1.23%, 1.05%               0.546%, 0.303%
+clock-path slew (own check, 80 ps)          96.7 ps at the root        85.5 ps at one pin
+mean register latency, slow corner          274 ps                     325 ps
+workload power                              73.4 mW                    73.4 mW
+==========================================  =========================  =========================
+
+The remaining VDD drop is at ``clkbal6616``, the register files' balancing
+buffer in the core's bottom row under the register-file column, whose core
+straps gave way to the register files' own; the same buffer's long input wire
+is the one clock pin over 80 ps. Clearing that row as the rows between the
+stacked macros were cleared is the next change. The lane's latency rose by
+51 ps with its three trunk buffers.
