@@ -6,10 +6,12 @@ set clock_ports {clk_core clk_ring}
 set cts_extra_args {-apply_ndr none}
 
 # the kit's hold cells serve hold repair here, since plain buffers took 2,753 cells,
-# 1,617 of them on scan inputs, and crowded the channels
+# 1,617 of them on scan inputs, and crowded the channels; HB3 and HB4 are left out, since
+# three HB4 or four HB3 on a tile input (90 to 115 ps each at the slow corner) broke its setup by
+# 160 and 79 ps where the fast corner wanted about 15 ps
 set dont_use_cells [lsearch -all -inline -not $dont_use_cells {*xp*_ASAP7*}]
 foreach cell [get_lib_cells *xp*_ASAP7*] {
-  if {![string match HB* [get_name $cell]]} {
+  if {![string match HB* [get_name $cell]] || [string match HB3* [get_name $cell]] || [string match HB4* [get_name $cell]]} {
     lappend dont_use_cells [get_name $cell]
   }
 }

@@ -38,6 +38,10 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal M2-$max_routing_layer -clock [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $grt_adjustment
+# the incremental route listens from here on, since nets that the repair made before it were
+# never routed and came out open (ten hold-buffer nets of the gather)
+global_route -start_incremental
+
 # only real slew and load misses, since the flow's 15% margin buffered four lane nets whose reroute
 # left 62 spacing misses
 repair_design -slew_margin 0 -cap_margin 0
@@ -88,10 +92,10 @@ if {[llength $changed]} {
     return [dict values $nets]
   }
 
-  # each net is touched once the incremental route listens, since nets that the repair added
-  # before it were never routed and came out open (15 slew-buffer nets of the lane)
-  proc reroute {nets} {
-    global_route -start_incremental
+  proc reroute {nets {listening 0}} {
+    if {!$listening} {
+      global_route -start_incremental
+    }
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -107,7 +111,7 @@ if {[llength $changed]} {
 
   # a pin that loses its access point to the wires round it stops the router (DRT-1231),
   # so the nets of that pin's cell are routed again as well
-  reroute [nets_of $changed]
+  reroute [nets_of $changed] 1
   for {set round 0} {$round < 4} {incr round} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -140,6 +144,9 @@ if {[llength $changed]} {
   }
   puts $eco_report "drc_violations $drc_count"
   puts $eco_report "antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]"
+}
+if {![llength $changed]} {
+  global_route -end_incremental
 }
 close $eco_report
 write_db $out_dir/7_eco.odb
