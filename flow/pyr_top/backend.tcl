@@ -36,3 +36,7 @@ set grt_after_route flow/pyr_top/grt_after.tcl
 
 # the top's tree roots lie beyond the gather from the clock pin, so no straight trunk reaches them
 set cts_trunk_length 1000.0
+
+# the lanes' pins stand in the upper half of their edge since the closure round, so the channels
+# carry them all near the die's middle, where the first route ended 751 gcells over at a fifth kept back
+set grt_adjustment 0.1
