@@ -118,3 +118,59 @@ straps gave way to the register files' own; the same buffer's long input wire
 is the one clock pin over 80 ps. Clearing that row as the rows between the
 stacked macros were cleared is the next change. The lane's latency rose by
 51 ps with its three trunk buffers.
+
+The gather's sign-off run 45 misses setup by 22.7 ps on two endpoints and
+passes everything else, clocks and IR drop among them.
+
+==========================================  =========================  =========================
+Figure (sign-off, slow corner unless named)  Run 28                     Run 45
+==========================================  =========================  =========================
+setup                                       +5.8 ps                    -22.7 ps (2 endpoints)
+hold                                        +3.5 ps                    +5.1 ps
+clock pins at the typical corner            11 pins over 60 ps         met
+IR drop                                     0.44%                      met
+clock-path slew (own check, 80 ps)          152.6 ps at the root       205.5 ps at a split leaf
+mean register latency, slow corner          330 ps                     280 ps
+workload power                              15.8 mW                    16.3 mW
+==========================================  =========================  =========================
+
+The two misses are the carry chain of ``u_response0.u_gy`` into
+``step_y[20]``, behind three hold buffers and captured on a leaf that the
+split made, whose twin buffer sits 72 um from its tree net. The same long
+wires of the split leaves' twins are the clock-path slew at 205.5 ps, on 31
+pins. The split mended the typical-corner pin slew but moved the long wire
+from the leaf's output to the twin's input; a split that adds a buffer level
+and keeps both halves beside their tree net is the next change. The gather's
+route took 45 minutes and its ECO's reroute 40, at four threads.
+
+The top
+-------
+
+Run 46 was a trial of the trunk and its global-route correction on run 38's
+views (above). In run 47, on the final partitions, the tree stage's hold
+repair stacked three HB4 cells on each tile input, 115 ps each at the slow
+corner, and setup fell to -159.8 ps, where the fast corner had asked for about
+15 ps; with HB4 and then HB3 left out it was -56.3 ps with six HB2 cells in
+their place. The tile inputs' capture registers in the south band sit on
+leaves with 85 to 105 ps of wire, later than the reference register at the
+fast corner and earlier at the slow one. The first global route then ended
+751 gcells over capacity at a fifth kept back, since the lanes' pins now stand
+near the die's middle; at a tenth it routed with none, at -16.6 ps setup and
++4.9 ps hold, and the four lanes' pins arrived within 0.8 ps of one another
+(``grt_clock_pins.txt``):
+
+.. code-block:: text
+
+   after the trunk's correction
+   clk_core registers 2842 mean 587.1
+   g_lane\[0\].u_lane/clk_core at 278.6, registers at 604.0, +16.9 from the top's mean
+   g_lane\[1\].u_lane/clk_core at 278.2, registers at 603.6, +16.6 from the top's mean
+   g_lane\[2\].u_lane/clk_core at 279.0, registers at 604.4, +17.4 from the top's mean
+   g_lane\[3\].u_lane/clk_core at 278.2, registers at 603.6, +16.6 from the top's mean
+   u_gather/clk_core at 326.5, registers at 606.4, +19.3 from the top's mean
+
+The registers of every level now sit about 600 ps after the die's clock pin,
+more than run 38's 500 to 570 ps, since the lane's own trunk adds 51 ps and the
+top's trunk runs 121 um to each tap. Only the port buffer and the trunk's head
+are common to the top's registers and a partition's, so the top's own tree
+hanging on the taps is what would cut the part that pays the 5% derate twice.

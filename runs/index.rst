@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34 and 36 to 38). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44 and 45). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -58,6 +58,8 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 43     pyr_gather  global route  --        --          --      stop      --     --          ``closure.rst``, second route over capacity
 44     pyr_lane    route         +1.0      0           +6.1    0         0      --          ``closure.rst``, sign-off run, current
 46     pyr_top     global route  -2.1      -2.6        9.7     0         --     --          ``closure.rst``, trial on run 38's views
+45     pyr_gather  route         -22.7     -30.5       +5.1    0         0      --          ``closure.rst``, sign-off run, current
+47     pyr_top     global route  -16.6     -32.2       +4.9    0         --     1,566       ``closure.rst``, final partitions, at a tenth kept back
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
