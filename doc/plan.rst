@@ -351,8 +351,8 @@ since every lane pin that talks to a band runs the length of its channel
 The specification's locked limits hold each level's cell count to a ceiling
 of twice its estimate (44,000 for the lane and the gather, 20,000 for the
 top), because synthesis settings alone move a count by half. The estimates
-themselves are met by the frozen RTL: 21,162, 19,463 and 9,975 cells against
-about 22,000, 22,000 and 10,000.
+themselves are met: 21,162, 19,463 and 10,456 cells against about 22,000,
+22,000 and 10,000 (the top had 9,975 before its skid buffer).
 
 RTL freeze
 ~~~~~~~~~~

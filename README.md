@@ -49,7 +49,7 @@ north and south bands. Most of what shows is the power grid.*
 | Gate-level simulation | every bench run | 24 of 24 at every level | `signoff run`, gatesim |
 | Lane size | about 22,000 cells | 21,162 synthesized, 24,446 standard cells routed | run 44 |
 | Gather size | about 22,000 cells | 19,463 synthesized, 25,782 standard cells routed | run 45 |
-| Top's own cells | about 10,000 | 9,975 synthesized, 13,359 standard cells routed | run 38 |
+| Top's own cells | about 10,000 | 10,456 synthesized with the skid buffer (9,975 before); 13,359 standard cells routed in run 38 | synthesis, run 38 |
 | Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +1.0 ps (run 44); gather -22.7 ps on two endpoints (run 45); top -78.0 ps (run 38, one endpoint, `tile_valid` to `tile_ready`, since rebuilt on the skid buffer) | `signoff run` |
 | Hold, every corner | met | lane +6.1 ps (run 44), gather +5.1 ps (run 45); top -6.7 ps on 10 endpoints at the fast corner (run 38) | `signoff run` |
 | Flat timing across the levels | met | setup -81.6 ps (two endpoints), hold -13.4 ps on 85 endpoints at the fast corner (run 38) | `checks/flat_timing.sh` |
