@@ -174,3 +174,14 @@ more than run 38's 500 to 570 ps, since the lane's own trunk adds 51 ps and the
 top's trunk runs 121 um to each tap. Only the port buffer and the trunk's head
 are common to the top's registers and a partition's, so the top's own tree
 hanging on the taps is what would cut the part that pays the 5% derate twice.
+
+Detailed routing of run 47 ended with 2 violations after 64 passes. On the
+flow's extraction the routed top read setup -61.4 ps and hold -37.8 ps on 365
+endpoints. The ECO stage's swaps took setup to +6.0 ps, and its hold repair
+added 323 hold buffers. Their reroute stopped once on DRT-1231
+(``u_splitter.slot_data[1][75]/SE``), was routed again whole, and still had
+about 620 violations after 19 passes, so it was stopped. The top has no
+final database and no sign-off run in this round; its rows in
+``signoff/pending`` keep run 38's figures. Hold on the top needs fixing at the
+tree, where the tile inputs' capture registers sit on slow leaves, not by
+hundreds of buffers after routing.

@@ -60,6 +60,7 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 46     pyr_top     global route  -2.1      -2.6        9.7     0         --     --          ``closure.rst``, trial on run 38's views
 45     pyr_gather  route         -22.7     -30.5       +5.1    0         0      --          ``closure.rst``, sign-off run, current
 47     pyr_top     global route  -16.6     -32.2       +4.9    0         --     1,566       ``closure.rst``, final partitions, at a tenth kept back
+47     pyr_top     route         -61.4     --          -37.8   0         2      --          ``closure.rst``, flow's extraction; ECO reroute stopped unconverged
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

@@ -29,9 +29,10 @@ trees, fill and an ECO stage, and each has had a whole `signoff run` in the
 three modes at the slow, typical and fast corners. The lane and the gather were
 rebuilt in the closure round of `runs/closure.rst`: the lane's verdict (run 44)
 is OPEN on IR drop alone, 0.546% against 0.5%, and the gather's (run 45) on
-setup alone, -22.7 ps on two endpoints. The top is being rebuilt on them (run
-47), and its figures below are still those of run 38 until its sign-off run is
-recorded. All that fails stands in
+setup alone, -22.7 ps on two endpoints. The top was rebuilt on them (run 47)
+through detailed routing, but its ECO's reroute of 323 hold buffers did not
+converge and it has no final database or sign-off run in this round, so its
+figures below are still those of run 38. All that fails stands in
 `signoff/pending` with its figure and cause, and `runs/` records what was run.
 
 ![pyr_top after routing](runs/pyr_top_route.png)
