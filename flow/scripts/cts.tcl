@@ -442,7 +442,10 @@ foreach port $clock_ports {
   }
 }
 # a leaf whose registers spread wide is split by location, since one gated leaf of the gather
-# drove 15 registers over 81 um with 68 ps of slew at the typical corner
+# drove 15 registers over 81 um with 68 ps of slew at the typical corner; the twin stands
+# beside the leaf's buffer, on the wire that its tree net already has, since twins placed
+# at their half's centre took wires of 50 to 125 um from the tree net, with up to 205 ps
+# of slew at their inputs (runs 45 and 47)
 proc leaf_span {iterms} {
   set xs {}
   set ys {}
@@ -452,17 +455,6 @@ proc leaf_span {iterms} {
     lappend ys $y
   }
   return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-proc centre_of {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
 set split_count 0
@@ -494,12 +486,11 @@ while {[llength $pending]} {
     expr {[lindex [[$a getInst] getLocation] $index] - [lindex [[$b getInst] getLocation] $index]}
   }} $index] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  set kept [lrange $sorted 0 [expr {$half - 1}]]
   set moved [lrange $sorted $half end]
   set twin [odb::dbInst_create $block [$buffer getMaster] [$block makeNewInstName NULL clksplit]]
   set twin_net [odb::dbNet_create $block [$block makeNewNetName NULL clksplit]]
   $twin_net setSigType CLOCK
-  lassign [centre_of $moved] x y
+  lassign [$buffer getLocation] x y
   $twin setLocation $x $y
   $twin setPlacementStatus PLACED
   [$twin findITerm A] connect $input
@@ -508,8 +499,6 @@ while {[llength $pending]} {
     $iterm disconnect
     $iterm connect $twin_net
   }
-  lassign [centre_of $kept] x y
-  $buffer setLocation $x $y
   incr split_count
   lappend pending $buffer $twin
 }
