@@ -15,8 +15,10 @@ set macro_halo 1.0
 set macro_stack_gap 1.0
 # rows stand this far above and below a macro, which clears the gap between stacked macros,
 # since the cells there sat under no strap once the register files had straps of their own
-# and dropped 1.65% at sign-off
-set macro_row_clearance 1.35
+# and dropped 1.65% at sign-off; below the macro row it reaches the core's edge, since the two
+# rows left under the register files sat under neither the core's straps nor theirs and
+# dropped 0.546% at sign-off (run 44)
+set macro_row_clearance 1.62
 # M4 track pitch and offset of the platform's track grid
 set macro_pin_track {0.048 0.012}
 set macro_index_pattern {([0-9]+)\.u_macro$}
