@@ -46,12 +46,16 @@ global_route -start_incremental
 # left 62 spacing misses
 repair_design -slew_margin 0 -cap_margin 0
 # the margins cover the new cells' own wires, which the extracted parasitics do not hold;
-# at none, the top's hold repair went from -6.7 ps to -2.0 ps once routed
+# at none, the top's hold repair went from -6.7 ps to -2.0 ps once routed; a slack that the swaps
+# left positive is not repaired, since every change is routed again and on the lane three changed
+# cells cost a scan-enable pin its access, 46 spacing misses and 36 ps of setup (run 48)
 set eco_margin 5.0
-if {[sta::worst_slack -max] < $eco_margin} {
-  repair_timing -setup -setup_margin $eco_margin -repair_tns 100 -sequence "vt_swap,sizeup,swap_pins"
+if {[sta::worst_slack -max] < 0.0} {
+  # sizing, flavour and pin swaps only, since new buffers on a routed block need room and routes;
+  # the resizer took no move named for pin swaps in a sequence, and stopped (lane, run 48)
+  repair_timing -setup -setup_margin $eco_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
-if {[sta::worst_slack -min] < $eco_margin} {
+if {[sta::worst_slack -min] < 0.0} {
   repair_timing -hold -hold_margin $eco_margin -setup_margin 0 -allow_setup_violations
 }
 
