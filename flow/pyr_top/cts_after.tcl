@@ -1,6 +1,7 @@
 # the partitions' trunk: a head buffer on the die's vertical axis below the clock pin, a buffered
 # run along the north band and down each channel, mirrored about that axis, and a tap in each
-# channel at the partitions' pins, so that the mirrored lanes see equal wires by construction
+# channel at the partitions' pins, so that the mirrored lanes see equal wires by construction; the
+# top's own registers hang on the same taps, through the side roots that cts_before.tcl placed there
 set die [$block getDieArea]
 set axis [expr {([$die xMin] + [$die xMax]) / 2}]
 set tap_master [$db findMaster $cts_root_buffer]
@@ -66,29 +67,24 @@ foreach port $clock_ports {
   }
   if {![llength $pins]} continue
 
-  # the port buffer's net feeds the top's tree and the trunk's head
+  # the port buffer's net feeds the top's side roots and the trunk's head
   set port_net [[$block findBTerm $port] getNet]
   set port_buffer [[lindex [$port_net getITerms] 0] getInst]
   set root_net [[$port_buffer findITerm Y] getNet]
-  set tree_loads [lmap iterm [$root_net getITerms] {expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}}]
   lassign [$port_buffer getLocation] head_x head_y
 
-  # taps at the mean of the western pins and its mirror
+  # taps at the places that cts_before.tcl gave the top's side roots
   set west {}
   set east {}
-  set tap_y 0
-  set west_x 0
   foreach iterm $pins {
     lassign [location $iterm] x y
-    set tap_y [expr {$tap_y + $y / double([llength $pins])}]
     if {$x < $axis} {
       lappend west $iterm
-      set west_x [expr {$west_x + $x}]
     } else {
       lappend east $iterm
     }
   }
-  set west_x [expr {$west_x / double([llength $west])}]
+  lassign [dict get $tap_places $port west] west_x tap_y
   set head_net [new_buffer $tap_master $axis $head_y $root_net clktrunk]
   set head [[$head_net getFirstOutput] getInst]
   set length [expr {int(abs($axis - $west_x) + abs($head_y - $tap_y))}]
@@ -114,7 +110,67 @@ foreach port $clock_ports {
       $iterm connect $net
     }
   }
+
+  # the top's side roots move to their taps, and the buffers that the wire repair put between the
+  # port buffer and them go with the wire
+  set side_roots [dict create west {} east {}]
+  foreach inst [$block getInsts] {
+    if {![string match clkside* [$inst getName]]} continue
+    set iterm [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    set side [expr {$x < $axis ? "west" : "east"}]
+    $iterm disconnect
+    $iterm connect [lindex [dict get $taps $side] 0]
+    dict lappend side_roots $side $iterm
+  }
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![is_clock_buffer $inst]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
   puts $trunk_report "$port head at [format %.1f [ord::dbu_to_microns $axis]] [format %.1f [ord::dbu_to_microns $head_y]], [expr {2 * $count}] buffers over 2 x [format %.1f [ord::dbu_to_microns $length]] um"
+
+  # the earlier side's tree waits for the later one, since the two sides hold different registers
+  estimate_parasitics -placement
+  set side_means [dict create]
+  foreach side {west east} {
+    set times {}
+    foreach iterm [dict get $side_roots $side] {
+      lassign [buffered_tree [[[$iterm getInst] findITerm Y] getNet]] side_nets side_sinks
+      lappend times {*}[lmap sink [tree_registers $side_sinks] {arrival $sink}]
+      foreach sink $side_sinks {
+        set inst [$sink getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          lassign [buffered_tree [[$inst findITerm GCLK] getNet]] gated_nets gated_sinks
+          lappend times {*}[lmap gated [tree_registers $gated_sinks] {arrival $gated}]
+        }
+      }
+    }
+    # registers that the clock does not reach yet carry no finite arrival
+    set times [lmap time $times {expr {abs($time) < 1e6 ? $time : [continue]}}]
+    if {![llength $times]} {
+      error "no register of the $side side has an arrival behind its tap"
+    }
+    dict set side_means $side [mean $times]
+    puts $trunk_report "$port $side side: registers [llength $times] mean [format %.1f [mean $times]]"
+  }
+  set side_gap [expr {[dict get $side_means west] - [dict get $side_means east]}]
+  set side_steps [expr {int(round(abs($side_gap) / $cts_buffer_delay))}]
+  if {$side_steps > 0} {
+    set early_side [expr {$side_gap > 0 ? "east" : "west"}]
+    lassign [dict get $taps $early_side] tap_net x y
+    delay_chain $tap_net [dict get $side_roots $early_side] $side_steps $x $y
+    puts $trunk_report "$port $early_side side waits $side_steps buffers"
+  }
 
   # each partition's pin aims at the top's register mean less the partition's own latency
   proc trunk_errors {port pins} {
@@ -139,14 +195,15 @@ foreach port $clock_ports {
     set gather_steps [expr {int(round(($gather_error - $lane_error) / $cts_buffer_delay))}]
     if {$steps == 0 && $gather_steps == 0} break
 
-    # the earlier side waits: the trunk's head when the partitions arrive early, else the top's tree
-    if {$steps > 0 && $common > 0} {
-      set head_input [$head findITerm A]
-      set upstream [$head_input getNet]
-      $head_input disconnect
-      $head_input connect [delay_chain $upstream {} $steps $axis $head_y]
-    } elseif {$steps > 0} {
-      delay_chain [[lindex $tree_loads 0] getNet] $tree_loads $steps $head_x $head_y
+    # the earlier side waits at each tap: the partitions' pins when they arrive early, else the top's tree
+    if {$steps > 0} {
+      foreach side {west east} {
+        lassign [dict get $taps $side] tap_net x y
+        set loads [expr {$common > 0 ? [set $side] : [dict get $side_roots $side]}]
+        if {[llength $loads]} {
+          delay_chain $tap_net $loads $steps $x $y
+        }
+      }
     }
 
     # the gather's difference from the lanes on a branch of its own at each tap

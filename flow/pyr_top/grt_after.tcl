@@ -49,21 +49,6 @@ proc chain_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# the buffers behind a pin, nearest first, through buffers alone
-proc feed_chain {iterm} {
-  set chain {}
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    lappend chain $inst
-    set net [[$inst findITerm A] getNet]
-  }
-  return $chain
-}
-
 proc insert_delay {iterm count} {
   global block db cts_buffers
   set master [$db findMaster [lindex $cts_buffers 0]]
@@ -97,8 +82,8 @@ foreach port $clock_ports {
   set lane_error [chain_mean [dict get $errors pyr_lane]]
   set gather_error [expr {[dict exists $errors pyr_gather] ? [chain_mean [dict get $errors pyr_gather]] : $lane_error}]
 
-  # partitions that arrive early wait at the trunk's head, shared by every partition; when they
-  # arrive late the top's tree waits instead, ahead of its roots
+  # partitions that arrive early wait at their pins; when they arrive late the top's tree waits
+  # instead, ahead of its side roots at the taps, which the trunk's head shares with the partitions
   set lane_pins {}
   set gather_pins {}
   foreach inst [$block getInsts] {
@@ -109,31 +94,17 @@ foreach port $clock_ports {
       lappend gather_pins [$inst findITerm $port]
     }
   }
-  set first [feed_chain [lindex $lane_pins 0]]
-  set head ""
-  foreach inst $first {
-    set shared 1
-    foreach iterm [lrange $lane_pins 1 end] {
-      if {[lsearch -exact [feed_chain $iterm] $inst] < 0} {
-        set shared 0
-      }
-    }
-    if {$shared} {
-      set head $inst
-      break
-    }
-  }
   set common [expr {-max($lane_error, $gather_error)}]
   set steps [expr {int(round(abs($common) / $cts_buffer_delay))}]
-  if {$steps > 0 && $common > 0 && $head ne ""} {
-    insert_delay [$head findITerm A] $steps
-    incr corrected $steps
-  } elseif {$steps > 0 && $common < 0} {
-    set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
-    set root_net [[$port_buffer findITerm Y] getNet]
-    foreach iterm [$root_net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getInst] eq $head || [lsearch -exact $first [$iterm getInst]] >= 0} continue
+  if {$steps > 0 && $common > 0} {
+    foreach iterm [concat $lane_pins $gather_pins] {
       insert_delay $iterm $steps
+      incr corrected $steps
+    }
+  } elseif {$steps > 0 && $common < 0} {
+    foreach inst [$block getInsts] {
+      if {![string match clkside* [$inst getName]]} continue
+      insert_delay [$inst findITerm A] $steps
       incr corrected $steps
     }
   }
