@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44 and 45). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45 and 48). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -56,11 +56,17 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 41     pyr_lane    route         +6.9      0           +5.6    0         0      --          ``closure.rst``, flow's extraction; sign-off found opens and 1.65% IR drop
 42     pyr_gather  global route  --        --          --      994       --     --          ``closure.rst``, trial, every port register held
 43     pyr_gather  global route  --        --          --      stop      --     --          ``closure.rst``, second route over capacity
-44     pyr_lane    route         +1.0      0           +6.1    0         0      --          ``closure.rst``, sign-off run, current
+44     pyr_lane    route         +1.0      0           +6.1    0         0      --          ``closure.rst``, sign-off run
 46     pyr_top     global route  -2.1      -2.6        9.7     0         --     --          ``closure.rst``, trial on run 38's views
-45     pyr_gather  route         -22.7     -30.5       +5.1    0         0      --          ``closure.rst``, sign-off run, current
+45     pyr_gather  route         -22.7     -30.5       +5.1    0         0      --          ``closure.rst``, sign-off run
 47     pyr_top     global route  -16.6     -32.2       +4.9    0         --     1,566       ``closure.rst``, final partitions, at a tenth kept back
 47     pyr_top     route         -61.4     --          -37.8   0         2      --          ``closure.rst``, flow's extraction; ECO reroute stopped unconverged
+48     pyr_lane    global route  -24.3     -151.2      10.0    0         --     --          ``closure2.rst``, rows under the macro row cleared
+48     pyr_lane    route         -4.5      -10.3       +5.9    0         0      --          ``closure2.rst``, sign-off run, current
+49     pyr_gather  global route  +10.6     0           9.1     0         --     --          ``closure2.rst``, twins beside their leaf
+49     pyr_gather  route         +5.4      0           +4.2    0         0      --          ``closure2.rst``, after the ECO, flow's extraction
+50     pyr_top     global route  -175.3    -5,388      -13.4   stop      --     --          ``closure2.rst``, trial, side roots in the north band
+50     pyr_top     global route  +10.3     0           10.0    0         --     --          ``closure2.rst``, trial, side roots at the taps
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

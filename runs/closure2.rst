@@ -1,0 +1,136 @@
+Closure round after run 47
+==========================
+
+Runs 48 to 51 rebuilt every level once more, each change for a cause read in
+the reports of runs 44, 45 and 47. Timing is at the slow corner unless named.
+
+The lane's rows under the macro row
+-----------------------------------
+
+Run 44's lane dropped 0.546% on VDD (3.82 mV against the 0.5% share) at
+``clkbal6616`` in the core's second row, at (9.342, 0.81) um, under the
+register files' column:
+
+.. code-block:: text
+
+   Instance,Terminal,Layer,X location,Y location,Voltage
+   clkbal6616,VDD,M1,9.3420,0.8100,0.696181
+   _22886_,VDD,M1,9.9360,0.8100,0.696500
+   u_lb0.u_macro,VDD,M1,10.5460,10.7040,0.697524
+
+The macros stand on the first row whose pins fall on M4 tracks, 2.16 um up,
+and the rows from the core's edge to there sat under neither the core's M5
+straps, which give way to the register files' own straps over that column,
+nor the register files' straps, which end at the macro. The row halo below a
+macro now reaches the core's edge (1.62 um in place of 1.35), which clears the
+two rows under the whole macro row. In run 48 sign-off's IR drop check passes
+(the pending row for it failed as stale: "nothing fails under the pending row
+pyr_lane:ir").
+
+The lane's sign-off run 48 misses setup by 4.5 ps on 4 of 9,927 endpoints, in
+func and bist:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.004466 ns (at least 0), pix_first to stat_state[0]$_SDFFE_PP0P_/D; 4 of 9927 endpoints miss, by 0.01034 ns in all
+
+The capture register sits 33 ps ahead of the reference register on the
+extracted tree (clock at 273.1 ps against 306.6 ps), behind 190 ps of logic
+after the 622 ps input budget and two hold buffers on ``pix_first``, which its
+hold to ``u_control.accepted_first`` (+7.3 ps at the fast corner) needs. At
+global route the flow had these status registers 35 ps late and moved them to
+a leaf near its mean (``grt_balance.txt``); the extracted tree put them early.
+Run 44 met setup by 1.0 ps on the same netlist with the old rows.
+
+The ECO stage first stopped in this run: its setup repair named a move
+sequence that the resizer did not know (``Invalid move type: swap_pins``).
+Mended, it resized two cells and added one hold buffer for a -4.0 ps slack;
+those three changes cost a scan-enable pin its access point (DRT-1231), and
+the reroute of that cell's nets ended with 46 spacing misses after 64 passes
+and -32.8 ps of setup. The stage now repairs only a slack that the swaps leave
+negative, and sizes without buffers. On run 48's route it then changed
+nothing (the one swap was taken back for hold), which left the -4.0 ps that
+sign-off read as -4.5 ps.
+
+The split leaves
+----------------
+
+Run 45's gather missed setup by 22.7 ps on ``step_y[20]``, captured on
+``clksplit4598``, a twin buffer that the leaf split had placed at its half's
+centre, 72 um from its tree net, with 98.5 ps of delay where its neighbours
+took 66 ps; the same twins gave 205.5 ps of clock-path slew at 31 pins. On the
+top's run 47 the twins stood 50 to 125 um from their tree nets, and the tile
+registers sat on them. A twin now stands beside the leaf's buffer, on the wire
+that its tree net already has, and only the registers are divided.
+
+In run 49 the gather read +10.6 ps setup and +9.1 ps hold at global route,
++3.3 ps and +4.7 ps on the routed wires (run 45: -30.4 ps), and +5.4 ps and
++4.2 ps after its ECO, which swapped one cell and buffered one net for slew;
+the reroute of those began with 167 violations and took 17 passes and over an
+hour at four threads to reach none.
+
+The top's tree
+--------------
+
+Run 47's top missed hold by 37.8 ps on 365 endpoints once routed, where global
+route had read +4.9 ps. The flow's extraction of the routed database shows
+why (the tile bit 78, fast corner):
+
+.. code-block:: text
+
+   global route:  85.74  310.67 ^ clkbuf_1_1_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+   routed:       118.29  340.70 ^ clkbuf_1_1_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+
+The tree builder rooted the top's one tree west of the gather, at (168.7,
+97.5) um, and its first branch east ran to (208.2, 97.5) um. The gather blocks
+M1 to M6 and M7 runs north-south, so the guide of that net went down the west
+channel, along the south band on M6 and up the east channel on M7, about
+190 um for a 40 um span (50 fF on the extracted net); its delay at the fast
+corner grew by 33 ps from the global-route estimate to the extraction, and
+the registers behind it, the tile registers among them, came 89 ps after the
+reference register. The tree stage had already put 1,192 hold buffers and
+global route 995 more on such skews.
+
+The plan carries the clock on a trunk in the channels to the partitions' pins
+and the top's registers alike. The top's own registers now hang on a tree for
+each side of the gather, built by the tree builder from a root buffer at that
+side's tap of the trunk (``-clk_nets`` with the two side nets and the nets
+behind the eight bus-station clock gates), so no branch crosses the gather.
+The band cells above and below the gather belong to the west side, since the
+tile registers straddle the die's axis and the two registers of one tile bit
+came on different trees. The later side's registers set the delay that the
+earlier side waits at its tap; partitions that arrive early wait at their own
+pins, and the top's side roots wait when the partitions arrive late, at the
+tree stage and again on global-route wires.
+
+Three trials on run 47's placement (run 50):
+
+============================================  ==========  ==========  ============  ============
+Trial                                         tree setup  hold cells  global route  hold cells
+                                                          (tree)      setup, hold   (global route)
+============================================  ==========  ==========  ============  ============
+run 47, one tree                              -56.3 ps    1,192       -16.6, +4.9   995
+side roots in the north band, split at axis   +0.3 ps     1,028       -175, -13.4   17, congested
+side roots at the taps, split at axis         -30.3 ps    1,699       --            --
+side roots at the taps, west owns the bands   +15.4 ps    1,341       +10.3, +10.0  40
+============================================  ==========  ==========  ============  ============
+
+With the roots in the north band, the east root's wire took 146 ps and the
+tile inputs' two registers of a bit sat on different sides: hold repair put
+eight hold cells on a tile input and setup fell to -175 ps, and the incremental
+route after repair stopped on GRT-0232 at the south band by the tile pins. The
+second trial's figures are void: the wire repair had put a buffer between the
+port buffer and both side roots, so moving "the port buffer's loads" to the
+taps hung both sides on the west tap; side roots are now found by name and the
+wire buffers go with the wire. In the last trial the global-route stage found
+hold at +3.8 ps before repair, put the partitions' pins within 5 ps of the
+top's register mean with four delay buffers, and the registers of every level
+averaged 535 ps after the clock pin (run 47: 587 ps):
+
+.. code-block:: text
+
+   after the trunk's correction
+   clk_core registers 2842 mean 534.9
+   g_lane\[0\].u_lane/clk_core at 206.7, registers at 532.1, -2.9 from the top's mean
+   g_lane\[1\].u_lane/clk_core at 204.5, registers at 530.0, -5.0 from the top's mean
+   u_gather/clk_core at 256.6, registers at 536.5, +1.5 from the top's mean
