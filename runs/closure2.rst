@@ -67,7 +67,18 @@ In run 49 the gather read +10.6 ps setup and +9.1 ps hold at global route,
 +3.3 ps and +4.7 ps on the routed wires (run 45: -30.4 ps), and +5.4 ps and
 +4.2 ps after its ECO, which swapped one cell and buffered one net for slew;
 the reroute of those began with 167 violations and took 17 passes and over an
-hour at four threads to reach none.
+hour at four threads to reach none. Its sign-off run 49 meets setup (+5.4 ps)
+and hold (+4.2 ps) and fails only the clock pins' slew at the typical corner:
+
+.. code-block:: text
+
+   fail slew/func/TT: 93.177 ps (at most 60), u_response0.u_int.step_y[17]$_DFF_P_/CLK; 7 of 4190 pins over
+
+That leaf is the twin ``clksplit4625``, which now stands beside its leaf's
+buffer at (7.5, 79.9) um and drives three registers up to 97.6 um away. Placed
+at their half's centre, the twins had the long wire at their input instead; a
+twin part way between its leaf's buffer and its half's centre is the next
+change.
 
 The top's tree
 --------------

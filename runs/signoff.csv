@@ -17,18 +17,18 @@ pyr_gather,wire_length_um,220007
 pyr_lane,bench_bist_cycles,2939
 pyr_lane,bench_gather_latency,16
 pyr_lane,bench_tile_cycles,668
-pyr_lane,cell_area_um2,3723.54
+pyr_lane,cell_area_um2,3723.89
 pyr_lane,core_area_um2,14409.5
 pyr_lane,die_area_um2,14680.6
 pyr_lane,excepted_endpoints,0
 pyr_lane,exceptions,4
-pyr_lane,hold_slack_ns,0.006052
+pyr_lane,hold_slack_ns,0.005916
 pyr_lane,period_ns,0.8889
-pyr_lane,power_mw,73.3734
-pyr_lane,setup_slack_ns,0.001042
+pyr_lane,power_mw,73.2443
+pyr_lane,setup_slack_ns,-0.004466
 pyr_lane,synth_cells,21162
 pyr_lane,timed_endpoints,30669
-pyr_lane,wire_length_um,197506
+pyr_lane,wire_length_um,195724
 pyr_top,bench_bist_cycles,2939
 pyr_top,bench_gather_latency,16
 pyr_top,bench_tile_cycles,668

@@ -27,13 +27,13 @@ freeze); the top's stream input became a skid buffer after freeze, for the
 reason in `runs/tile_ready.rst`. All three levels are routed to GDS with clock
 trees, fill and an ECO stage, and each has had a whole `signoff run` in the
 three modes at the slow, typical and fast corners. The lane and the gather were
-rebuilt in the closure round of `runs/closure.rst`: the lane's verdict (run 44)
-is OPEN on IR drop alone, 0.546% against 0.5%, and the gather's (run 45) on
-setup alone, -22.7 ps on two endpoints. The top was rebuilt on them (run 47)
-through detailed routing, but its ECO's reroute of 323 hold buffers did not
-converge and it has no final database or sign-off run in this round, so its
-figures below are still those of run 38. All that fails stands in
-`signoff/pending` with its figure and cause, and `runs/` records what was run.
+rebuilt again in the round of `runs/closure2.rst`: the lane's verdict (run 48)
+is OPEN on setup alone, -4.5 ps on 4 endpoints, with its IR drop now met, and
+the gather's (run 49) is OPEN on the clock pins' slew at the typical corner
+alone, 7 pins up to 93.2 ps, with its setup now met. The top's own registers now hang
+on a tree for each side of the gather, rooted at the trunk's taps; the top is being rebuilt on the two partitions
+(run 51), and until its sign-off run is recorded its figures below are those
+of run 38. All that fails stands in `signoff/pending` with its figure and cause, and `runs/` records what was run.
 
 ![pyr_top after routing](runs/pyr_top_route.png)
 
@@ -48,23 +48,23 @@ north and south bands. Most of what shows is the power grid.*
 | BIST of all 40 macros | at most 6,000 cycles | 2,939 cycles; on the final netlists of run 38, 40 of 40 pass alone and together in 2,934 cycles, and each of 40 injected faults is flagged on its own macro only | bench `+test=workload`; `checks/bist_results.sh`, `runs/bist.rst` |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 100% of branches at every level | `signoff run`, coverage |
 | Gate-level simulation | every bench run | 24 of 24 at every level | `signoff run`, gatesim |
-| Lane size | about 22,000 cells | 21,162 synthesized, 24,446 standard cells routed | run 44 |
-| Gather size | about 22,000 cells | 19,463 synthesized, 25,782 standard cells routed | run 45 |
+| Lane size | about 22,000 cells | 21,162 synthesized, 25,017 standard cells routed | run 48 |
+| Gather size | about 22,000 cells | 19,463 synthesized, 25,558 standard cells routed | run 49 |
 | Top's own cells | about 10,000 | 10,456 synthesized with the skid buffer (9,975 before); 13,359 standard cells routed in run 38 | synthesis, run 38 |
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +1.0 ps (run 44); gather -22.7 ps on two endpoints (run 45); top -78.0 ps (run 38, one endpoint, `tile_valid` to `tile_ready`, since rebuilt on the skid buffer) | `signoff run` |
-| Hold, every corner | met | lane +6.1 ps (run 44), gather +5.1 ps (run 45); top -6.7 ps on 10 endpoints at the fast corner (run 38) | `signoff run` |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane -4.5 ps on 4 endpoints (run 48; +1.0 ps in run 44); gather +5.4 ps (run 49); top -78.0 ps (run 38, one endpoint, `tile_valid` to `tile_ready`, since rebuilt on the skid buffer) | `signoff run` |
+| Hold, every corner | met | lane +5.9 ps (run 48), gather +4.2 ps (run 49); top -6.7 ps on 10 endpoints at the fast corner (run 38) | `signoff run` |
 | Flat timing across the levels | met | setup -81.6 ps (two endpoints), hold -13.4 ps on 85 endpoints at the fast corner (run 38) | `checks/flat_timing.sh` |
-| Routing | clean | clean at every level (runs 44, 45, 38) | `signoff run`, routing |
+| Routing | clean | clean at every level (runs 48, 49, 38) | `signoff run`, routing |
 | DRC (KLayout deck) | no class beyond a stock block's | pass at every level | `signoff run`, drc |
 | LVS (pins traced through the GDS) | clean | pass at every level | `signoff run`, lvs |
 | Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um, bands 5.94 um | `checks/layout_targets.tcl` |
-| Utilization | 54% | lane 56.8% (run 44), gather 63.8% (run 45) after routing; the top's own cells 33.4% (run 38) | `checks/layout_targets.tcl` |
-| SLVT share | at most 35% of cells | lane 0.4% (run 44), gather 0.3% (run 45), top 0.6% | `checks/layout_targets.tcl` |
-| Clock-path slew (SDC limit) | 80 ps | lane 85.5 ps at one pin (run 44, 96.7 ps at its root in run 27); gather 205.5 ps at a split leaf's buffer, 31 pins over (run 45, 152.6 ps at its root in run 28); top 147.7 ps at a balancing buffer, 39 pins over (run 38) | `checks/clock_slew.tcl` |
-| Clock-pin slew at the typical corner | 60 ps | lane met, 32.2 ps at most (run 44); gather met (run 45, 11 pins up to 68.0 ps in run 28); top 11 pins up to 63.6 ps (run 38) | `signoff run`, clocks |
+| Utilization | 54% | lane 56.8% (run 48), gather 63.6% (run 49) after routing; the top's own cells 33.4% (run 38) | `checks/layout_targets.tcl` |
+| SLVT share | at most 35% of cells | lane 0.4% (run 48), gather 0.3% (run 49), top 0.6% | `checks/layout_targets.tcl` |
+| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 98.8 ps behind a split leaf's twin, 5 pins over (run 49; 205.5 ps on 31 pins in run 45); top 147.7 ps at a balancing buffer, 39 pins over (run 38) | `checks/clock_slew.tcl` |
+| Clock-pin slew at the typical corner | 60 ps | lane met (run 48); gather 7 of 4,190 pins over, up to 93.2 ps at a split leaf's twin (run 49; met in run 45); top 11 pins up to 63.6 ps (run 38) | `signoff run`, clocks |
 | Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.326% on its own register-file straps (1.087% on run 27's grid), gather 0.217%, top 1.35% at the plan's bumps on the new M8 and M9 pitch | `checks/ir_floorplan.sh` |
-| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane 0.546% on VDD at a buffer under its register files (run 44, 1.23% in run 27); gather met (run 45); top 2.26% fed over every M9 strap (run 38), now fed at the bumps | `signoff run`, ir |
-| Workload power | reported | lane 73.4 mW (run 44), gather 16.3 mW (run 45), whole unit 318 mW (run 38, typical corner) | `signoff run`, power |
+| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 48, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 49); top 2.26% fed over every M9 strap (run 38), now fed at the bumps | `signoff run`, ir |
+| Workload power | reported | lane 73.2 mW (run 48), gather 16.3 mW (run 49), whole unit 318 mW (run 38, typical corner) | `signoff run`, power |
 | Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 685; every chain shifts on the final netlists (run 38) | `checks/scan_shift.sh`, `runs/scan.rst` |
 | Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known in every cycle | `checks/four_state.sh` |
 | Memory paths with the test logic | meet the core clock | met in func and bist at the slow and fast corners, at least +155.4 ps setup and +10.3 ps hold (estimates on the typical-only macro views, run 27) | `checks/macro_paths.sh`, `runs/macro_paths.rst` |
