@@ -145,3 +145,28 @@ averaged 535 ps after the clock pin (run 47: 587 ps):
    g_lane\[0\].u_lane/clk_core at 206.7, registers at 532.1, -2.9 from the top's mean
    g_lane\[1\].u_lane/clk_core at 204.5, registers at 530.0, -5.0 from the top's mean
    u_gather/clk_core at 256.6, registers at 536.5, +1.5 from the top's mean
+
+Run 51 rebuilt the top on the views of runs 48 and 49. The tree stage read
++6.0 ps setup and +8.8 ps hold after putting 1,114 hold cells in (run 47:
+-56.3 ps with 1,192), and the lanes' pins came within 2 ps of one another:
+
+.. code-block:: text
+
+   clk_core west side: registers 2023 mean 476.6
+   clk_core east side: registers 846 mean 456.8
+   clk_core east side waits 1 buffers
+   g_lane\[0\].u_lane/clk_core at 204.2
+   g_lane\[1\].u_lane/clk_core at 203.1
+   u_gather/clk_core at 228.6
+
+At global route the trunk's correction put the partitions' registers 2 to
+13 ps ahead of the top's mean (511.3 ps), and the port-register balancing moved
+54 tile registers that the wires had left 17 to 46 ps early to leaves near the
+mean. Hold before repair read -64.6 ps on 846 endpoints, the worst at the scan
+input of one of the moved registers, whose scan neighbour stayed on an early
+leaf, and the repair added about 1,500 hold cells (2,628 in the database after
+global route; which paths took them was not counted). Global route ended at -17.0 ps setup, on tile inputs behind the
+tree stage's hold cells, and +3.0 ps hold, with no overflow. In the trial on
+run 47's placement the same balancing moved 11 registers and repair needed 40
+hold cells; balancing a register that is held on one side only should leave
+an early input register early, which the global-route stage does not yet do.

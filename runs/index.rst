@@ -67,6 +67,8 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 49     pyr_gather  route         +5.4      0           +4.2    0         0      --          ``closure2.rst``, sign-off run, current
 50     pyr_top     global route  -175.3    -5,388      -13.4   stop      --     --          ``closure2.rst``, trial, side roots in the north band
 50     pyr_top     global route  +10.3     0           10.0    0         --     --          ``closure2.rst``, trial, side roots at the taps
+51     pyr_top     clock tree    +6.0      0           8.8     --        --     --          ``closure2.rst``, final partitions
+51     pyr_top     global route  -17.0     -66.5       +3.0    0         --     --          ``closure2.rst``, 2,628 hold cells
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

@@ -62,7 +62,7 @@ north and south bands. Most of what shows is the power grid.*
 | SLVT share | at most 35% of cells | lane 0.4% (run 48), gather 0.3% (run 49), top 0.6% | `checks/layout_targets.tcl` |
 | Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 98.8 ps behind a split leaf's twin, 5 pins over (run 49; 205.5 ps on 31 pins in run 45); top 147.7 ps at a balancing buffer, 39 pins over (run 38) | `checks/clock_slew.tcl` |
 | Clock-pin slew at the typical corner | 60 ps | lane met (run 48); gather 7 of 4,190 pins over, up to 93.2 ps at a split leaf's twin (run 49; met in run 45); top 11 pins up to 63.6 ps (run 38) | `signoff run`, clocks |
-| Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.326% on its own register-file straps (1.087% on run 27's grid), gather 0.217%, top 1.35% at the plan's bumps on the new M8 and M9 pitch | `checks/ir_floorplan.sh` |
+| Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.284% with the rows under its macro row cleared (0.326% before, 1.087% on run 27's grid), gather 0.217%, top 1.35% at the plan's bumps on the M8 and M9 pitch of 5.2 um | `checks/ir_floorplan.sh` |
 | Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 48, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 49); top 2.26% fed over every M9 strap (run 38), now fed at the bumps | `signoff run`, ir |
 | Workload power | reported | lane 73.2 mW (run 48), gather 16.3 mW (run 49), whole unit 318 mW (run 38, typical corner) | `signoff run`, power |
 | Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 685; every chain shifts on the final netlists (run 38) | `checks/scan_shift.sh`, `runs/scan.rst` |
