@@ -170,3 +170,22 @@ tree stage's hold cells, and +3.0 ps hold, with no overflow. In the trial on
 run 47's placement the same balancing moved 11 registers and repair needed 40
 hold cells; balancing a register that is held on one side only should leave
 an early input register early, which the global-route stage does not yet do.
+
+Detailed routing of run 51 began with 9,147 violations and had 109 left after
+22 passes, over an hour at eight threads, when the round ended; it was
+stopped there, so the top has no final database or sign-off run from this
+round, and ``signoff/pending`` and the README keep run 38's top figures.
+
+What is left
+------------
+
+- The lane's setup miss of 4.5 ps at ``pix_first``, whose status registers
+  the extracted tree clocks 33 ps early, and its lower register file's clock
+  pins at 108.4 ps (own check, 80 ps), whose balancing buffer the cleared rows
+  under the macro row put further from them.
+- The gather's twin ``clksplit4625``: a twin part way between its leaf's
+  buffer and its half's centre.
+- The top: balancing at global route that leaves an early input register
+  early, so the tile registers and their scan neighbours stay on one leaf, and
+  a detailed route that converges with fewer hold cells.
+

@@ -31,9 +31,12 @@ rebuilt again in the round of `runs/closure2.rst`: the lane's verdict (run 48)
 is OPEN on setup alone, -4.5 ps on 4 endpoints, with its IR drop now met, and
 the gather's (run 49) is OPEN on the clock pins' slew at the typical corner
 alone, 7 pins up to 93.2 ps, with its setup now met. The top's own registers now hang
-on a tree for each side of the gather, rooted at the trunk's taps; the top is being rebuilt on the two partitions
-(run 51), and until its sign-off run is recorded its figures below are those
-of run 38. All that fails stands in `signoff/pending` with its figure and cause, and `runs/` records what was run.
+on a tree for each side of the gather, rooted at the trunk's taps. The top was rebuilt on the two partitions
+(run 51): the tree stage read +6.0 ps setup, global route -17.0 ps setup and
++3.0 ps hold with 2,628 hold cells, and its detailed route had not converged
+(109 violations after 22 passes) when the round ended, so it has no final
+database or sign-off run from this round and its figures below are those of
+run 38. All that fails stands in `signoff/pending` with its figure and cause, and `runs/` records what was run.
 
 ![pyr_top after routing](runs/pyr_top_route.png)
 
