@@ -17,30 +17,32 @@ stations, ring node, BIST controllers, resets). The specification is
 
 ![pyr_lane after routing](runs/pyr_lane_route.png)
 
-*`pyr_lane` after detailed routing and fill (see `runs/index.rst`): the ten
+*`pyr_lane` after detailed routing and fill (run 48, see `runs/index.rst`): the ten
 macros along the south edge, ports on the east edge.*
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (`doc/plan.rst`, RTL
 freeze); the top's stream input became a skid buffer after freeze, for the
-reason in `runs/tile_ready.rst`. All three levels are routed to GDS with clock
-trees, fill and an ECO stage, and each has had a whole `signoff run` in the
-three modes at the slow, typical and fast corners. The lane and the gather were
-rebuilt again in the round of `runs/closure2.rst`: the lane's verdict (run 48)
-is OPEN on setup alone, -4.5 ps on 4 endpoints, with its IR drop now met, and
-the gather's (run 49) is OPEN on the clock pins' slew at the typical corner
-alone, 7 pins up to 93.2 ps, with its setup now met. The top's own registers now hang
-on a tree for each side of the gather, rooted at the trunk's taps. The top was rebuilt on the two partitions
-(run 51): the tree stage read +6.0 ps setup, global route -17.0 ps setup and
-+3.0 ps hold with 2,628 hold cells, and its detailed route had not converged
-(109 violations after 22 passes) when the round ended, so it has no final
-database or sign-off run from this round and its figures below are those of
-run 38. All that fails stands in `signoff/pending` with its figure and cause, and `runs/` records what was run.
+reason in `runs/tile_ready.rst`. Every level has been routed to GDS with clock
+trees, fill and an ECO stage and has had a whole `signoff run` in the three
+modes at the slow, typical and fast corners, the top last in run 38 (recorded
+at commit 1b259b0). The lane and the gather were rebuilt again in the round of
+`runs/closure2.rst`, from commit b056b19: the lane's verdict (run 48) is OPEN
+on setup alone, -4.5 ps on 4 endpoints, with its IR drop now met, and the
+gather's (run 49) is OPEN on the clock pins' slew at the typical corner alone,
+7 pins up to 93.2 ps, with its setup now met. The top's own registers now hang
+on a tree for each side of the gather, rooted at the trunk's taps. The top was
+rebuilt on the two partitions (run 51, commit fa09bb3): the tree stage read
++6.0 ps setup, global route -17.0 ps setup and +3.0 ps hold with 2,628 hold
+cells, and its detailed route had not converged (109 violations after 22
+passes) when the round ended, so it has no final database or sign-off run from
+this round and its figures below are those of run 38. All that fails stands in
+`signoff/pending` with its figure and cause, and `runs/` records what was run.
 
 ![pyr_top after routing](runs/pyr_top_route.png)
 
-*`pyr_top` after detailed routing and fill: the four lanes in the corners, the
+*`pyr_top` after detailed routing and fill (run 38): the four lanes in the corners, the
 gather in the centre column, the top's own cells in the two channels and the
 north and south bands. Most of what shows is the power grid.*
 
