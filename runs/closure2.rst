@@ -171,8 +171,8 @@ run 47's placement the same balancing moved 11 registers and repair needed 40
 hold cells; balancing a register that is held on one side only should leave
 an early input register early, which the global-route stage does not yet do.
 
-Detailed routing of run 51 began with 9,147 violations and had 109 left after
-22 passes, over an hour at eight threads, when the round ended; it was
+Detailed routing of run 51 began with 9,147 violations and had 33 left after
+33 passes, in 110 minutes at eight threads, when the round ended; it was
 stopped there, so the top has no final database or sign-off run from this
 round, and ``signoff/pending`` and the README keep run 38's top figures.
 

@@ -69,6 +69,7 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 50     pyr_top     global route  +10.3     0           10.0    0         --     --          ``closure2.rst``, trial, side roots at the taps
 51     pyr_top     clock tree    +6.0      0           8.8     --        --     --          ``closure2.rst``, final partitions
 51     pyr_top     global route  -17.0     -66.5       +3.0    0         --     --          ``closure2.rst``, 2,628 hold cells
+51     pyr_top     route         --        --          --      0         33     --          ``closure2.rst``, stopped after 33 passes
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

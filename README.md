@@ -35,7 +35,7 @@ gather's (run 49) is OPEN on the clock pins' slew at the typical corner alone,
 on a tree for each side of the gather, rooted at the trunk's taps. The top was
 rebuilt on the two partitions (run 51, commit fa09bb3): the tree stage read
 +6.0 ps setup, global route -17.0 ps setup and +3.0 ps hold with 2,628 hold
-cells, and its detailed route had not converged (109 violations after 22
+cells, and its detailed route had not converged (33 violations after 33
 passes) when the round ended, so it has no final database or sign-off run from
 this round and its figures below are those of run 38. All that fails stands in
 `signoff/pending` with its figure and cause, and `runs/` records what was run.
