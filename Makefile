@@ -25,7 +25,7 @@ run = LEVEL=$(1) THREADS=$(THREADS) $(4) $(OPENROAD) flow/scripts/$(2).tcl > bui
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn place cts grt route eco final views handoff ci check-faults check signoff clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final views handoff picture ci check-faults check signoff clean FORCE
 
 synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/2_floorplan.odb)
@@ -144,6 +144,11 @@ build/$(1)/views/$(1).lef $(foreach corner,slow typical fast,build/$(1)/views/$(
 	$$(call run,$(1),views,views_fast,CORNERS=fast VIEW_STAGE=$(VIEW_STAGE))
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call views_rule,$(level))))
+
+# the README's picture of the whole die, from the final GDS
+picture: build/pyr_top/reports/die.png
+build/%/reports/die.png: build/%/8_final.gds flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $< $@
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

@@ -176,6 +176,54 @@ Detailed routing of run 51 began with 9,147 violations and had 33 left after
 stopped there, so the top has no final database or sign-off run from this
 round, and ``signoff/pending`` and the README keep run 38's top figures.
 
+Hold repair on global-route wires only (run 52, trial)
+-------------------------------------------------------
+
+The tile input of run 51's worst setup path carries five ``HB2xp67`` cells,
+four of them from the tree stage (about 290 ps at the slow corner). On the
+tree stage's placement estimate its register read 60 ps after the reference
+register at the fast corner, behind a leaf whose input wire is 65.6 um long
+(``clksplit3779``, 82.9 ps for that stage at the fast corner). Run 52, a trial
+in a scratch checkout on run 51's placement, left hold to the global-route
+stage (the tree stage's ``repair_timing -hold`` skipped). The tree stage then
+read +19.7 ps setup and -78.3 ps hold; at global route hold repair put 2,248
+hold cells in (run 51: 2,619 in all), 532 of them on the response stations'
+data inputs from the lanes, stopped with ``RSZ-0064 Unable to repair all hold
+checks within margin`` at -30.5 ps, and the stage ended at -16.2 ps setup and
+-26.7 ps hold. It is worse than run 51 on hold at the same setup, so the
+change was not kept.
+
+Which global-route estimate to believe
+--------------------------------------
+
+Global-route parasitics can be had two ways in a session: from the router's
+own routes (``global_route``, then ``estimate_parasitics -global_routing``)
+or from a guide file read back (``read_guides``). For the lane of run 48 the
+three were compared endpoint by endpoint on the same netlist (its global-route
+database), against the flow's own extraction of the routed database (the ECO stage's
+``7_eco_before.spef``), on the endpoints within 100 ps of failing
+(``checks/grt_estimates.tcl`` with ``ESTIMATE`` set to ``routes``, ``guides``
+and ``extracted``, then ``checks/grt_estimates.py``; it stops on an unparsed
+line, as a one-line bad file showed):
+
+========================  ===========  ==========  =======================================
+Parasitics                Worst setup  Worst hold  Setup slack less the extracted one
+                                                   (median, 5% to 95%)
+========================  ===========  ==========  =======================================
+router's own routes       -10.5 ps     +5.5 ps     +9.2 ps (-30.4 to +19.3)
+guides read back          -19.6 ps     -18.6 ps    +40.4 ps (-17.8 to +85.0)
+extracted, routed         -0.6 ps      +5.9 ps     --
+========================  ===========  ==========  =======================================
+
+The router's own routes follow the extraction far more closely (hold: median
++1.2 ps, against +1.0 ps with a 5% tail of -25.5 ps from the guides), so the
+flow's stages keep them, and the guide-based figures of run 51's top (-42.1 ps
+setup, -32.1 ps hold) were not used to judge it. A second ``global_route`` in
+one session (the balancing step's and the top's trunk correction's) warns
+``EST-0026 Missing route to pin`` on over a thousand pins, at every level; on
+the lane its estimate differed from the first route's by 0.5 ps of setup and
+0.2 ps of hold, so it was left as it is and noted here.
+
 What is left
 ------------
 
