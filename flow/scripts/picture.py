@@ -30,7 +30,7 @@ def main(gds, out):
         layer.next()
     view.max_hier()
     view.zoom_fit()
-    box = view.box()
+    box = view.cellview(0).layout().top_cell().dbbox()
     width = 1600
     view.save_image(out, width, int(width * box.height() / box.width()))
 
