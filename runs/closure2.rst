@@ -193,6 +193,33 @@ checks within margin`` at -30.5 ps, and the stage ended at -16.2 ps setup and
 -26.7 ps hold. It is worse than run 51 on hold at the same setup, so the
 change was not kept.
 
+The gather's twins halfway (run 53, trial)
+-------------------------------------------
+
+Run 53, a trial in a scratch checkout on run 49's placement, put each split
+twin halfway between its leaf's buffer and the centre of the registers it
+takes (``cts_twin_pull 0.5``; the option is in ``cts.tcl`` and no level sets
+it yet, so runs 48, 49 and 51 are unchanged: the gather's tree stage at 0 gave
+the same database byte for byte). The register clock pins at the typical
+corner, from ``checks/stage_clock_pins.tcl``:
+
+================================  =================  =================
+Estimate                          Run 49 (beside)    Run 53 (halfway)
+================================  =================  =================
+tree stage, placement wires       8 over 60 ps,      none over 60 ps,
+                                  worst 76.9 ps      worst 55.0 ps
+global route, routed again        11 over 60 ps,     none over 60 ps,
+                                  worst 75.3 ps      worst 53.3 ps
+================================  =================  =================
+
+The tree stage read +14.6 ps setup and +9.9 ps hold (run 49: +10.0 and +9.6)
+and global route -7.6 ps setup on one endpoint and +9.3 ps hold (run 49:
++10.6 and +9.1); the endpoint is ``u_response0.u_gy.near_y[19]``, a carry
+chain of 16 ``MAJx2`` cells behind two hold buffers, captured behind the twin
+``clksplit4627`` (76.0 ps for that stage). A gather rebuilt this way (route
+and ECO about three hours at four threads) and a top rebuilt on it did not fit
+in this round, so the gather stays at run 49.
+
 Which global-route estimate to believe
 --------------------------------------
 
@@ -231,8 +258,10 @@ What is left
   the extracted tree clocks 33 ps early, and its lower register file's clock
   pins at 108.4 ps (own check, 80 ps), whose balancing buffer the cleared rows
   under the macro row put further from them.
-- The gather's twin ``clksplit4625``: a twin part way between its leaf's
-  buffer and its half's centre.
+- The gather's twin ``clksplit4625``: with the twins halfway to their
+  registers (``cts_twin_pull 0.5``, run 53) no clock pin passes 60 ps at the
+  typical corner at global route; the gather and the top are to be rebuilt on
+  it, with the carry chain into ``near_y[19]`` (-7.6 ps there) watched.
 - The top: balancing at global route that leaves an early input register
   early, so the tile registers and their scan neighbours stay on one leaf, and
   a detailed route that converges with fewer hold cells.

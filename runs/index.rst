@@ -72,6 +72,8 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 51     pyr_top     route         --        --          --      0         33     --          ``closure2.rst``, stopped after 33 passes
 52     pyr_top     clock tree    +19.7     0           -78.3   --        --     --          ``closure2.rst``, trial, no hold repair at the tree stage
 52     pyr_top     global route  -16.2     -83.9       -26.7   0         --     --          ``closure2.rst``, trial, 2,248 hold cells, hold left open
+53     pyr_gather  clock tree    +14.6     0           +9.9    --        --     --          ``closure2.rst``, trial, twins halfway to their registers
+53     pyr_gather  global route  -7.6      -7.6        +9.3    0         --     --          ``closure2.rst``, trial, no clock pin over 60 ps (typical)
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

@@ -491,6 +491,17 @@ while {[llength $pending]} {
   set twin_net [odb::dbNet_create $block [$block makeNewNetName NULL clksplit]]
   $twin_net setSigType CLOCK
   lassign [$buffer getLocation] x y
+  # a level may pull the twin part way to the centre of the registers it takes (cts_twin_pull,
+  # 0 to 1): the gather's twins beside their leaf's buffer drove registers up to 97.6 um away (run
+  # 49), and at 0.5 its clock pins all kept under 60 ps at the typical corner at global route (run 53)
+  if {[info exists cts_twin_pull] && $cts_twin_pull > 0} {
+    set xs [lmap iterm $moved {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $moved {lindex [[$iterm getInst] getLocation] 1}]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set x [expr {int($x + $cts_twin_pull * ($cx - $x))}]
+    set y [expr {int($y + $cts_twin_pull * ($cy - $y))}]
+  }
   $twin setLocation $x $y
   $twin setPlacementStatus PLACED
   [$twin findITerm A] connect $input
