@@ -40,11 +40,16 @@ passes) when the round ended, so it has no final database or sign-off run from
 this round and its figures below are those of run 38. All that fails stands in
 `signoff/pending` with its figure and cause, and `runs/` records what was run.
 
-![pyr_top after routing](runs/pyr_top_route.png)
+![pyr_top, the whole die](runs/pyr_top_die.png)
 
-*`pyr_top` after detailed routing and fill (run 38): the four lanes in the corners, the
-gather in the centre column, the top's own cells in the two channels and the
-north and south bands. Most of what shows is the power grid.*
+*The whole die of `pyr_top` from run 38's final GDS, with the power grid and
+fill left out (`flow/scripts/picture.py`, run on that GDS; `make picture` makes
+it from the current one): M2 blue, M3 green, M4 red and the instances'
+frames. The four lanes fill the corners with their ten macros (the white
+frames) at the north and south edges, the gather stands in the centre column,
+and the top's own cells lie in the two channels beside it and in the north and
+south bands. `runs/pyr_top_route.png` is the same layout as the final stage
+draws it, power grid included.*
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
