@@ -173,8 +173,11 @@ an early input register early, which the global-route stage does not yet do.
 
 Detailed routing of run 51 began with 9,147 violations and had 33 left after
 33 passes, in 110 minutes at eight threads, when the round ended; it was
-stopped there, so the top has no final database or sign-off run from this
-round, and ``signoff/pending`` and the README keep run 38's top figures.
+stopped there. It was started again from the same global-route database in
+the next round and went the same way pass by pass (the router repeats itself
+at a fixed thread count): 33 violations after 33 passes, 11 after 41, 8 after
+45 passes in 2 h 18 min, by then on the router's "stubborn tiles" passes of
+about 20 minutes each. ROUTE_STATE
 
 Hold repair on global-route wires only (run 52, trial)
 -------------------------------------------------------
@@ -255,9 +258,18 @@ What is left
 ------------
 
 - The lane's setup miss of 4.5 ps at ``pix_first``, whose status registers
-  the extracted tree clocks 33 ps early, and its lower register file's clock
-  pins at 108.4 ps (own check, 80 ps), whose balancing buffer the cleared rows
-  under the macro row put further from them.
+  the extracted tree clocks 33 ps early (sign-off's path: the reference
+  register at 306.6 ps, ``stat_state[0]`` at 273.1 ps), behind the two hold
+  buffers that ``accepted_first`` needs on the shared stretch of the input
+  (``hold7907``, ``hold6917``), where a hold buffer on ``accepted_first``'s own
+  branch would leave the status path free. And its lower register file's
+  clock pins at 108.4 ps (own check, 80 ps): in run 48's final database the
+  balancing buffer of ``u_lb0`` stands at (7.5, 40.5) um, 22.9 um from the
+  register file's ``wclk`` and ``rclk`` at (7.5, 17.6) um, since no row is left
+  beside the macros of the south band and the legalizer took the nearest row
+  above ``u_lb1``; the lower upper-level banks ``u_up_bank0`` and ``u_up_bank2``
+  have theirs 26.5 and 26.2 um away for the same reason, while the upper
+  macros' buffers are 2.1 to 3.2 um from their pins.
 - The gather's twin ``clksplit4625``: with the twins halfway to their
   registers (``cts_twin_pull 0.5``, run 53) no clock pin passes 60 ps at the
   typical corner at global route; the gather and the top are to be rebuilt on

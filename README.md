@@ -35,9 +35,13 @@ gather's (run 49) is OPEN on the clock pins' slew at the typical corner alone,
 on a tree for each side of the gather, rooted at the trunk's taps. The top was
 rebuilt on the two partitions (run 51, commit fa09bb3): the tree stage read
 +6.0 ps setup, global route -17.0 ps setup and +3.0 ps hold with 2,628 hold
-cells, and its detailed route had not converged (33 violations after 33
-passes) when the round ended, so it has no final database or sign-off run from
-this round and its figures below are those of run 38. All that fails stands in
+cells, and its detailed route has not converged (run twice from that global
+route: 33 violations after 33 passes, 8 after 45), so it has no final database
+or sign-off run from these rounds and its figures below are those of run 38.
+Two trials since (`runs/closure2.rst`, runs 52 and 53) left the top's hold
+repair to global route (worse, not kept) and moved the gather's split twins
+halfway to their registers (no clock pin over 60 ps at global route; the
+gather is to be rebuilt on it). All that fails stands in
 `signoff/pending` with its figure and cause, and `runs/` records what was run.
 
 ![pyr_top, the whole die](runs/pyr_top_die.png)
