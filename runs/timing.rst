@@ -9,8 +9,8 @@ mode and corner, the summary lines and the worst path of every path group:
 ==============================  ==============================================
 File                            Source
 ==============================  ==============================================
-``runs/timing/pyr_lane.txt``    sign-off run 27, ``timing/MODE/CORNER/*.rpt``
-``runs/timing/pyr_gather.txt``  sign-off run 28, the same reports
+``runs/timing/pyr_lane.txt``    sign-off run 48, ``timing/MODE/CORNER/*.rpt``
+``runs/timing/pyr_gather.txt``  sign-off run 49, the same reports
 ``runs/timing/pyr_top.txt``     sign-off run 38, the same reports
 ``runs/timing/flat.txt``        ``checks/flat_timing.sh`` on runs 27, 28 and 38
 ==============================  ==============================================
@@ -42,18 +42,19 @@ separates the two legs at the macros.
 Results
 -------
 
-Worst slack in ps (sign-off's figures for the levels, ``checks/flat_timing.sh``
-for the flat design):
+Worst slack in ps (sign-off's figures for the levels, runs 48, 49 and 38, the
+lesser of the register and output items; ``checks/flat_timing.sh`` for the
+flat design, on runs 27, 28 and 38):
 
 ==========  =====  ==========  ==========  ==========  ==========
 Level       Mode   Setup SS    Hold SS     Setup FF    Hold FF
 ==========  =====  ==========  ==========  ==========  ==========
-pyr_lane    func   -21.6       +4.7        +94.4       +3.0
-pyr_lane    bist   -21.6       +4.7        +94.4       +3.0
-pyr_lane    shift  +1,211.7    +4.7        +1,327.7    +3.0
-pyr_gather  func   +5.8        +9.0        +92.1       +3.5
-pyr_gather  bist   +5.8        +9.0        +92.1       +3.5
-pyr_gather  shift  +1,239.2    +9.0        +1,325.4    +3.5
+pyr_lane    func   -4.5        +9.6        +105.6      +5.9
+pyr_lane    bist   -4.5        +9.6        +105.6      +5.9
+pyr_lane    shift  +1,228.9    +9.6        +1,338.9    +5.9
+pyr_gather  func   +5.4        +9.3        +95.7       +4.2
+pyr_gather  bist   +5.4        +9.3        +95.7       +4.2
+pyr_gather  shift  +1,242.9    +9.3        +1,329.1    +4.2
 pyr_top     func   -78.0       +18.2       +92.7       -6.7
 pyr_top     bist   -78.0       +18.2       +92.7       -6.7
 pyr_top     shift  +197.5      +18.2       +436.4      -6.7
@@ -63,7 +64,7 @@ flat        shift  +197.5      +18.2       +436.4      -13.4
 ==========  =====  ==========  ==========  ==========  ==========
 
 The negative figures are the open items of ``signoff/pending``: the lane's
-output ``rd_rsp_data[1]``, the top's ``tile_valid`` to ``tile_ready`` path and
+``pix_first`` into ``stat_state[0]`` (4 endpoints), the top's ``tile_valid`` to ``tile_ready`` path and
 its 10 hold endpoints into lane 3's ``pix_data``, and the flat run's two setup
 and 85 hold endpoints at the lanes' inputs.
 
@@ -79,14 +80,17 @@ the synchronizer and reaches the ring logic through gates.
 Commands and run times
 ----------------------
 
-The excerpts were cut from a frozen copy of the three sign-off folders, and the
-flat run was made on the same copy::
+The top's excerpt and the flat one were cut from a frozen copy of the sign-off
+folders of runs 27, 28 and 38, and the flat run was made on the same copy::
 
     FLAT_JOBS=2 bash checks/flat_timing.sh --source signoff --signoff <copy> --out <folder>
     python3 checks/timing_excerpts.py --signoff <copy> --flat <folder>
 
 The flat run took 6 min 22 s (six sessions of about 2 min, two at a time), the
-excerpts under a second. After ``make signoff`` both run without arguments.
+excerpts under a second. The lane's and the gather's excerpts were cut later
+from their sign-off runs 48 and 49 in ``build/signoff``, with
+``python3 checks/timing_excerpts.py --only pyr_lane pyr_gather --run pyr_top=38``
+(the top has no current run since it was rebuilt). After ``make signoff`` both run without arguments.
 ``checks/timing_excerpts.py`` takes the run numbers from the current rows of
 ``runs/index.rst``, or from ``--run LEVEL=NUMBER``. It fails, and writes
 nothing, when a report, a summary item or a path's group or slack line is
