@@ -257,16 +257,60 @@ one session (the balancing step's and the top's trunk correction's) warns
 the lane its estimate differed from the first route's by 0.5 ps of setup and
 0.2 ps of hold, so it was left as it is and noted here.
 
+The ECO stage's parasitics (runs 54 to 56)
+------------------------------------------
+
+The ECO stage extracts the routed database, chooses flavour swaps for setup
+on that extraction, takes back a swap that breaks hold, and hands the swaps to
+a second session, which sizes, repairs hold and routes the changed nets again.
+The take-back and the second session both read a second extraction, made in
+the first session after the resizer had run with the incremental router
+listening, and that extraction was wrong: on run 48's lane it read the worst
+setup at +2.7 ps with the one swap taken back, that is on the netlist of the
+extraction before the stage, which read -4.0 ps, as did the one after it; on
+run 47's top it read +6.0 ps against -61.4 ps before. It reads as if the
+swapped cells' nets had lost their wires. A swap changes only a cell's implant
+layer and moves no wire, so the stage now reads the extraction before the
+swaps in both places (``eco.tcl``, ``eco_apply.tcl``). Runs 54 to 56 are the
+ECO stage again on the routed databases of runs 48 and 49, in scratch
+checkouts; nothing before the ECO stage was run again.
+
+Run 54, the lane: its one swap, ``hold7907`` (the first of ``pix_first``'s two
+hold buffers) from ``BUFx2_ASAP7_75t_R`` to ``_SL``, is now kept, and the
+flow's extraction after the stage read +7.3 ps setup and +0.2 ps hold (run 48:
+-4.0 ps and +5.9 ps). Sign-off read setup +6.9 ps and hold -0.16 ps at the slow
+corner on that one endpoint, ``pix_first`` to ``u_control.accepted_first``, in
+all three modes: OPEN on slack alone, 27 checks passed.
+
+A floor of 2 ps under which the second session repairs a slack put one hold
+buffer on ``accepted_first``; its reroute began with 48 violations and had 46
+after two passes, the way run 48's first ECO reroute ended with 46 spacing
+misses after 64 passes, and it was stopped. Why a reroute of a few nets in the
+lane leaves about 46 spacing misses was not found, and that floor was not
+kept. Instead the take-back now steps a swapped cell back one flavour at a
+time (SL, then L, then its own), and it acts while the worst hold is under
+1 ps, since sign-off read ``accepted_first`` 0.4 ps lower than the flow.
+
+Run 56, the lane with both: ``hold7907`` went to ``BUFx2_ASAP7_75t_L``, the
+flow read +3.1 ps setup and +4.2 ps hold after the stage, no cell was added
+and nothing was routed again. Sign-off read +2.7 ps setup and +3.8 ps hold and gave
+``SIGNOFF PASS pyr_lane: 28 passed`` once the pending row of the lane's slack
+was taken out (with the row in place, its ``pending/*`` item failed, since
+nothing failed under it). The lane's own clock-path slew (108.4 ps at the lower
+register file) is not a sign-off check and stays listed; no clock cell
+changed.
+
+Run 55, the gather: on the extraction before the swaps the stage made the
+same swap as run 49 (``input3308`` to ``_SL``) and read +5.5 ps setup and
++4.7 ps hold, above the 1 ps floor, so nothing was taken back; the wire repair
+added the same two buffers on one net, and the reroute went pass for pass as
+run 49's (167, 119, 121, 41, 30 violations, ...). GATHER_RESULT
+
 What is left
 ------------
 
-- The lane's setup miss of 4.5 ps at ``pix_first``, whose status registers
-  the extracted tree clocks 33 ps early (sign-off's path: the reference
-  register at 306.6 ps, ``stat_state[0]`` at 273.1 ps), behind the two hold
-  buffers that ``accepted_first`` needs on the shared stretch of the input
-  (``hold7907``, ``hold6917``), where a hold buffer on ``accepted_first``'s own
-  branch would leave the status path free. And its lower register file's
-  clock pins at 108.4 ps (own check, 80 ps): in run 48's final database the
+- The lane is signed off (run 56). Its lower register file's clock pins read
+  108.4 ps on the project's own clock-path check (80 ps): in run 48's final database the
   balancing buffer of ``u_lb0`` stands at (7.5, 40.5) um, 22.9 um from the
   register file's ``wclk`` and ``rclk`` at (7.5, 17.6) um, since no row is left
   beside the macros of the south band and the legalizer took the nearest row

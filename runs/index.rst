@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48 and 49). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54 and 56). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -62,7 +62,7 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 47     pyr_top     global route  -16.6     -32.2       +4.9    0         --     1,566       ``closure.rst``, final partitions, at a tenth kept back
 47     pyr_top     route         -61.4     --          -37.8   0         2      --          ``closure.rst``, flow's extraction; ECO reroute stopped unconverged
 48     pyr_lane    global route  -24.3     -151.2      10.0    0         --     --          ``closure2.rst``, rows under the macro row cleared
-48     pyr_lane    route         -4.5      -10.3       +5.9    0         0      --          ``closure2.rst``, sign-off run, current
+48     pyr_lane    route         -4.5      -10.3       +5.9    0         0      --          ``closure2.rst``, sign-off run
 49     pyr_gather  global route  +10.6     0           9.1     0         --     --          ``closure2.rst``, twins beside their leaf
 49     pyr_gather  route         +5.4      0           +4.2    0         0      --          ``closure2.rst``, sign-off run, current
 50     pyr_top     global route  -175.3    -5,388      -13.4   stop      --     --          ``closure2.rst``, trial, side roots in the north band
@@ -74,6 +74,8 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 52     pyr_top     global route  -16.2     -83.9       -26.7   0         --     --          ``closure2.rst``, trial, 2,248 hold cells, hold left open
 53     pyr_gather  clock tree    +14.6     0           +9.9    --        --     --          ``closure2.rst``, trial, twins halfway to their registers
 53     pyr_gather  global route  -7.6      -7.6        +9.3    0         --     --          ``closure2.rst``, trial, no clock pin over 60 ps (typical)
+54     pyr_lane    ECO           +6.9      0           -0.2    0         0      --          ``closure2.rst``, sign-off run, ECO on extracted wires
+56     pyr_lane    ECO           +2.7      0           +3.8    0         0      --          ``closure2.rst``, sign-off run, PASS, current
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

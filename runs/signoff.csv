@@ -22,10 +22,10 @@ pyr_lane,core_area_um2,14409.5
 pyr_lane,die_area_um2,14680.6
 pyr_lane,excepted_endpoints,0
 pyr_lane,exceptions,4
-pyr_lane,hold_slack_ns,0.005916
+pyr_lane,hold_slack_ns,0.003819
 pyr_lane,period_ns,0.8889
 pyr_lane,power_mw,73.2443
-pyr_lane,setup_slack_ns,-0.004466
+pyr_lane,setup_slack_ns,0.002677
 pyr_lane,synth_cells,21162
 pyr_lane,timed_endpoints,30669
 pyr_lane,wire_length_um,195724

@@ -9,7 +9,7 @@ mode and corner, the summary lines and the worst path of every path group:
 ==============================  ==============================================
 File                            Source
 ==============================  ==============================================
-``runs/timing/pyr_lane.txt``    sign-off run 48, ``timing/MODE/CORNER/*.rpt``
+``runs/timing/pyr_lane.txt``    sign-off run 56, ``timing/MODE/CORNER/*.rpt``
 ``runs/timing/pyr_gather.txt``  sign-off run 49, the same reports
 ``runs/timing/pyr_top.txt``     sign-off run 38, the same reports
 ``runs/timing/flat.txt``        ``checks/flat_timing.sh`` on runs 27, 28 and 38
@@ -42,16 +42,16 @@ separates the two legs at the macros.
 Results
 -------
 
-Worst slack in ps (sign-off's figures for the levels, runs 48, 49 and 38, the
+Worst slack in ps (sign-off's figures for the levels, runs 56, 49 and 38, the
 lesser of the register and output items; ``checks/flat_timing.sh`` for the
 flat design, on runs 27, 28 and 38):
 
 ==========  =====  ==========  ==========  ==========  ==========
 Level       Mode   Setup SS    Hold SS     Setup FF    Hold FF
 ==========  =====  ==========  ==========  ==========  ==========
-pyr_lane    func   -4.5        +9.6        +105.6      +5.9
-pyr_lane    bist   -4.5        +9.6        +105.6      +5.9
-pyr_lane    shift  +1,228.9    +9.6        +1,338.9    +5.9
+pyr_lane    func   +2.7        +3.8        +107.9      +5.1
+pyr_lane    bist   +2.7        +3.8        +107.9      +5.1
+pyr_lane    shift  +1,236.0    +3.8        +1,341.2    +5.1
 pyr_gather  func   +5.4        +9.3        +95.7       +4.2
 pyr_gather  bist   +5.4        +9.3        +95.7       +4.2
 pyr_gather  shift  +1,242.9    +9.3        +1,329.1    +4.2
@@ -63,8 +63,7 @@ flat        bist   -81.6       +18.2       +84.0       -13.4
 flat        shift  +197.5      +18.2       +436.4      -13.4
 ==========  =====  ==========  ==========  ==========  ==========
 
-The negative figures are the open items of ``signoff/pending``: the lane's
-``pix_first`` into ``stat_state[0]`` (4 endpoints), the top's ``tile_valid`` to ``tile_ready`` path and
+The negative figures are the open items of ``signoff/pending``: the top's ``tile_valid`` to ``tile_ready`` path and
 its 10 hold endpoints into lane 3's ``pix_data``, and the flat run's two setup
 and 85 hold endpoints at the lanes' inputs.
 
@@ -87,9 +86,9 @@ folders of runs 27, 28 and 38, and the flat run was made on the same copy::
     python3 checks/timing_excerpts.py --signoff <copy> --flat <folder>
 
 The flat run took 6 min 22 s (six sessions of about 2 min, two at a time), the
-excerpts under a second. The lane's and the gather's excerpts were cut later
-from their sign-off runs 48 and 49 in ``build/signoff``, with
-``python3 checks/timing_excerpts.py --only pyr_lane pyr_gather --run pyr_top=38``
+excerpts under a second. The gather's excerpt was cut later from its sign-off
+run 49 in ``build/signoff``, and the lane's from its run 56, with
+``python3 checks/timing_excerpts.py --only LEVEL --run pyr_top=38``
 (the top has no current run since it was rebuilt). After ``make signoff`` both run without arguments.
 ``checks/timing_excerpts.py`` takes the run numbers from the current rows of
 ``runs/index.rst``, or from ``--run LEVEL=NUMBER``. It fails, and writes

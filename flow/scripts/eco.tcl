@@ -54,11 +54,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# a swap that speeds a path below its hold bound is taken back, since setup repair does not watch hold
+# a swap that speeds a path below its hold bound is taken back one flavour at a time, since setup
+# repair does not watch hold; the bound keeps 1 ps, since sign-off read the lane's accepted_first
+# 0.4 ps lower than the flow's extraction, where a hold buffer swapped from R to SL left +0.2 ps (run 54)
+set eco_hold_floor 1.0
 proc hold_cells {} {
   set found {}
   utl::teeStringBegin
-  report_checks -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1 -format full
+  report_checks -path_delay min -slack_max $::eco_hold_floor -group_path_count 1000 -endpoint_path_count 1 -format full
   set text [utl::teeStringEnd]
   foreach line [split $text \n] {
     if {[regexp {^\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/\S+\s+\(} $line -> inst]} {
@@ -68,15 +71,36 @@ proc hold_cells {} {
   return [lsort -unique $found]
 }
 set reverted 0
-extract 7_eco_swapped
-for {set round 0} {$round < 4 && [sta::worst_slack -min] < 0} {incr round} {
+# the swaps leave every wire as it is, so the extraction before them is read again: a second
+# extraction in this session, after the resizer had run with the incremental router listening,
+# read the lane's worst setup at +2.7 ps with its one swap taken back, where the extractions before
+# and after the stage read -4.0 ps (run 48), and the top's at +6.0 ps against -61.4 ps before
+# (run 47), as if the nets of the swapped cells had lost their wires
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/7_eco_before.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
+# flavours from the slowest to the fastest
+proc flavour_rank {master} {
+  regexp {_75t_([A-Z]+)$} $master -> flavour
+  return [lsearch -exact {R L SL} $flavour]
+}
+for {set round 0} {$round < 4 && [sta::worst_slack -min] < $eco_hold_floor} {incr round} {
   foreach name [hold_cells] {
     set name [string map {[ \\[ ] \\]} $name]
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![dict exists $before $name]} continue
     set master [lindex [dict get $before $name] 0]
-    if {$master ne [[$inst getMaster] getName]} {
-      $inst swapMaster [$db findMaster $master]
+    set current [[$inst getMaster] getName]
+    if {$master ne $current} {
+      set step [expr {[flavour_rank $current] - 1}]
+      set slower [regsub {_75t_[A-Z]+$} $current _75t_[lindex {R L SL} $step]]
+      if {$step > [flavour_rank $master] && [$db findMaster $slower] ne "NULL"} {
+        $inst swapMaster [$db findMaster $slower]
+      } else {
+        $inst swapMaster [$db findMaster $master]
+      }
       incr reverted
     }
   }

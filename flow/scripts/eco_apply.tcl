@@ -22,13 +22,14 @@ foreach line [split [string trim [read $file]] \n] {
 close $file
 
 # what the swaps left on the extracted wires is sized and buffered, and only the nets of the
-# changed cells are routed again, in this session, which extracts nothing before its database is written
+# changed cells are routed again, in this session, which extracts nothing before its database is written;
+# the swaps change no wire, so the extraction before them serves (see eco.tcl)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_parasitics
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/7_eco_swapped.spef
+  read_spef -corner $corner $out_dir/7_eco_before.spef
 }
 read_constraints
 set_propagated_clock [all_clocks]

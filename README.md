@@ -28,10 +28,12 @@ reason in `runs/tile_ready.rst`. Every level has been routed to GDS with clock
 trees, fill and an ECO stage and has had a whole `signoff run` in the three
 modes at the slow, typical and fast corners, the top last in run 38 (recorded
 at commit 1b259b0). The lane and the gather were rebuilt again in the round of
-`runs/closure2.rst`, from commit b056b19: the lane's verdict (run 48) is OPEN
-on setup alone, -4.5 ps on 4 endpoints, with its IR drop now met, and the
-gather's (run 49) is OPEN on the clock pins' slew at the typical corner alone,
-7 pins up to 93.2 ps, with its setup now met. The top's own registers now hang
+`runs/closure2.rst`, from commit b056b19 (runs 48 and 49). **The lane is signed
+off**: `SIGNOFF PASS pyr_lane` in run 56, its ECO stage run again on run 48's
+route with the ECO fix of the commit that records it (the stage had judged its
+swaps on a faulty second extraction), +2.7 ps setup and +3.8 ps hold. The
+gather's verdict (run 49) is OPEN on the clock pins' slew at the typical corner
+alone, 7 pins up to 93.2 ps, with its setup met. The top's own registers now hang
 on a tree for each side of the gather, rooted at the trunk's taps. The top was
 rebuilt on the two partitions (run 51, commit fa09bb3): the tree stage read
 +6.0 ps setup, global route -17.0 ps setup and +3.0 ps hold with 2,628 hold
@@ -65,20 +67,20 @@ draws it, power grid included.*
 | Lane size | about 22,000 cells | 21,162 synthesized, 25,017 standard cells routed | run 48 |
 | Gather size | about 22,000 cells | 19,463 synthesized, 25,558 standard cells routed | run 49 |
 | Top's own cells | about 10,000 | 10,456 synthesized with the skid buffer (9,975 before); 13,359 standard cells routed in run 38 | synthesis, run 38 |
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane -4.5 ps on 4 endpoints (run 48; +1.0 ps in run 44); gather +5.4 ps (run 49); top -78.0 ps (run 38, one endpoint, `tile_valid` to `tile_ready`, since rebuilt on the skid buffer) | `signoff run` |
-| Hold, every corner | met | lane +5.9 ps (run 48), gather +4.2 ps (run 49); top -6.7 ps on 10 endpoints at the fast corner (run 38) | `signoff run` |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +2.7 ps (run 56; -4.5 ps on 4 endpoints in run 48); gather +5.4 ps (run 49); top -78.0 ps (run 38, one endpoint, `tile_valid` to `tile_ready`, since rebuilt on the skid buffer) | `signoff run` |
+| Hold, every corner | met | lane +3.8 ps (run 56), gather +4.2 ps (run 49); top -6.7 ps on 10 endpoints at the fast corner (run 38) | `signoff run` |
 | Flat timing across the levels | met | setup -81.6 ps (two endpoints), hold -13.4 ps on 85 endpoints at the fast corner (run 38) | `checks/flat_timing.sh` |
-| Routing | clean | clean at every level (runs 48, 49, 38) | `signoff run`, routing |
+| Routing | clean | clean at every level (runs 56, 49, 38) | `signoff run`, routing |
 | DRC (KLayout deck) | no class beyond a stock block's | pass at every level | `signoff run`, drc |
 | LVS (pins traced through the GDS) | clean | pass at every level | `signoff run`, lvs |
 | Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um, bands 5.94 um | `checks/layout_targets.tcl` |
 | Utilization | 54% | lane 56.8% (run 48), gather 63.6% (run 49) after routing; the top's own cells 33.4% (run 38) | `checks/layout_targets.tcl` |
 | SLVT share | at most 35% of cells | lane 0.4% (run 48), gather 0.3% (run 49), top 0.6% | `checks/layout_targets.tcl` |
 | Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 98.8 ps behind a split leaf's twin, 5 pins over (run 49; 205.5 ps on 31 pins in run 45); top 147.7 ps at a balancing buffer, 39 pins over (run 38) | `checks/clock_slew.tcl` |
-| Clock-pin slew at the typical corner | 60 ps | lane met (run 48); gather 7 of 4,190 pins over, up to 93.2 ps at a split leaf's twin (run 49; met in run 45); top 11 pins up to 63.6 ps (run 38) | `signoff run`, clocks |
+| Clock-pin slew at the typical corner | 60 ps | lane met (run 56); gather 7 of 4,190 pins over, up to 93.2 ps at a split leaf's twin (run 49; met in run 45); top 11 pins up to 63.6 ps (run 38) | `signoff run`, clocks |
 | Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.284% with the rows under its macro row cleared (0.326% before, 1.087% on run 27's grid), gather 0.217%, top 1.35% at the plan's bumps on the M8 and M9 pitch of 5.2 um | `checks/ir_floorplan.sh` |
-| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 48, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 49); top 2.26% fed over every M9 strap (run 38), now fed at the bumps | `signoff run`, ir |
-| Workload power | reported | lane 73.2 mW (run 48), gather 16.3 mW (run 49), whole unit 318 mW (run 38, typical corner) | `signoff run`, power |
+| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 56, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 49); top 2.26% fed over every M9 strap (run 38), now fed at the bumps | `signoff run`, ir |
+| Workload power | reported | lane 73.2 mW (run 56), gather 16.3 mW (run 49), whole unit 318 mW (run 38, typical corner) | `signoff run`, power |
 | Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 685; every chain shifts on the final netlists (run 38) | `checks/scan_shift.sh`, `runs/scan.rst` |
 | Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known in every cycle | `checks/four_state.sh` |
 | Memory paths with the test logic | meet the core clock | met in func and bist at the slow and fast corners, at least +155.4 ps setup and +10.3 ps hold (estimates on the typical-only macro views, run 27) | `checks/macro_paths.sh`, `runs/macro_paths.rst` |
