@@ -30,7 +30,7 @@ modes at the slow, typical and fast corners, the top last in run 38 (recorded
 at commit 1b259b0). The lane and the gather were rebuilt again in the round of
 `runs/closure2.rst`, from commit b056b19 (runs 48 and 49). **The lane is signed
 off**: `SIGNOFF PASS pyr_lane` in run 56, its ECO stage run again on run 48's
-route with the ECO fix of the commit that records it (the stage had judged its
+route with the ECO fix of commit 6f025ff (the stage had judged its
 swaps on a faulty second extraction), +2.7 ps setup and +3.8 ps hold. The
 gather's verdict (run 49) is OPEN on the clock pins' slew at the typical corner
 alone, 7 pins up to 93.2 ps, with its setup met. The top's own registers now hang
