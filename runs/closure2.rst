@@ -300,11 +300,16 @@ nothing failed under it). The lane's own clock-path slew (108.4 ps at the lower
 register file) is not a sign-off check and stays listed; no clock cell
 changed.
 
-Run 55, the gather: on the extraction before the swaps the stage made the
-same swap as run 49 (``input3308`` to ``_SL``) and read +5.5 ps setup and
+Run 55, the gather, in a scratch checkout: on the extraction before the swaps
+the stage made the same swap as run 49 (``input3308`` to ``_SL``) and read +5.5 ps setup and
 +4.7 ps hold, above the 1 ps floor, so nothing was taken back; the wire repair
 added the same two buffers on one net, and the reroute went pass for pass as
-run 49's (167, 119, 121, 41, 30 violations, ...). GATHER_RESULT
+run 49's (167, 119, 121, 41, 30, 30, 3, 3, 2, 2, 2, 1, 1, 1, 1, 0 violations).
+Its ECO, final and view databases, GDS and LEF came out byte for byte those of
+run 49 (same SHA-256 sums), so run 49's sign-off stands. Run 55 used the stage
+before the take-back's floor and flavour steps were added; with the gather's
++4.7 ps hold above the 1 ps floor the take-back does not act, so the stage as
+committed takes the same path.
 
 What is left
 ------------
@@ -321,7 +326,10 @@ What is left
   registers (``cts_twin_pull 0.5``, run 53) no clock pin passes 60 ps at the
   typical corner at global route; the gather and the top are to be rebuilt on
   it, with the carry chain into ``near_y[19]`` (-7.6 ps there) watched.
-- The top: balancing at global route that leaves an early input register
-  early, so the tile registers and their scan neighbours stay on one leaf, and
-  a detailed route that converges with fewer hold cells.
+- The top: a rebuild on lane run 56 and on the gather rebuilt with its twins
+  halfway; balancing at global route that leaves an early input register
+  early, so the tile registers and their scan neighbours stay on one leaf;
+  fewer hold cells from the tree stage on the tile inputs, whose five ``HB2``
+  cells on one input cost about 290 ps at the slow corner; and a detailed
+  route that converges (run 51's stopped at 8 violations after 48 passes).
 

@@ -75,6 +75,7 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 53     pyr_gather  clock tree    +14.6     0           +9.9    --        --     --          ``closure2.rst``, trial, twins halfway to their registers
 53     pyr_gather  global route  -7.6      -7.6        +9.3    0         --     --          ``closure2.rst``, trial, no clock pin over 60 ps (typical)
 54     pyr_lane    ECO           +6.9      0           -0.2    0         0      --          ``closure2.rst``, sign-off run, ECO on extracted wires
+55     pyr_gather  ECO           --        --          --      0         0      --          ``closure2.rst``, ECO again, run 49's database byte for byte
 56     pyr_lane    ECO           +2.7      0           +3.8    0         0      --          ``closure2.rst``, sign-off run, PASS, current
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
