@@ -176,9 +176,10 @@ Detailed routing of run 51 began with 9,147 violations and had 33 left after
 stopped there. It was started again from the same global-route database in
 the next round and went the same way pass by pass (the router repeats itself
 at a fixed thread count): 33 violations after 33 passes, 11 after 41, 8 after
-45 passes in 2 h 18 min, by then on the router's "stubborn tiles" passes of
-about 20 minutes each. It had not ended when this round had to land, so the
-top again has no final database or sign-off run, and ``signoff/pending`` and
+45, by then on the router's "stubborn tiles" passes of about 20 minutes each,
+and still 8 after 48 passes in 2 h 50 min, when it was stopped so that its
+eight threads could serve the ECO runs below. So the top again has no final
+database or sign-off run, and ``signoff/pending`` and
 the README keep run 38's top figures. The router's report of where the last
 violations lie is written only when it ends, so where they are is not known.
 

@@ -70,6 +70,7 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 51     pyr_top     clock tree    +6.0      0           8.8     --        --     --          ``closure2.rst``, final partitions
 51     pyr_top     global route  -17.0     -66.5       +3.0    0         --     --          ``closure2.rst``, 2,628 hold cells
 51     pyr_top     route         --        --          --      0         33     --          ``closure2.rst``, stopped after 33 passes
+51     pyr_top     route         --        --          --      0         8      --          ``closure2.rst``, again, stopped after 48 passes
 52     pyr_top     clock tree    +19.7     0           -78.3   --        --     --          ``closure2.rst``, trial, no hold repair at the tree stage
 52     pyr_top     global route  -16.2     -83.9       -26.7   0         --     --          ``closure2.rst``, trial, 2,248 hold cells, hold left open
 53     pyr_gather  clock tree    +14.6     0           +9.9    --        --     --          ``closure2.rst``, trial, twins halfway to their registers

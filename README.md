@@ -38,7 +38,7 @@ on a tree for each side of the gather, rooted at the trunk's taps. The top was
 rebuilt on the two partitions (run 51, commit fa09bb3): the tree stage read
 +6.0 ps setup, global route -17.0 ps setup and +3.0 ps hold with 2,628 hold
 cells, and its detailed route has not converged (run twice from that global
-route: 33 violations after 33 passes, 8 after 45), so it has no final database
+route: 33 violations after 33 passes, 8 after 48 when stopped), so it has no final database
 or sign-off run from these rounds and its figures below are those of run 38.
 Two trials since (`runs/closure2.rst`, runs 52 and 53) left the top's hold
 repair to global route (worse, not kept) and moved the gather's split twins
