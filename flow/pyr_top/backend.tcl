@@ -40,3 +40,9 @@ set cts_trunk_length 1000.0
 # the lanes' pins stand in the upper half of their edge since the closure round, so the channels
 # carry them all near the die's middle, where the first route ended 751 gcells over at a fifth kept back
 set grt_adjustment 0.1
+
+# split twins stand halfway between their leaf's buffer and the registers they take, since beside the
+# buffer a twin drove the tile registers over long wires (clksplit3781, 84 ps for that stage at the
+# slow corner in run 51's global route), whose share of the delay grows at the fast corner, so that
+# hold repair put five HB2 cells on a tile input (-19.8 ps setup at global route, run 57's first try)
+set cts_twin_pull 0.5

@@ -139,6 +139,59 @@ foreach port $clock_ports {
   }
   puts $trunk_report "$port head at [format %.1f [ord::dbu_to_microns $axis]] [format %.1f [ord::dbu_to_microns $head_y]], [expr {2 * $count}] buffers over 2 x [format %.1f [ord::dbu_to_microns $length]] um"
 
+  # a clock gate's balancing buffer takes a net of the gate's own side, since the balancing priced a
+  # net across the gather by its straight distance: the east lanes' response stations hung on the
+  # west side's tree, and on global-route wires they were clocked 50 to 57 ps after the west ones
+  # at both corners, where hold repair put about 1,000 cells on their data (run 51's tree)
+  estimate_parasitics -placement
+  set split [[$gather getBBox] xMax]
+  set side_tree_nets [dict create west {} east {}]
+  dict for {side iterms} $side_roots {
+    foreach iterm $iterms {
+      lassign [buffered_tree [[[$iterm getInst] findITerm Y] getNet]] nets sinks
+      foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match clkbal* [[$driver getInst] getName]]} continue
+        set loads [lmap load [$net getITerms] {expr {[[$load getMTerm] getIoType] eq "INPUT" ? [arrival $load] : [continue]}}]
+        if {![llength $loads]} continue
+        lassign [[$driver getInst] getLocation] x y
+        dict lappend side_tree_nets $side [list $net [tcl::mathfunc::min {*}$loads] $x $y]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match clkbal* [$inst getName]]} continue
+    set gated 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {!$gated} continue
+    lassign [$inst getLocation] x y
+    set side [expr {$x < $split ? "west" : "east"}]
+    set other [expr {$side eq "west" ? "east" : "west"}]
+    set source [[$inst findITerm A] getNet]
+    if {[lsearch -exact [lmap candidate [dict get $side_tree_nets $other] {[lindex $candidate 0] getName}] [$source getName]] < 0} continue
+    set goal [arrival [$inst findITerm A]]
+    set best ""
+    foreach candidate [dict get $side_tree_nets $side] {
+      lassign $candidate net time cx cy
+      set cost [expr {abs($time - $goal) + $cts_wire_weight * [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_time $time
+      }
+    }
+    if {$best eq ""} {
+      error "no tree net of the $side side for [$inst getName]"
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $best
+    puts $trunk_report "$port [$inst getName] at [format %.1f $goal] from [$source getName] to the $side side's [$best getName] at [format %.1f $best_time]"
+  }
+
   # the earlier side's tree waits for the later one, since the two sides hold different registers
   estimate_parasitics -placement
   set side_means [dict create]

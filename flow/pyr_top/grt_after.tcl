@@ -94,8 +94,12 @@ foreach port $clock_ports {
       lappend gather_pins [$inst findITerm $port]
     }
   }
+  # only whole steps, so that the partitions keep the side of the mean that the tree stage left
+  # them on and whose hold cells it placed: in run 51 one rounded step turned the lanes from 15 to
+  # 17 ps late to 6 to 13 ps early, and hold repair then put about 1,500 cells on the lanes'
+  # response data, most of them in the east channel, beside the tree stage's cells on their inputs
   set common [expr {-max($lane_error, $gather_error)}]
-  set steps [expr {int(round(abs($common) / $cts_buffer_delay))}]
+  set steps [expr {int(abs($common) / $cts_buffer_delay)}]
   if {$steps > 0 && $common > 0} {
     foreach iterm [concat $lane_pins $gather_pins] {
       insert_delay $iterm $steps
