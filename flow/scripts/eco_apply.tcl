@@ -69,7 +69,33 @@ foreach inst [$block getInsts] {
 }
 set eco_report [open $report_dir/eco_route.txt w]
 puts $eco_report "changed_cells [llength $changed]"
-if {[llength $changed]} {
+
+# the signal nets of a violation that the route stage left are routed again here as well, since its
+# last passes do not rip them up: the top's route of run 58 ended on one M3 spacing miss between
+# a repair buffer's net and VSS after 30 passes on it
+set route_drc $report_dir/route_drc.rpt
+if {![file exists $route_drc]} {
+  error "the route stage's violation report $route_drc is missing"
+}
+set file [open $route_drc]
+set drc_nets [dict create]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    error "the route stage's violation report names $name, which is no net"
+  }
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set drc_nets [$net getName] $net
+  }
+}
+close $file
+set drc_nets [dict values $drc_nets]
+puts $eco_report "route_violation_nets [llength $drc_nets]"
+
+if {[llength $changed] || [llength $drc_nets]} {
   # unchanged cells stay where they are while the changed ones are legalized
   set statuses {}
   foreach inst [$block getInsts] {
@@ -116,7 +142,7 @@ if {[llength $changed]} {
 
   # a pin that loses its access point to the wires round it stops the router (DRT-1231),
   # so the nets of that pin's cell are routed again as well
-  reroute [nets_of $changed] 1
+  reroute [concat [nets_of $changed] $drc_nets] 1
   for {set round 0} {$round < 4} {incr round} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -150,7 +176,7 @@ if {[llength $changed]} {
   puts $eco_report "drc_violations $drc_count"
   puts $eco_report "antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]"
 }
-if {![llength $changed]} {
+if {![llength $changed] && ![llength $drc_nets]} {
   global_route -end_incremental
 }
 close $eco_report
