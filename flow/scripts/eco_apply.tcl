@@ -2,6 +2,31 @@ source flow/scripts/setup.tcl
 source flow/scripts/backend.tcl
 source flow/$level/backend.tcl
 load_design $out_dir/7_route.odb
+
+# the signal nets of a violation that the route stage left are routed again here as well, since its
+# last passes do not rip them up: the top's route of run 58 ended on one M3 spacing miss between
+# a repair buffer's net and VSS after 30 passes on it; the report names the nets before
+# they are renamed below
+set route_drc $report_dir/route_drc.rpt
+if {![file exists $route_drc]} {
+  error "the route stage's violation report $route_drc is missing"
+}
+set file [open $route_drc]
+set drc_nets [dict create]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    error "the route stage's violation report names $name, which is no net"
+  }
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set drc_nets [$net getName] $net
+  }
+}
+close $file
+set drc_nets [dict values $drc_nets]
 source flow/scripts/rename_nets.tcl
 
 # the swaps chosen on the extracted wires
@@ -70,29 +95,6 @@ foreach inst [$block getInsts] {
 set eco_report [open $report_dir/eco_route.txt w]
 puts $eco_report "changed_cells [llength $changed]"
 
-# the signal nets of a violation that the route stage left are routed again here as well, since its
-# last passes do not rip them up: the top's route of run 58 ended on one M3 spacing miss between
-# a repair buffer's net and VSS after 30 passes on it
-set route_drc $report_dir/route_drc.rpt
-if {![file exists $route_drc]} {
-  error "the route stage's violation report $route_drc is missing"
-}
-set file [open $route_drc]
-set drc_nets [dict create]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-  set net [$block findNet [string map {\\ {}} $name]]
-  if {$net eq "NULL"} {
-    set net [$block findNet $name]
-  }
-  if {$net eq "NULL"} {
-    error "the route stage's violation report names $name, which is no net"
-  }
-  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-    dict set drc_nets [$net getName] $net
-  }
-}
-close $file
-set drc_nets [dict values $drc_nets]
 puts $eco_report "route_violation_nets [llength $drc_nets]"
 
 if {[llength $changed] || [llength $drc_nets]} {
