@@ -159,9 +159,9 @@ lane copy on its own rows. It runs two sessions at a time and takes about
 five minutes. It reads ``build/signoff/<level>/`` by default and fails when a
 netlist or SPEF there is missing or older than the level's final database
 (``--source flow`` reads the final stage's netlist and SPEF instead). The
-committed files come from the layouts of runs 27 (lane), 28 (gather) and 38
-(top). They must be generated again from the final closure run, since the
-top's tree and bus stations set every figure in them.
+committed files come from the sign-off layouts of runs 56 (lane), 49 (gather)
+and 58 (top). The top's tree and bus stations set every figure in them, so they
+are generated again after every rebuild of the top.
 
 A port group is a port name without its bit index. Times at a partition pin
 are read at the leaf pins next to the boundary, the loads of an input and the
@@ -197,62 +197,56 @@ SDC. ``none`` marks a group without a timed path: an input that the
 partition does not read (``pix_last``, ``lane_rsp_valid``) or one held by
 case analysis (``test_mode``, ``scan_en``).
 
-The table below gives the worst group of each side. The ``bist`` figures
-equal those of ``func``, and the min side does not depend on the period, so
-it is the same in ``shift``.
+The table below gives the worst group of each side, from the files of runs
+56, 49 and 58. The ``bist`` figures equal those of ``func``, and the min side
+does not depend on the period, so it is the same in ``shift``.
 
 ==========  =====  =====  ===================================  ===================================
 Partition   Mode   Dir    Largest ``max_dly`` (budget)         Least ``min_dly`` (budget)
 ==========  =====  =====  ===================================  ===================================
-pyr_lane    func   in     629.1 ps, 0.708 (0.70), ``scan_in``  20.4 ps (30), ``bist_lb_addr``,
-                          of lane 0                            lane 0
-pyr_lane    func   out    633.1 ps, 0.712 (0.70),              -54.5 ps (-30), ``rd_rsp_data``,
-                          ``pix_ready`` of lane 1              lane 0
-pyr_lane    shift  in     2774.1 ps (2500), ``scan_in`` of     as ``func``
+pyr_lane    func   in     572.7 ps (622.2), ``scan_in`` of     3.3 ps (30), ``rd_req_x``,
+                          lane 0                               lane 3
+pyr_lane    func   out    653.9 ps (622.2), ``pix_ready``      -12.1 ps (-30), ``rd_rsp_data``,
+                          of lane 0                            lane 1
+pyr_lane    shift  in     2717.7 ps (2500), ``scan_in`` of     as ``func``
                           lane 0
-pyr_lane    shift  out    2624.6 ps (2500), ``scan_out`` of    as ``func``
-                          lane 3
-pyr_gather  func   in     577.1 ps, 0.649 (0.70),              13.7 ps (30), ``scan_in``
-                          ``warp0_req_x``
-pyr_gather  func   out    334.3 ps, 0.376 (0.70),              -32.3 ps (-30), ``lane_req_x``
-                          ``warp1_rsp_gy``
-pyr_gather  shift  in     2722.1 ps (2500), ``warp0_req_x``    as ``func``
-pyr_gather  shift  out    2479.3 ps (2500), ``warp1_rsp_gy``   as ``func``
+pyr_lane    shift  out    2590.7 ps (2500), ``scan_out`` of    as ``func``
+                          lane 2
+pyr_gather  func   in     574.0 ps (622.2), ``warp0_req_y``    -12.1 ps (30), ``scan_in``
+pyr_gather  func   out    365.1 ps (622.2), ``warp0_rsp_gx``   -3.5 ps (-30), ``lane_req_x``
+pyr_gather  shift  in     2719.0 ps (2500), ``warp0_req_y``    as ``func``
+pyr_gather  shift  out    2510.1 ps (2500), ``warp0_rsp_gx``   as ``func``
 ==========  =====  =====  ===================================  ===================================
 
 In ``func`` and ``bist`` the gather keeps within its setup budget at every
-port, with 45.1 ps left at the warp request inputs, which cross the top on
-buffers from the south pins. The lane does not. Lane 1's ``pix_ready``
-reaches the top's ``tile_ready`` register 10.9 ps later than the budget
-allows (the flat setup slack across lane 1's boundary is -12.2 ps), and
-lane 0's ``scan_in`` arrives 6.9 ps late, timed from the top's test pins with
-their 355 ps outside delay.
+port, with 48.2 ps left at the warp request inputs. The lane does not at one
+output: lane 0's ``pix_ready`` reaches the top's registers 31.7 ps
+later than its 622.2 ps budget allows; every lane input keeps within its
+budget, with 49.5 ps left at lane 0's ``scan_in``.
 
-On the hold side the inputs of lane 0's BIST command groups, lane 3's
-``pix_valid`` and the gather's ``scan_in`` arrive up to 16.3 ps earlier than
-the 30 ps assumed. The read outputs of lanes 0 and 2 (``rd_rsp_data``,
-``rd_rsp_status``, ``rd_rsp_tile``) and the gather's lane request outputs must
-hold up to 24.5 ps longer than the partitions were signed off with. Lanes 0
-and 2 have the earliest register clocks (500.5 and 504.8 ps, against 564.9
-and 570.5 ps for lanes 1 and 3). These hold figures are read at the slow
-corner only. Hold is signed off at the fast corner as well, where flat timing
-of run 38 misses by up to 13.4 ps on 85 endpoints (``checks/flat_timing.sh``).
+On the hold side the lane's read request inputs (``rd_req_x`` of lane 3) and
+the gather's ``scan_in`` arrive up to 26.7 and 42.1 ps earlier than the 30 ps
+assumed, and every output holds long enough (17.9 ps to spare at lane 1's
+``rd_rsp_data``). These hold figures are read at the slow corner only. Flat
+timing of run 58 meets hold in every mode at the fast corner (+4.2 ps) and
+setup at the slow corner in ``shift`` (129.8 ps to spare), and misses setup by
+6.9 ps in ``func`` and ``bist`` on 14 of the top's own tile input registers
+(``checks/flat_timing.sh``).
 
 In ``shift`` the top passes its test and warp inputs on after the 2.5 ns
 outside delay of its own port budget, so the partition pins see them up to
-274.1 ps beyond the partitions' 2.5 ns, and the lanes' ``scan_out`` is
-required up to 124.6 ps sooner. The partitions' own side of these ports is
-short, and flat timing in ``shift`` meets setup at the slow corner with
-197.5 ps to spare (run 38). The partitions' sign-off therefore rests on port
-budgets that the assembled block does not keep at the ports named above, and
-only flat timing covers them.
+219.0 ps beyond the partitions' 2.5 ns, and the lanes' ``scan_out`` is
+required up to 90.7 ps sooner. The partitions' own side of these ports is
+short. The partitions' sign-off therefore rests on port budgets that the
+assembled block does not keep at the ports named above, and only flat timing
+covers them.
 
-At the slow corner the lanes' clock pins are reached 226.0 to 328.7 ps after
-the edge at the die's pin and the gather's 179.7 to 204.4 ps. Inside, the
-top times the lane's tree at 259.1 to 261.1 ps and the gather's at 310.6 ps.
-The partitions' latency files give 274.2 and 329.8 ps for the same trees,
-since they count the late arrival alone, where the tables average early and
-late.
+At the slow corner the lanes' clock pins are reached 182.9 to 208.7 ps after
+the edge at the die's pin and the gather's 204.8 to 232.5 ps (run 58). Inside,
+the top times the lane's tree at 280.9 to 281.6 ps and the gather's at
+260.5 ps. The partitions' latency files give 296.7 and 276.6 ps for the same
+trees, since they count the late arrival alone, where the tables average early
+and late.
 
 Pins
 ----

@@ -5,8 +5,10 @@ The 40 macros were tested through the register ring on the final netlists of
 every level, assembled into the whole unit: the netlist of ``pyr_top`` with
 four copies of the ``pyr_lane`` netlist and one of the ``pyr_gather``
 netlist, the macro models in ``rtl/sim`` and the cell models of the ASAP7
-platform. The netlists are those of the frozen copy of run 38 in
-``/var/cache/pyr_snap38``. The results of the closure run replace these.
+platform. The netlists are the final ones of lane run 56, gather run 49 and
+top run 58 (``build/<level>/8_final.v``; their SHA-256 sums head
+``runs/bist.txt``). Run 38's netlists, in a frozen copy, gave the same figures
+cycle for cycle.
 
 ``checks/bist_results.sh`` builds two Verilator benches on that assembly. The
 first is the project's testbench ``pyr_tb``. The second,
@@ -21,12 +23,11 @@ netlists, once with ``bank1.u_macro`` and once for each of the 40 macros.
 
 .. code-block:: text
 
-   BUILD_DIR=/var/cache/pyr_build/bist_scan_pins/snap \
-   OUT_DIR=/var/cache/pyr_build/bist_scan_pins/bist TABLE=runs/bist.txt \
-     bash checks/bist_results.sh
+   bash checks/bist_results.sh
 
-``BUILD_DIR`` held links to the frozen copy. After ``make final`` the script
-needs no setting and reads ``build/<level>/8_final.v``. The two benches are
+After ``make final`` the script needs no setting and reads
+``build/<level>/8_final.v``; ``BUILD_DIR``, ``OUT_DIR`` and ``TABLE`` point it
+elsewhere. The whole run took 873 s on the netlists of run 58. The two benches are
 built side by side with one job each, in about 10 minutes, and the 84
 simulations then take under a minute, two at a time. ``runs/bist.txt`` is
 written by the script and lists every macro and run.

@@ -312,25 +312,132 @@ before the take-back's floor and flavour steps were added; with the gather's
 +4.7 ps hold above the 1 ps floor the take-back does not act, so the stage as
 committed takes the same path.
 
+The top on the final partitions (runs 57 and 58)
+------------------------------------------------
+
+Run 57 rebuilt the top on lane run 56 and gather run 49 with one change: the
+trunk correction at global route moves the partitions' pins by whole buffer
+steps only. In run 51 the rounded step had turned the lanes from 15 to 17 ps
+late (against the top's register mean) to 6 to 13 ps early, and the
+hold repair that followed put about 1,500 cells on the lanes' response data.
+The tree stage read run 51's figures (+6.0 ps setup, +8.8 ps hold); global route read
+-19.8 ps setup and +9.4 ps hold with 2,148 hold cells, 1,022 of them from global
+route, and about 900 of them still in the east channel (x = 210 to 220 um).
+
+The cause was read from the clock arrivals at the four response stations on
+run 57's global-route wires (the station registers behind each lane's
+``u_response_station`` clock gate, and each lane's registers at its pin's
+arrival plus the latency of its view, 182.7 ps fast and 296.7 ps slow):
+
+.. code-block:: text
+
+   corner  lane  pin arrival  station registers (min, mean, max)
+   fast    0     111.1        260.5 262.3 263.8
+   fast    1     109.8        317.0 319.9 321.3
+   fast    2     111.1        266.2 268.6 269.8
+   fast    3     109.8        324.5 326.3 327.4
+   slow    0     183.6        430.5 433.1 435.1
+   slow    1     179.6        478.2 482.5 484.2
+   slow    2     183.6        433.2 436.8 438.1
+   slow    3     179.8        498.1 501.1 502.3
+
+The east stations were clocked 50 to 65 ps after the west ones, after their
+lanes' own registers (292.5 ps fast), so every bit of their response data took
+a hold cell. The tree stage's gate balancing had hung the east stations'
+clock gates, through their balancing buffers ``clkbal3764`` and ``clkbal3766``, on
+a net of the west side's tree: it priced a candidate net by its straight
+distance, 0.2 ps a micron, and the route to it crosses the gather (70.8 ps for
+that one stage at the fast corner). ``flow/pyr_top/cts_after.tcl`` now hangs
+each gate's balancing buffer on a net of the gate's own side, the one with the
+nearest arrival (three buffers moved). The top also sets ``cts_twin_pull 0.5``,
+as planned for the gather; a trial without it on the same placement read
++8.0 ps setup at the tree stage and -4.3 ps setup and +9.6 ps hold at global
+route with 118 hold buffers there, so its effect on the top is under 1 ps.
+
+Run 58, with both, on run 57's placement:
+
+==========================  ===============  ================  ==================
+Figure                      Run 51           Run 57            Run 58
+==========================  ===============  ================  ==================
+tree stage setup, hold      +6.0, +8.8 ps    +6.0, +8.8 ps     -0.7, +9.9 ps
+global route setup, hold    -17.0, +3.0 ps   -19.8, +9.4 ps    -3.6, +10.0 ps
+hold cells after global     2,628            2,148             1,262 (117 from
+route                                                          global route)
+cells after global route    --               17,951            17,058
+detailed route              8 violations     --                1 violation after
+                            after 48 passes,                   64 passes, 38 min
+                            2 h 50 min,                        at eight threads
+                            stopped
+==========================  ===============  ================  ==================
+
+The route left one M3 spacing miss between ``tree3159`` (a repair buffer's
+net) and VSS at (168.91, 131.24) um from its 32nd pass on. The ECO stage now
+routes again the signal nets named in the route stage's violation report
+(read before nets that share a cell's name are renamed); its reroute went from
+12 violations to none in one pass. On the flow's extraction of the routed
+database the top read -43.1 ps setup and -2.2 ps hold. The worst path is the
+core reset of the top's own logic: one register, which Yosys named
+``g_lane[0].u_bist.rst_n``, drives the synchronous resets of all four BIST
+controllers and pixel feeds across the die through seventeen buffers (870 ps at
+the slow corner). The ECO swapped 43 cells and added one hold buffer and read
++5.5 ps setup and +5.0 ps hold.
+
+Sign-off run 58 (``signoff run signoff/pyr_top.toml -j 8 --record``, 834 s to
+build and 1,940 s in all): setup +2.07 ps and hold +5.03 ps, routing, LVS,
+electrical and every timing check but the port registers' skew met. It fails
+on:
+
+- ``clocks``: 12 (typical) and 16 (fast) of 194 port registers more than
+  44.4 ps from the mean, worst ``u_splitter.slot_data[0][46]`` at 45.8 ps and
+  47.6 ps; the slow corner and the clock pins' slew pass.
+- ``ir``: 4.17% on VDD at ``g_lane[3].u_lane`` (297.513, 51.117) and 3.79% on
+  VSS at ``g_lane[0].u_lane``, against 2.5%. Both points are the lanes'
+  centres. Sign-off counts each lane as one instance of 73.24 mW, and its
+  current file shows 2.5 to 3.6 mA on each M6 segment that runs into
+  x = 297.513 um from the straps on either side, as if the lane's whole
+  current were drawn on its centre line, where the lane spreads it over its
+  own rails. The worst standard cell of the top reads 0.684 V
+  (2.3%, in the south band at (302.97, 5.13) um), beside that lane. Run 38 fed
+  the grid over every M9 strap and passed; the bump points came later.
+- ``drc``: 14 markers of ``M4.W.3`` (an M4 shape whose vertical width is an
+  even multiple of the minimum) at (368.53, 164.18) um and nearby, in the
+  sampled windows of lane 1. They are the M4 plates, 0.216 x 0.096 um, of the
+  lane's ``via4_5_216_96_2_1_250_58``, which joins the register files' M4 rails
+  to their own M5 straps (the lane's ``pdn_macro_straps``); 0.096 um is four
+  times the minimum. The lane's own sign-off (run 56) sampled other windows and
+  passed, so the defect is the lane's, in every copy.
+- ``levels``: the gather's run 49 is OPEN.
+
+The project's checks on these final netlists and sign-off's parasitics:
+flat timing met hold everywhere (+4.2 ps fast) and missed setup by 6.9 ps on
+14 endpoints at the slow corner, all ``tile_data`` inputs into
+``u_splitter.slot_data`` behind the tree stage's hold cells; the lanes' registers
+averaged 476.3 to 477.7 ps at the slow corner (292.6 to 294.3 ps fast), the
+gather's 479.2 ps and the top's 468.1 ps, so R9's equal lane latencies hold on
+extracted wires. The scan flush passed on every chain (the top's own chains
+709 or 710 flops) and the BIST run gave the same cycles as on run 38's
+netlists (``runs/bist.rst``, ``runs/scan.rst``).
+
 What is left
 ------------
 
-- The lane is signed off (run 56). Its lower register file's clock pins read
-  108.4 ps on the project's own clock-path check (80 ps): in run 48's final database the
-  balancing buffer of ``u_lb0`` stands at (7.5, 40.5) um, 22.9 um from the
-  register file's ``wclk`` and ``rclk`` at (7.5, 17.6) um, since no row is left
-  beside the macros of the south band and the legalizer took the nearest row
-  above ``u_lb1``; the lower upper-level banks ``u_up_bank0`` and ``u_up_bank2``
-  have theirs 26.5 and 26.2 um away for the same reason, while the upper
-  macros' buffers are 2.1 to 3.2 um from their pins.
-- The gather's twin ``clksplit4625``: with the twins halfway to their
-  registers (``cts_twin_pull 0.5``, run 53) no clock pin passes 60 ps at the
-  typical corner at global route; the gather and the top are to be rebuilt on
-  it, with the carry chain into ``near_y[19]`` (-7.6 ps there) watched.
-- The top: a rebuild on lane run 56 and on the gather rebuilt with its twins
-  halfway; balancing at global route that leaves an early input register
-  early, so the tile registers and their scan neighbours stay on one leaf;
-  fewer hold cells from the tree stage on the tile inputs, whose five ``HB2``
-  cells on one input cost about 290 ps at the slow corner; and a detailed
-  route that converges (run 51's stopped at 8 violations after 48 passes).
-
+- The lane is signed off (run 56), but its register files' macro grid uses an
+  M4-M5 via whose M4 plate is 0.096 um tall, four times the M4 minimum, which
+  the deck's ``M4.W.3`` forbids; the top's sign-off found 14 such markers in
+  the windows it sampled in lane 1, and the lane's own run sampled none. The
+  lane's macro grid needs a via of another height (an odd multiple), which
+  means a lane rebuild from its power grid and a top rebuild on it.
+- The lane's lower register file's clock pins read 108.4 ps on the project's
+  clock-path check (80 ps): its balancing buffer stands 22.9 um away, since no
+  row is left beside the macros of the south band.
+- The gather's twin ``clksplit4625`` (run 49, OPEN): with the twins halfway to
+  their registers (``cts_twin_pull 0.5``, run 53) no clock pin passes 60 ps at
+  the typical corner at global route; the gather is to be rebuilt on it, with
+  the carry chain into ``near_y[19]`` (-7.6 ps there) watched, and the top
+  rebuilt on that gather.
+- The top (run 58): its tile input registers stand 45.8 to 47.6 ps from the
+  mean at the typical and fast corners (44.4 ps allowed) and miss flat setup
+  by 6.9 ps, behind the tree stage's hold cells on the tile inputs; its core
+  reset comes from one register across the die (-43.1 ps before the ECO); and
+  sign-off's IR check draws each lane's current on the lane's centre line
+  (``tool:`` item).

@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54 and 56). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56 and 58's ECO row). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -78,6 +78,11 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 54     pyr_lane    ECO           +6.9      0           -0.2    0         0      --          ``closure2.rst``, sign-off run, ECO on extracted wires
 55     pyr_gather  ECO           --        --          --      0         0      --          ``closure2.rst``, ECO again, run 49's database byte for byte
 56     pyr_lane    ECO           +2.7      0           +3.8    0         0      --          ``closure2.rst``, sign-off run, PASS, current
+57     pyr_top     global route  -19.8     -90.9       +9.4    0         --     --          ``closure2.rst``, on lane 56, whole trunk steps, 2,148 hold cells
+58     pyr_top     clock tree    -0.7      -0.7        +9.9    --        --     --          ``closure2.rst``, gates on their own side's tree
+58     pyr_top     global route  -3.6      -3.6        +10.0   0         --     --          ``closure2.rst``, 1,262 hold cells
+58     pyr_top     route         --        --          --      0         1      --          ``closure2.rst``, 38 min at eight threads
+58     pyr_top     ECO           +2.1      0           +5.0    0         0      2,213       ``closure2.rst``, sign-off run, FAIL (ir, drc), current
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

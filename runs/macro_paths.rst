@@ -5,9 +5,11 @@ Every macro of the lane sits behind a collar that multiplexes its address,
 write data and enables between the functional path and the BIST command, and
 registers its read data at the macro pins. The statement of work names these
 paths as the main timing risk, so they are reported on their own, per macro and
-pin group, from the signed-off lane of run 27. Every group meets the core clock
-in both modes at both corners. The smallest margins are 155.4 ps of setup (BIST
-write data) and 10.3 ps of hold (functional write data at the fast corner).
+pin group, from the signed-off lane of run 56 (``runs/macro_paths.txt``). Every
+group meets the core clock in both modes at both corners. The smallest margins
+are 176.2 ps of setup (BIST write data of ``u_l0_bank2``) and 15.1 ps of hold
+(functional address of ``u_up_bank2`` at the fast corner). Run 27's lane gave
+155.4 ps and 10.3 ps.
 
 What was run
 ------------
@@ -15,15 +17,12 @@ What was run
 ``checks/macro_paths.sh`` reads the lane's sign-off database
 (``layout/final.odb``) with sign-off's extracted parasitics of one corner,
 ``constraints/pyr_lane.sdc`` in the mode, and the kit's views of that corner in
-one OpenROAD session for each mode and corner (four sessions, two at a time,
-73 s in all). ``checks/macro_paths.tcl`` is the session and
-``checks/macro_paths_table.tcl`` writes ``runs/macro_paths.txt``. For this record
-the sign-off folders of run 27 were read from a frozen copy of
-``build/signoff``::
-
-    bash checks/macro_paths.sh --signoff <copy of build/signoff> --run 27
-
-After ``make signoff`` it runs on ``build/signoff`` with no arguments. It fails
+one OpenROAD session for each mode and corner (four sessions, two at a time).
+``checks/macro_paths.tcl`` is the session and
+``checks/macro_paths_table.tcl`` writes ``runs/macro_paths.txt``. The table was
+written from ``build/signoff`` with no arguments, after the lane's sign-off run
+56; run 27's figures had come from a frozen copy of its sign-off folder
+(``--signoff <folder> --run 27``). It fails
 when a session fails, when a figure is missing, or when a slack is negative.
 
 The lane is timed alone. The four lanes are placed copies of one routed
@@ -57,22 +56,27 @@ read register. The write mask of the register file is tied and has no path.
 Results
 -------
 
-Worst slack in ps over the ten macros (``runs/macro_paths.txt``):
+Worst slack in ps over the ten macros (``runs/macro_paths.txt``, run 56):
 
 ==============  =====  =====  =====  =====  =====  =====  =====  =====
 Group           func setup    func hold     bist setup    bist hold
 --------------  ------------  ------------  ------------  ------------
 \               slow   fast   slow   fast   slow   fast   slow   fast
 ==============  =====  =====  =====  =====  =====  =====  =====  =====
-address         463.9  630.7  94.4   13.9   368.3  575.3  118.1  21.3
-write data      332.3  559.3  92.9   10.3   155.4  418.1  173.4  68.1
-write enable    312.8  537.5  95.8   16.3   369.3  568.3  104.6  23.2
-chip enable     458.9  617.0  90.5   14.7   319.2  543.4  94.4   16.9
-read address    290.1  530.2  210.4  75.7   376.3  576.1  212.8  75.8
-write address   408.2  592.9  195.2  66.5   379.0  579.5  208.5  71.9
-read enable     334.2  555.0  219.0  80.0   357.3  570.1  216.2  79.2
-read data       544.5  555.5  74.3   111.7  544.5  555.5  74.3   111.7
+address         443.0  612.0  95.6   15.1   323.6  551.4  181.8  69.1
+write data      317.1  556.0  113.8  21.9   176.2  445.0  232.6  106.0
+write enable    332.1  550.8  114.7  28.0   312.5  545.2  186.6  74.5
+chip enable     450.1  615.6  123.6  33.5   295.6  534.5  185.3  70.5
+read address    275.9  530.8  245.0  102.3  320.4  560.5  263.2  110.3
+write address   404.9  598.5  209.7  76.5   340.0  569.9  242.5  94.2
+read enable     351.1  556.6  244.7  93.3   368.7  572.0  259.5  101.0
+read data       563.9  566.6  97.9   129.7  563.9  566.6  97.9   129.7
 ==============  =====  =====  =====  =====  =====  =====  =====  =====
+
+The rest of this section reads the paths of run 27's lane, whose table had
+the same groups and the same ordering of margins (write data the slowest BIST
+group, hold at the macro inputs the tightest); its figures were not read again
+on run 56.
 
 The mode change, from the select into every macro input, has 39.8 ps of setup
 at the slow corner (``u_l0_bank2`` write data) and 47.0 ps of hold at the fast
@@ -107,8 +111,6 @@ Estimates and what was not checked
   top's BIST controllers and the lane's ``bist_`` inputs are port paths, which
   sign-off and ``checks/flat_timing.sh`` cover (``runs/timing.rst``).
 - The typical corner was not run.
-- The figures come from the frozen copy of run 27's sign-off folder, not from
-  a rebuilt ``build/signoff``.
 
 Bad inputs
 ----------

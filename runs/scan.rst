@@ -15,16 +15,13 @@ pins, clock, length and flush result.
 
 .. code-block:: text
 
-   BUILD_DIR=/var/cache/pyr_build/bist_scan_pins/snap \
-   OUT_DIR=/var/cache/pyr_build/bist_scan_pins/scan TABLE=runs/scan.txt \
-     bash checks/scan_shift.sh
+   bash checks/scan_shift.sh
 
-``BUILD_DIR`` held links to the final netlists and abstracts of the frozen
-copy of run 38 in ``/var/cache/pyr_snap38``. That copy has no stitching
-reports, so ``reports/scan_chains.txt`` of each level was taken from the
-scan stage of the same run in ``build/``, which predates the final netlists
-of the copy. The run took about four minutes, two simulations at a time.
-After ``make final`` the script needs no setting.
+It read the final netlists and stitching reports in ``build/``: lane run 56,
+gather run 49 and top run 58 (their SHA-256 sums head ``runs/scan.txt``), in
+334 s, two simulations at a time. Run 38's netlists, from a frozen copy, had
+given the lane's and the gather's chains as below and the top's own chains
+684 or 685 flops.
 
 Results
 -------
@@ -34,7 +31,7 @@ Level           Chains  Flops  Longest         Clocks                  Flush
 ==============  ======  =====  ==============  ======================  =======
 ``pyr_lane``    8       4,609  577 of 800      ``clk_core``            pass
 ``pyr_gather``  6       4,190  699 of 800      ``clk_core``            pass
-``pyr_top``     43      3,098  685 of 800      38 partition chains,    pass
+``pyr_top``     43      3,196  710 of 800      38 partition chains,    pass
                                                4 ``clk_core`` and 1
                                                ``clk_ring``
 ==============  ======  =====  ==============  ======================  =======
@@ -43,8 +40,8 @@ The lane's chains hold 576 flops each and one holds 577. The gather's hold 698
 or 699. The top's chains 0 to 31 pass straight through to the eight chains of
 each lane, in lane order, and chains 32 to 37 to the six of the gather. Its
 own flops are on chain 38 (``clk_ring``, 359 flops) and chains 39 to 42
-(``clk_core``, 684 or 685 flops). The whole unit has 25,724 scan flops on the
-43 chains of the top's pins, the longest with 699 flops.
+(``clk_core``, 709 or 710 flops). The whole unit has 25,822 scan flops on the
+43 chains of the top's pins, the longest with 710 flops.
 
 Each level's flush was also judged against bad inputs, and every one failed
 as it must: a stitching report with one length or one clock changed, a limit

@@ -11,8 +11,8 @@ File                            Source
 ==============================  ==============================================
 ``runs/timing/pyr_lane.txt``    sign-off run 56, ``timing/MODE/CORNER/*.rpt``
 ``runs/timing/pyr_gather.txt``  sign-off run 49, the same reports
-``runs/timing/pyr_top.txt``     sign-off run 38, the same reports
-``runs/timing/flat.txt``        ``checks/flat_timing.sh`` on runs 27, 28 and 38
+``runs/timing/pyr_top.txt``     sign-off run 58, the same reports
+``runs/timing/flat.txt``        ``checks/flat_timing.sh`` on runs 56, 49 and 58
 ==============================  ==============================================
 
 A level's summary lines are the slack items of its sign-off ``report.json``
@@ -42,9 +42,9 @@ separates the two legs at the macros.
 Results
 -------
 
-Worst slack in ps (sign-off's figures for the levels, runs 56, 49 and 38, the
+Worst slack in ps (sign-off's figures for the levels, runs 56, 49 and 58, the
 lesser of the register and output items; ``checks/flat_timing.sh`` for the
-flat design, on runs 27, 28 and 38):
+flat design, on runs 56, 49 and 58):
 
 ==========  =====  ==========  ==========  ==========  ==========
 Level       Mode   Setup SS    Hold SS     Setup FF    Hold FF
@@ -55,41 +55,40 @@ pyr_lane    shift  +1,236.0    +3.8        +1,341.2    +5.1
 pyr_gather  func   +5.4        +9.3        +95.7       +4.2
 pyr_gather  bist   +5.4        +9.3        +95.7       +4.2
 pyr_gather  shift  +1,242.9    +9.3        +1,329.1    +4.2
-pyr_top     func   -78.0       +18.2       +92.7       -6.7
-pyr_top     bist   -78.0       +18.2       +92.7       -6.7
-pyr_top     shift  +197.5      +18.2       +436.4      -6.7
-flat        func   -81.6       +18.2       +84.0       -13.4
-flat        bist   -81.6       +18.2       +84.0       -13.4
-flat        shift  +197.5      +18.2       +436.4      -13.4
+pyr_top     func   +2.1        +24.2       +222.1      +5.0
+pyr_top     bist   +2.1        +24.2       +222.1      +5.0
+pyr_top     shift  +129.8      +24.2       +437.1      +5.0
+flat        func   -6.9        +16.1       +222.0      +4.2
+flat        bist   -6.9        +16.1       +222.0      +4.2
+flat        shift  +129.8      +16.1       +437.1      +4.2
 ==========  =====  ==========  ==========  ==========  ==========
 
-The negative figures are the open items of ``signoff/pending``: the top's ``tile_valid`` to ``tile_ready`` path and
-its 10 hold endpoints into lane 3's ``pix_data``, and the flat run's two setup
-and 85 hold endpoints at the lanes' inputs.
+The negative figures are the open item ``flat_timing`` of ``signoff/pending``:
+14 of the top's tile input registers (``tile_data`` into
+``u_splitter.slot_data``), which the top's own sign-off reads at +2.1 ps. Run
+38's top read -78.0 ps and -6.7 ps and its flat run -81.6 ps and -13.4 ps.
 
 Two figures need a word. Hold in ``shift`` equals hold in ``func`` at every
 level. The kit's ``SDFH`` flops carry a hold check on ``D`` with no ``when``
 condition beside the two that require ``SE`` low, so ``D`` stays timed while
-``scan_en`` is 1, and the flat run's worst hold path (``pix_data[73]`` into
-lane 3's ``pair_0[13]``, at ``D``) reads -13.4 ps in ``shift`` too. The top's worst ``shift`` setup is in the path
-delay group, from ``rst_ring_n`` to ``u_command_bridge.hold[11]`` (197.5 ps
+``scan_en`` is 1, and the flat run's worst hold path reads the same in
+``shift`` as in ``func``. The top's worst ``shift`` setup is in the path
+delay group, from ``rst_ring_n`` to ``u_command_bridge.hold[4]`` (129.8 ps
 against the 888.9 ps maximum delay), because in test mode the reset pin passes
 the synchronizer and reaches the ring logic through gates.
 
 Commands and run times
 ----------------------
 
-The top's excerpt and the flat one were cut from a frozen copy of the sign-off
-folders of runs 27, 28 and 38, and the flat run was made on the same copy::
+The excerpts and the flat run were made from ``build/signoff`` with no
+arguments, after the top's sign-off run 58::
 
-    FLAT_JOBS=2 bash checks/flat_timing.sh --source signoff --signoff <copy> --out <folder>
-    python3 checks/timing_excerpts.py --signoff <copy> --flat <folder>
+    bash checks/flat_timing.sh
+    python3 checks/timing_excerpts.py
 
-The flat run took 6 min 22 s (six sessions of about 2 min, two at a time), the
-excerpts under a second. The gather's excerpt was cut later from its sign-off
-run 49 in ``build/signoff``, and the lane's from its run 56, with
-``python3 checks/timing_excerpts.py --only LEVEL --run pyr_top=38``
-(the top has no current run since it was rebuilt). After ``make signoff`` both run without arguments.
+The flat run took about 9 minutes (six sessions of about 3 min, two at a time),
+the excerpts under a second. Run 38's excerpts had been cut from a frozen copy
+of its sign-off folders (``--signoff <copy> --flat <folder>``).
 ``checks/timing_excerpts.py`` takes the run numbers from the current rows of
 ``runs/index.rst``, or from ``--run LEVEL=NUMBER``. It fails, and writes
 nothing, when a report, a summary item or a path's group or slack line is
