@@ -417,6 +417,14 @@ gather's 479.2 ps and the top's 468.1 ps, so R9's equal lane latencies hold on
 extracted wires. The scan flush passed on every chain (the top's own chains
 709 or 710 flops) and the BIST run gave the same cycles as on run 38's
 netlists (``runs/bist.rst``, ``runs/scan.rst``).
+The project's clock-path check (80 ps in the SDC) reads 178.9 ps on the top, at
+the input of ``clkbuf_leaf_17_clkside3752_regs`` at (201.4, 2.7) um, on a net
+that one ``BUFx12`` at (162.6, 73.2) um drives to 25 leaves and twins across the
+south band (58 pins over at the slow corner; run 38: 147.7 ps). The tile input
+registers of the port-skew misses hang on that net's leaves, 25 to 38 um from
+their twin ``clksplit3795``, so wire is a larger share of their clock path;
+wire delay shrinks less than cell delay from the slow to the fast corner, the
+likely cause of their lateness at the typical and fast corners (not tested).
 
 What is left
 ------------

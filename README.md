@@ -1,5 +1,9 @@
 # Pyramid and gradient unit
 
+**Not signed off, and not released:** `pyr_lane` passes sign-off (run 56);
+`pyr_gather` (run 49) and `pyr_top` (run 58) do not. See Status below and
+`signoff/pending`. No release has been declared.
+
 `pyr_top` is the pyramid and gradient unit of a four-camera direct visual
 odometry processor, built in ASAP7 for a 1.125 GHz core clock. It takes 10-bit
 camera tiles from one 96-bit valid/ready stream, builds a four-level image
@@ -75,7 +79,7 @@ draws it, power grid included.*
 | Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um, bands 5.94 um | `checks/layout_targets.tcl` |
 | Utilization | 54% | lane 56.8% (run 48), gather 63.6% (run 49) after routing; the top's own cells 33.5% (run 58) | `checks/layout_targets.tcl` |
 | SLVT share | at most 35% of cells | lane 0.4% (run 56), gather 0.3% (run 49), top 0.6% (run 58) | `checks/layout_targets.tcl` |
-| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 98.8 ps behind a split leaf's twin, 5 pins over (run 49; 205.5 ps on 31 pins in run 45); top 147.7 ps at a balancing buffer, 39 pins over (run 38) | `checks/clock_slew.tcl` |
+| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 98.8 ps behind a split leaf's twin, 5 pins over (run 49; 205.5 ps on 31 pins in run 45); top 178.9 ps at the input of a leaf buffer in the south band, on a net of 25 leaves driven from the west channel, 58 pins over (run 58; 147.7 ps, 39 pins, in run 38) | `checks/clock_slew.tcl` |
 | Clock-pin slew at the typical corner | 60 ps | lane met (run 56); gather 7 of 4,190 pins over, up to 93.2 ps at a split leaf's twin (run 49; met in run 45); top met (run 58; 11 pins up to 63.6 ps in run 38); the top's port registers at the typical and fast corners 45.8 and 47.6 ps from the mean against 44.4 ps, 12 and 16 of 194 (run 58) | `signoff run`, clocks |
 | Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.284% with the rows under its macro row cleared (0.326% before, 1.087% on run 27's grid), gather 0.217%, top 1.35% at the plan's bumps on the M8 and M9 pitch of 5.2 um | `checks/ir_floorplan.sh` |
 | Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 56, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 49); top 4.17% on VDD and 3.79% on VSS at the lanes' centres fed at the bumps (run 58), where sign-off draws each lane's current; its worst standard cell 2.3%; a pending item marked tool, the floorplan check standing in (2.26% fed over every M9 strap in run 38) | `signoff run`, ir |
