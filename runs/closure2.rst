@@ -426,6 +426,27 @@ their twin ``clksplit3795``, so wire is a larger share of their clock path;
 wire delay shrinks less than cell delay from the slow to the fast corner, the
 likely cause of their lateness at the typical and fast corners (not tested).
 
+Tree buffers at their loads' centre (run 59, trial)
+---------------------------------------------------
+
+The top's clock-path slew of run 58 sits on nets that the tree builder drives
+from the west channel into the bands (the tree stage's database holds five
+tree nets of the top whose driver stands 44 to 86 um from the centre of its
+loads). Run 59, a trial in a scratch checkout on run 58's placement, moved
+each ``clkbuf_*`` buffer that stood more than 40 um from the centre of its
+loads to that centre in ``cts_after.tcl`` (seven buffers). The tree stage read
++18.9 ps setup and +10.0 ps hold with 919 hold buffers (run 58: -0.7 ps,
+1,144), and on the global-route database the project's clock-path check, on
+placement estimates, read 106.6 ps at worst with 20 pins over 80 ps (run 58's
+database the same way: 177.3 ps, 62 pins). Global route read -52.9 ps setup on
+one endpoint and +5.0 ps hold with 1,086 hold cells: ``tile_data[35]`` into
+``u_splitter.slot_data[1][35]`` now passes five ``HB2xp67`` cells (353 ps at
+the slow corner), since its register, behind the moved
+``clkbuf_2_1_0_clkside3752_regs`` and the twin ``clksplit3795``, is clocked
+11 ps later than in run 58 at the slow corner. The change was not kept; the
+tile input registers need a clock that is early at every corner, not only a
+shorter wire.
+
 What is left
 ------------
 

@@ -83,6 +83,8 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 58     pyr_top     global route  -3.6      -3.6        +10.0   0         --     --          ``closure2.rst``, 1,262 hold cells
 58     pyr_top     route         --        --          --      0         1      --          ``closure2.rst``, 38 min at eight threads
 58     pyr_top     ECO           +2.1      0           +5.0    0         0      2,213       ``closure2.rst``, sign-off run, FAIL (ir, drc), current
+59     pyr_top     clock tree    +18.9     0           +10.0   --        --     --          ``closure2.rst``, trial, tree buffers to their loads' centre
+59     pyr_top     global route  -52.9     -52.9       +5.0    0         --     --          ``closure2.rst``, trial, 1,086 hold cells, not kept
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
