@@ -430,8 +430,8 @@ Tree buffers at their loads' centre (run 59, trial)
 ---------------------------------------------------
 
 The top's clock-path slew of run 58 sits on nets that the tree builder drives
-from the west channel into the bands (the tree stage's database holds five
-tree nets of the top whose driver stands 44 to 86 um from the centre of its
+from the west channel into the bands (in the tree stage's database three tree
+nets of the west side have their driver 67 to 86 um from the centre of their
 loads). Run 59, a trial in a scratch checkout on run 58's placement, moved
 each ``clkbuf_*`` buffer that stood more than 40 um from the centre of its
 loads to that centre in ``cts_after.tcl`` (seven buffers). The tree stage read
