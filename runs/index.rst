@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56 and 58's ECO row). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58 and 60). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -64,7 +64,7 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 48     pyr_lane    global route  -24.3     -151.2      10.0    0         --     --          ``closure2.rst``, rows under the macro row cleared
 48     pyr_lane    route         -4.5      -10.3       +5.9    0         0      --          ``closure2.rst``, sign-off run
 49     pyr_gather  global route  +10.6     0           9.1     0         --     --          ``closure2.rst``, twins beside their leaf
-49     pyr_gather  route         +5.4      0           +4.2    0         0      --          ``closure2.rst``, sign-off run, current
+49     pyr_gather  route         +5.4      0           +4.2    0         0      --          ``closure2.rst``, sign-off run
 50     pyr_top     global route  -175.3    -5,388      -13.4   stop      --     --          ``closure2.rst``, trial, side roots in the north band
 50     pyr_top     global route  +10.3     0           10.0    0         --     --          ``closure2.rst``, trial, side roots at the taps
 51     pyr_top     clock tree    +6.0      0           8.8     --        --     --          ``closure2.rst``, final partitions
@@ -85,6 +85,10 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 58     pyr_top     ECO           +2.1      0           +5.0    0         0      2,213       ``closure2.rst``, sign-off run, FAIL (ir, drc), current
 59     pyr_top     clock tree    +18.9     0           +10.0   --        --     --          ``closure2.rst``, trial, tree buffers to their loads' centre
 59     pyr_top     global route  -52.9     -52.9       +5.0    0         --     --          ``closure2.rst``, trial, 1,086 hold cells, not kept
+60     pyr_gather  clock tree    +14.6     0           +9.9    --        --     --          ``closure2.rst``, twins halfway to their registers
+60     pyr_gather  global route  -7.6      -7.6        +9.3    0         --     --          ``closure2.rst``
+60     pyr_gather  route         --        --          --      0         0      --          ``closure2.rst``, 2 h 36 min at four threads
+60     pyr_gather  ECO           +5.2      0           +3.3    0         0      3,981       ``closure2.rst``, sign-off run, PASS, current
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

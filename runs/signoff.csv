@@ -2,18 +2,18 @@ name,figure,value
 pyr_gather,bench_bist_cycles,2939
 pyr_gather,bench_gather_latency,16
 pyr_gather,bench_tile_cycles,668
-pyr_gather,cell_area_um2,3970.45
+pyr_gather,cell_area_um2,3981.17
 pyr_gather,core_area_um2,6241.17
 pyr_gather,die_area_um2,6475.44
 pyr_gather,excepted_endpoints,0
 pyr_gather,exceptions,4
-pyr_gather,hold_slack_ns,0.004162
+pyr_gather,hold_slack_ns,0.003255
 pyr_gather,period_ns,0.8889
-pyr_gather,power_mw,16.3149
-pyr_gather,setup_slack_ns,0.005405
+pyr_gather,power_mw,16.3339
+pyr_gather,setup_slack_ns,0.005241
 pyr_gather,synth_cells,19463
 pyr_gather,timed_endpoints,25878
-pyr_gather,wire_length_um,220509
+pyr_gather,wire_length_um,219900
 pyr_lane,bench_bist_cycles,2939
 pyr_lane,bench_gather_latency,16
 pyr_lane,bench_tile_cycles,668

@@ -1,7 +1,7 @@
 # Pyramid and gradient unit
 
-**Not signed off, and not released:** `pyr_lane` passes sign-off (run 56);
-`pyr_gather` (run 49) and `pyr_top` (run 58) do not. See Status below and
+**Not signed off, and not released:** `pyr_lane` (run 56) and `pyr_gather`
+(run 60) pass sign-off; `pyr_top` (run 58) does not. See Status below and
 `signoff/pending`. No release has been declared.
 
 `pyr_top` is the pyramid and gradient unit of a four-camera direct visual
@@ -32,9 +32,10 @@ reason in `runs/tile_ready.rst`. Every level has been routed to GDS with clock
 trees, fill and an ECO stage and has had a whole `signoff run` in the three
 modes at the slow, typical and fast corners. **The lane is signed off**:
 `SIGNOFF PASS pyr_lane` in run 56 (+2.7 ps setup, +3.8 ps hold), its ECO stage
-run on run 48's route from commit 6f025ff. The gather's verdict (run 49, from
-commit b056b19) is OPEN on the clock pins' slew at the typical corner alone,
-7 pins up to 93.2 ps, with its setup met. The top was rebuilt on both (run 58,
+run on run 48's route from commit 6f025ff. **The gather is signed off** as well: `SIGNOFF PASS pyr_gather` in run 60
+(+5.2 ps setup, +3.3 ps hold), rebuilt with its split clock twins halfway to
+their registers (`cts_twin_pull 0.5`), which cleared the clock pins' slew at
+the typical corner that left run 49 OPEN. The top was rebuilt on the lane of run 56 and the gather of run 49 (run 58,
 from commit a7f5b48): its clock gates now hang on their own
 side's tree, global route read -3.6 ps with 1,262 hold cells (run 51: -17.0 ps
 with 2,628), the detailed route took 38 minutes, and sign-off read **+2.1 ps
@@ -45,8 +46,10 @@ FAIL on IR drop at the lanes' centres, which stands as a pending item marked
 in the lane's register-file via plates (a lane defect that the lane's own
 sampled windows missed), and OPEN on its port registers' skew at the typical
 and fast corners (up to 47.6 ps against 44.4 ps) and on the gather's verdict.
-Flat timing on the final netlists meets hold and misses setup by 6.9 ps on 14 of
-the top's tile input registers. All that fails stands in `signoff/pending` with
+Flat timing on the final netlists of runs 56, 49 and 58 meets hold and misses
+setup by 6.9 ps on 14 of the top's tile input registers. The top, BIST, scan and
+flat-timing figures rest on the gather of run 49; the top has not been signed
+off on the gather of run 60. All that fails stands in `signoff/pending` with
 its figure and cause, and `runs/` records what was run (`runs/closure2.rst`).
 
 ![pyr_top, the whole die](runs/pyr_top_die.png)
@@ -68,22 +71,22 @@ draws it, power grid included.*
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 100% of branches at every level | `signoff run`, coverage |
 | Gate-level simulation | every bench run | 24 of 24 at every level | `signoff run`, gatesim |
 | Lane size | about 22,000 cells | 21,162 synthesized, 25,017 standard cells routed | run 48 |
-| Gather size | about 22,000 cells | 19,463 synthesized, 25,558 standard cells routed | run 49 |
+| Gather size | about 22,000 cells | 19,463 synthesized, 25,697 standard cells routed | run 60 |
 | Top's own cells | about 10,000 | 10,456 synthesized with the skid buffer (9,975 before); 13,946 standard cells routed in run 58 | synthesis, run 58 |
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +2.7 ps (run 56; -4.5 ps on 4 endpoints in run 48); gather +5.4 ps (run 49); top +2.1 ps (run 58; -78.0 ps in run 38) | `signoff run` |
-| Hold, every corner | met | lane +3.8 ps (run 56), gather +4.2 ps (run 49), top +5.0 ps (run 58; -6.7 ps in run 38) | `signoff run` |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +2.7 ps (run 56; -4.5 ps on 4 endpoints in run 48); gather +5.2 ps (run 60; +5.4 ps in run 49); top +2.1 ps (run 58; -78.0 ps in run 38) | `signoff run` |
+| Hold, every corner | met | lane +3.8 ps (run 56), gather +3.3 ps (run 60), top +5.0 ps (run 58; -6.7 ps in run 38) | `signoff run` |
 | Flat timing across the levels | met | hold met in every mode (+4.2 ps at the fast corner); setup -6.9 ps on 14 of the top's tile input registers at the slow corner in func and bist (runs 56, 49 and 58; run 38: -81.6 ps and -13.4 ps) | `checks/flat_timing.sh` |
 | Routing | clean | clean at every level (runs 56, 49, 58) | `signoff run`, routing |
-| DRC (KLayout deck) | no class beyond a stock block's | lane and gather pass (runs 56, 49); the top fails on 14 markers of M4.W.3 in lane 1's windows (run 58), the lane's register-file via plates, which the lane's own sampled windows missed, so every lane copy carries them | `signoff run`, drc |
+| DRC (KLayout deck) | no class beyond a stock block's | lane and gather pass (runs 56, 60); the top fails on 14 markers of M4.W.3 in lane 1's windows (run 58), the lane's register-file via plates, which the lane's own sampled windows missed, so every lane copy carries them | `signoff run`, drc |
 | LVS (pins traced through the GDS) | clean | pass at every level (runs 56, 49, 58) | `signoff run`, lvs |
 | Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um, bands 5.94 um | `checks/layout_targets.tcl` |
-| Utilization | 54% | lane 56.8% (run 48), gather 63.6% (run 49) after routing; the top's own cells 33.5% (run 58) | `checks/layout_targets.tcl` |
-| SLVT share | at most 35% of cells | lane 0.4% (run 56), gather 0.3% (run 49), top 0.6% (run 58) | `checks/layout_targets.tcl` |
-| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 98.8 ps behind a split leaf's twin, 5 pins over (run 49; 205.5 ps on 31 pins in run 45); top 178.9 ps at the input of a leaf buffer in the south band, on a net of 25 leaves driven from the west channel, 58 pins over (run 58; 147.7 ps, 39 pins, in run 38) | `checks/clock_slew.tcl` |
-| Clock-pin slew at the typical corner | 60 ps | lane met (run 56); gather 7 of 4,190 pins over, up to 93.2 ps at a split leaf's twin (run 49; met in run 45); top met (run 58; 11 pins up to 63.6 ps in run 38); the top's port registers at the typical and fast corners 45.8 and 47.6 ps from the mean against 44.4 ps, 12 and 16 of 194 (run 58) | `signoff run`, clocks |
+| Utilization | 54% | lane 56.8% (run 48), gather 63.8% (run 60) after routing; the top's own cells 33.5% (run 58) | `checks/layout_targets.tcl` |
+| SLVT share | at most 35% of cells | lane 0.4% (run 56), gather 0.2% (run 60), top 0.6% (run 58) | `checks/layout_targets.tcl` |
+| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 156.8 ps at the input of a split twin halfway to its registers, 18 pins over (run 60; 98.8 ps, 5 pins, with twins beside their leaf in run 49); top 178.9 ps at the input of a leaf buffer in the south band, on a net of 25 leaves driven from the west channel, 58 pins over (run 58; 147.7 ps, 39 pins, in run 38) | `checks/clock_slew.tcl` |
+| Clock-pin slew at the typical corner | 60 ps | lane met (run 56); gather met (run 60, the split twins halfway to their registers; 7 of 4,190 pins over, up to 93.2 ps, in run 49); top met (run 58; 11 pins up to 63.6 ps in run 38); the top's port registers at the typical and fast corners 45.8 and 47.6 ps from the mean against 44.4 ps, 12 and 16 of 194 (run 58) | `signoff run`, clocks |
 | Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.284% with the rows under its macro row cleared (0.326% before, 1.087% on run 27's grid), gather 0.217%, top 1.35% at the plan's bumps on the M8 and M9 pitch of 5.2 um | `checks/ir_floorplan.sh` |
-| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 56, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 49); top 4.17% on VDD and 3.79% on VSS at the lanes' centres fed at the bumps (run 58), where sign-off draws each lane's current; its worst standard cell 2.3%; a pending item marked tool, the floorplan check standing in (2.26% fed over every M9 strap in run 38) | `signoff run`, ir |
-| Workload power | reported | lane 73.2 mW (run 56), gather 16.3 mW (run 49), whole unit 318.2 mW (run 58, typical corner) | `signoff run`, power |
+| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 56, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 60); top 4.17% on VDD and 3.79% on VSS at the lanes' centres fed at the bumps (run 58), where sign-off draws each lane's current; its worst standard cell 2.3%; a pending item marked tool, the floorplan check standing in (2.26% fed over every M9 strap in run 38) | `signoff run`, ir |
+| Workload power | reported | lane 73.2 mW (run 56), gather 16.3 mW (run 60), whole unit 318.2 mW (run 58, typical corner) | `signoff run`, power |
 | Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 710; every chain shifts on the final netlists (runs 56, 49, 58) | `checks/scan_shift.sh`, `runs/scan.rst` |
 | Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known in every cycle | `checks/four_state.sh` |
 | Memory paths with the test logic | meet the core clock | met in func and bist at the slow and fast corners, at least +176.2 ps setup and +15.1 ps hold (estimates on the typical-only macro views, run 56) | `checks/macro_paths.sh`, `runs/macro_paths.rst` |
