@@ -98,9 +98,10 @@ was not kept for that run.
 The layout pictures ``pyr_lane_route.png``, ``pyr_gather_route.png`` and
 ``pyr_top_route.png`` are the final stage's own pictures (``build/<level>/reports/final.png``, written
 by ``save_image``), reduced with ImageMagick (``convert -resize 800x -colors
-64``, ``-resize x800`` for the gather).
+64``, ``-resize x800`` for the gather): the lane's from run 48, the gather's
+from run 60 and the top's from run 58.
 
-``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 38's final GDS
+``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 58's final GDS
 (``build/pyr_top/8_final.gds``; the signal layers M2 to M4 and the instances'
 frames, without the power grid and fill), reduced the same way (``convert
 -resize 800x -colors 64``).

@@ -32,7 +32,7 @@ reason in `runs/tile_ready.rst`. Every level has been routed to GDS with clock
 trees, fill and an ECO stage and has had a whole `signoff run` in the three
 modes at the slow, typical and fast corners. **The lane is signed off**:
 `SIGNOFF PASS pyr_lane` in run 56 (+2.7 ps setup, +3.8 ps hold), its ECO stage
-run on run 48's route from commit 6f025ff. **The gather is signed off** as well: `SIGNOFF PASS pyr_gather` in run 60
+run on run 48's route from commit 6f025ff. **The gather is signed off** as well: `SIGNOFF PASS pyr_gather` in run 60 (commit f8c5b99)
 (+5.2 ps setup, +3.3 ps hold), rebuilt with its split clock twins halfway to
 their registers (`cts_twin_pull 0.5`), which cleared the clock pins' slew at
 the typical corner that left run 49 OPEN. The top was rebuilt on the lane of run 56 and the gather of run 49 (run 58,
