@@ -467,6 +467,24 @@ checkout and its build copied into the main build, whose stamps it matches.
 The top of run 58 was built on the gather of run 49; BIST, scan, flat timing
 and the budgets of this round rest on that gather.
 
+The top on the gather of run 60 (run 61, not finished)
+-----------------------------------------------------
+
+Run 61 rebuilt the top from its floorplan on the lane of run 56 and the gather
+of run 60, with the flow of run 58 (commit f8c5b99). The tree stage read
+-13.1 ps setup and +9.8 ps hold with 1,370 hold buffers; global route read
++6.9 ps setup and +10.1 ps hold with 1,377 hold cells, 74 of them from global
+route, and put the lanes' registers 11.4 to 14.1 ps and the gather's 19.4 ps
+after the top's register mean. The detailed route ended after 64 passes in
+51 minutes at eight threads with four violations, all on ``tree3162``, one of
+them against VSS. On the flow's extraction the top read -40.3 ps setup and
++2.3 ps hold before the ECO stage; its swaps (nine, six of them kept to their
+footprint) estimated -17.3 ps, its sizing nine cells and two slew buffers
++6.9 ps, and its reroute of the changed nets and ``tree3162`` began at 8,618
+violations. That reroute was still running when this round landed, so run 61
+has no final database or sign-off run, and the top's figures stay those of
+run 58.
+
 What is left
 ------------
 
@@ -481,7 +499,7 @@ What is left
   row is left beside the macros of the south band.
 - The gather is signed off (run 60); its clock-path slew at the pulled twins'
   inputs (156.8 ps) is over the SDC's 80 ps, and the top is to be signed off on
-  it.
+  it (run 61 stopped in its ECO reroute).
 - The top (run 58): its tile input registers stand 45.8 to 47.6 ps from the
   mean at the typical and fast corners (44.4 ps allowed) and miss flat setup
   by 6.9 ps, behind the tree stage's hold cells on the tile inputs; its core

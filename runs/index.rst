@@ -89,6 +89,10 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 60     pyr_gather  global route  -7.6      -7.6        +9.3    0         --     --          ``closure2.rst``
 60     pyr_gather  route         --        --          --      0         0      --          ``closure2.rst``, 2 h 36 min at four threads
 60     pyr_gather  ECO           +5.2      0           +3.3    0         0      3,981       ``closure2.rst``, sign-off run, PASS, current
+61     pyr_top     clock tree    -13.1     -57.1       +9.8    --        --     --          ``closure2.rst``, on gather 60, 1,370 hold buffers
+61     pyr_top     global route  +6.9      0           +10.1   0         --     --          ``closure2.rst``, 1,377 hold cells
+61     pyr_top     route         --        --          --      0         4      --          ``closure2.rst``, 51 min at eight threads
+61     pyr_top     ECO           --        --          --      0         --     --          ``closure2.rst``, stopped in its reroute at landing
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
