@@ -21,7 +21,13 @@ The make variables ``HANDOFF_SOURCE`` (default ``build``) and ``HANDOFF_DIR``
 (default ``build/handoff``) point the rules at another folder of final
 databases laid out as ``build/`` and at another output folder. On the
 layouts of run 38, ``make -j2 handoff`` took 4 min 20 s, most of it in the
-nine SDC sessions.
+nine SDC sessions. On the layouts of runs 56, 49 and 58, ``make handoff`` with
+``HANDOFF_SOURCE`` at a folder of links to the final files took 10 min 32 s
+in one job, and the top's timing netlist was sign-off's netlist of run 58 byte
+for byte. Run on ``build/`` itself, ``make handoff`` can start the final stage
+of a level again through the GDS rule although its stamp is unchanged; the
+stage then gives the same database, and a GDS that differs only in its date
+fields.
 
 =================  ================================  ==========================================
 View               File                              Made by
