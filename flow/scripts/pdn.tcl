@@ -59,6 +59,24 @@ if {[llength $macro_masters]} {
 
 pdngen
 
+# the deck allows no M4 shape whose height is an even multiple of the layer's minimum width
+# (M4.W.3); the M4-M5 vias take the height of the macros' 0.096 um M4 supply rails, so each such
+# via's M4 plate grows by one minimum width to the next odd multiple (0.120 um) and keeps its cuts
+set m4_min [[[ord::get_db_tech] findLayer M4] getWidth]
+set widened {}
+foreach via [$block getVias] {
+  if {![$via hasParams] || [[$via getBottomLayer] getName] ne "M4"} continue
+  set params [$via getViaParams]
+  set rows [$params getNumCutRows]
+  set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] + 2 * [$params getYBottomEnclosure]}]
+  if {$height % (2 * $m4_min) == 0} {
+    $params setYBottomEnclosure [expr {[$params getYBottomEnclosure] + $m4_min / 2}]
+    $via setViaParams $params
+    lappend widened [$via getName]
+  }
+}
+puts "M4 plates widened to an odd multiple of the minimum width: [llength $widened] via types $widened"
+
 # supplies leave the block on their pin layer alone
 foreach name {VDD VSS} {
   foreach bpin [[$block findBTerm $name] getBPins] {
