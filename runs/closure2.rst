@@ -467,8 +467,8 @@ checkout and its build copied into the main build, whose stamps it matches.
 The top of run 58 was built on the gather of run 49; BIST, scan, flat timing
 and the budgets of this round rest on that gather.
 
-The top on the gather of run 60 (run 61, not finished)
------------------------------------------------------
+The top on the gather of run 60 (run 61)
+----------------------------------------
 
 Run 61 rebuilt the top from its floorplan on the lane of run 56 and the gather
 of run 60, with the flow of run 58 (commit f8c5b99). The tree stage read
@@ -481,9 +481,55 @@ them against VSS. On the flow's extraction the top read -40.3 ps setup and
 +2.3 ps hold before the ECO stage; its swaps (nine, six of them kept to their
 footprint) estimated -17.3 ps, its sizing nine cells and two slew buffers
 +6.9 ps, and its reroute of the changed nets and ``tree3162`` began at 8,618
-violations. That reroute was still running when this round landed, so run 61
-has no final database or sign-off run, and the top's figures stay those of
-run 58.
+violations. The reroute ran in the next round. Its first detailed route had stopped
+at once on ``DRT-1231`` (the scan-enable pin of
+``g_lane[2].u_bist.u_up_sequencer.index[2]``, a cell that the stage had not
+changed, without an access point), and the stage then routed that cell's nets
+again and started the router anew. That route began at 8,618 violations, as a
+route from nothing does (the route stage: 8,408), sank to 122 after 26 passes
+and ended after 64 passes with 117: 76 shorts, 26 end-of-line keep-outs, 9
+spacing and 6 other misses, most along the north band at y = 188.9 to
+190.9 um between ``net5984``, ``net5773`` and ``net5354``. ``net5984`` was new:
+the stage's slew repair had put an ``HB1xp67`` delay cell 35 um along a 232 um
+net (from ``wire5771`` at (162.6, 99.1) um to ``wire5770`` at (21.4, 190.1)
+um), so that a second net of 175 um ran along the north band, and the
+legalizer had moved that cell 56 um. ``net5354`` is the net of
+``wire5354``, which the setup repair sized up in the band's top row. On the
+flow's extraction the top read -12.9 ps setup and +0.2 ps hold after the
+stage. Run 61 was not signed off; its final database had been written over
+run 58's, so run 58 stays the top's record only in its sign-off report and its
+hand-off views.
+
+The lane's M4 via plates (run 62)
+---------------------------------
+
+The top's sign-off of run 58 found 14 markers of ``M4.W.3`` in lane 1's
+sampled windows. The M4-M5 vias that join the macros' M4 supply rails
+(0.096 um tall in the kit's macro views) to the M5 straps took that height:
+``via4_5_216_96_2_1_250_58`` has two rows of 0.216 x 0.024 um cuts, 0.034 um
+apart, with 0.007 um of M4 enclosure, so its M4 plate is 0.096 um tall, four
+times the M4 minimum, and the deck allows no M4 height that is an even
+multiple of 24 nm. Since the kit's macro views have no layout, the plates are
+the only M4 drawn there. ``flow/scripts/pdn.tcl`` (commit f47e9d1) now widens
+the M4 enclosure of any M4-M5 via whose plate height is an even multiple of
+the minimum by 12 nm at each side, to 0.120 um, and keeps both cuts; the
+plates stay inside the macros' outlines, where no signal is routed. The
+gather's and the top's grids hold no such via, and their power-grid databases
+came out byte for byte the same.
+
+Run 62 rebuilt the lane from its power grid in a scratch checkout of that
+commit, at the pinned thread counts. Its placement, tree, global-route and
+detailed-route logs equal run 56's line for line apart from run times; its
+final netlist, LEF and slow, typical and fast views equal run 56's byte for
+byte, so the top's stages that read them keep their stamps; its ECO stage
+changed no cell. Only the GDS differs: its 308 M4 plates are 0.120 um tall,
+and none of its merged M4 shapes has a height that is an even multiple of
+24 nm (run 56's GDS: 308 of 0.096 um; counted with a KLayout script on each
+GDS, which is a probe of the fix and no DRC check). Sign-off gave
+``SIGNOFF PASS pyr_lane: 28 passed`` (+2.68 ps setup, +3.82 ps hold, run 56's
+figures); its DRC, like run 56's, samples windows, and the top's sign-off
+(whose windows found the markers) is the run that reads lane 1's plates again.
+The build of run 62 was copied into the main build, whose stamps it matches.
 
 What is left
 ------------

@@ -77,7 +77,7 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 53     pyr_gather  global route  -7.6      -7.6        +9.3    0         --     --          ``closure2.rst``, trial, no clock pin over 60 ps (typical)
 54     pyr_lane    ECO           +6.9      0           -0.2    0         0      --          ``closure2.rst``, sign-off run, ECO on extracted wires
 55     pyr_gather  ECO           --        --          --      0         0      --          ``closure2.rst``, ECO again, run 49's database byte for byte
-56     pyr_lane    ECO           +2.7      0           +3.8    0         0      --          ``closure2.rst``, sign-off run, PASS, current
+56     pyr_lane    ECO           +2.7      0           +3.8    0         0      --          ``closure2.rst``, sign-off run, PASS
 57     pyr_top     global route  -19.8     -90.9       +9.4    0         --     --          ``closure2.rst``, on lane 56, whole trunk steps, 2,148 hold cells
 58     pyr_top     clock tree    -0.7      -0.7        +9.9    --        --     --          ``closure2.rst``, gates on their own side's tree
 58     pyr_top     global route  -3.6      -3.6        +10.0   0         --     --          ``closure2.rst``, 1,262 hold cells
@@ -92,7 +92,9 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 61     pyr_top     clock tree    -13.1     -57.1       +9.8    --        --     --          ``closure2.rst``, on gather 60, 1,370 hold buffers
 61     pyr_top     global route  +6.9      0           +10.1   0         --     --          ``closure2.rst``, 1,377 hold cells
 61     pyr_top     route         --        --          --      0         4      --          ``closure2.rst``, 51 min at eight threads
-61     pyr_top     ECO           --        --          --      0         --     --          ``closure2.rst``, stopped in its reroute at landing
+61     pyr_top     ECO           -12.9     --          +0.2    0         117    --          ``closure2.rst``, reroute of a delay-cell slew buffer's net, not kept
+62     pyr_lane    route         --        --          --      0         0      --          ``closure2.rst``, from its power grid, M4 via plates 0.120 um
+62     pyr_lane    ECO           +2.7      0           +3.8    0         0      --          ``closure2.rst``, sign-off run, PASS, current
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
