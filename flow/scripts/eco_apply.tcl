@@ -1,6 +1,15 @@
 source flow/scripts/setup.tcl
 source flow/scripts/backend.tcl
 source flow/$level/backend.tcl
+
+# the probe of the router's pin access, in a session of its own (see below)
+if {[info exists ::env(ECO_PROBE)]} {
+  load_design $::env(ECO_PROBE)
+  set_routing_layers -signal M2-$max_routing_layer -clock [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]-$max_routing_layer
+  detailed_route -output_drc $report_dir/eco_probe_drc.rpt -droute_end_iter 1 -verbose 1
+  exit
+}
+
 load_design $out_dir/7_route.odb
 
 # the signal nets of a violation that the route stage left are routed again here as well, since its
@@ -71,6 +80,32 @@ global_route -start_incremental
 # only real slew and load misses, since the flow's 15% margin buffered four lane nets whose reroute
 # left 62 spacing misses
 repair_design -slew_margin 0 -cap_margin 0
+# a buffer that the repair put on a long net gives way to a stronger driver of that net, since
+# on the top it put an HB1xp67 delay cell 35 um along a 232 um net, which left a new 175 um net
+# across the north band whose reroute shorted against its neighbours 76 times (run 61)
+set inserted {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend inserted $inst
+  }
+}
+if {[llength $inserted]} {
+  set drivers {}
+  foreach inst $inserted {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $before [[$driver getInst] getName]]} {
+      lappend drivers [$driver getInst]
+    }
+  }
+  remove_buffers {*}[lmap inst $inserted {$inst getName}]
+  foreach inst [lsort -unique $drivers] {
+    set master [[$inst getMaster] getName]
+    set stronger [regsub {^BUFx[0-9]+f?_} $master BUFx12f_]
+    if {$stronger ne $master && [regexp {^BUFx} $master] && [$db findMaster $stronger] ne "NULL"} {
+      $inst swapMaster [$db findMaster $stronger]
+    }
+  }
+}
 # the margins cover the new cells' own wires, which the extracted parasitics do not hold;
 # at none, the top's hold repair went from -6.7 ps to -2.0 ps once routed; a slack that the swaps
 # left positive is not repaired, since every change is routed again and on the lane three changed
@@ -94,6 +129,7 @@ foreach inst [$block getInsts] {
 }
 set eco_report [open $report_dir/eco_route.txt w]
 puts $eco_report "changed_cells [llength $changed]"
+puts $eco_report "slew_buffers_given_way [llength $inserted] slew_misses_left [sta::max_slew_violation_count]"
 
 puts $eco_report "route_violation_nets [llength $drc_nets]"
 
@@ -110,6 +146,64 @@ if {[llength $changed] || [llength $drc_nets]} {
   foreach inst $statuses {
     $inst setPlacementStatus PLACED
   }
+
+  # a cell sized up where no room was left takes back its old size and place, since the
+  # legalizer moved one of the top's 56 um (run 61) and the pins round a cell that grows lose
+  # their access; the first of the two is judged here, the second after the router's stop below
+  set eco_max_move [ord::microns_to_dbu 2.0]
+  proc revert {insts} {
+    global before db
+    foreach inst $insts {
+      lassign [dict get $before [$inst getName]] master x y
+      $inst swapMaster [$db findMaster $master]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  proc moved_far {insts} {
+    global before eco_max_move
+    set far {}
+    foreach inst $insts {
+      if {![dict exists $before [$inst getName]]} continue
+      lassign [dict get $before [$inst getName]] master x y
+      lassign [$inst getLocation] nx ny
+      if {abs($nx - $x) + abs($ny - $y) > $eco_max_move} {
+        lappend far $inst
+      }
+    }
+    return $far
+  }
+  proc legalize {movable} {
+    global block
+    set statuses {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $movable $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend statuses $inst
+      }
+    }
+    detailed_placement
+    foreach inst $statuses {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set reverted_cells {}
+  for {set round 0} {$round < 4} {incr round} {
+    set far [moved_far $changed]
+    if {![llength $far]} break
+    revert $far
+    lappend reverted_cells {*}[lmap inst $far {$inst getName}]
+    legalize $changed
+  }
+  if {[llength [moved_far $changed]]} {
+    error "the ECO's legalizer still moves [llength [moved_far $changed]] cells more than 2 um"
+  }
+  # a reverted cell that is back as it was needs no new route
+  set changed [lmap inst $changed {
+    set name [$inst getName]
+    expr {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] ? [continue] : $inst}
+  }]
+  puts $eco_report "reverted_far [llength [lsort -unique $reverted_cells]] changed_after [llength $changed]"
   global_connect
 
   proc nets_of {insts} {
@@ -142,16 +236,25 @@ if {[llength $changed] || [llength $drc_nets]} {
     global_route -end_incremental
   }
 
-  # a pin that loses its access point to the wires round it stops the router (DRT-1231),
-  # so the nets of that pin's cell are routed again as well
+  # a pin that loses its access point to the wires round it stops the router (DRT-1231) as its
+  # first pass starts, even on the route stage's database unchanged (the top of run 61), and a
+  # second route in the same session then starts from nothing, since the stopped one took the
+  # wires with it: run 61's began at 8,618 violations and ended at 117 after 64 passes, where with
+  # the blocked cell's nets routed again before the first route it began at 18; so a probe in a
+  # session of its own, one pass on a copy of the database, finds those pins first
   reroute [concat [nets_of $changed] $drc_nets] 1
-  for {set round 0} {$round < 4} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
+  set probe $out_dir/7_eco_probe.odb
+  set clean 0
+  for {set round 0} {$round < 6} {incr round} {
+    write_db $probe
+    set probe_log $out_dir/logs/7_eco_probe_$round.log
+    set failed [catch {exec env LEVEL=$level THREADS=$::env(THREADS) ECO_PROBE=$probe \
+      [info nameofexecutable] -no_init -no_splash -exit flow/scripts/eco_apply.tcl > $probe_log 2>@1}]
+    set file [open $probe_log]
+    set log [read $file]
+    close $file
     set blocked {}
-    foreach {match name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} "$log $message"] {
+    foreach {match name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $log] {
       set inst [$block findInst [string map {\\ {}} $name]]
       if {$inst eq "NULL"} {
         set inst [$block findInst $name]
@@ -160,15 +263,45 @@ if {[llength $changed] || [llength $drc_nets]} {
         lappend blocked $inst
       }
     }
-    puts $eco_report "round $round: router stopped, [llength $blocked] cells without access"
     if {![llength $blocked]} {
-      error "the ECO's detailed route failed: $message"
+      if {$failed} {
+        error "the ECO's probe of the router failed without a blocked pin, see $probe_log"
+      }
+      set clean 1
+      break
     }
-    reroute [nets_of $blocked]
+    puts $eco_report "probe $round: [llength $blocked] cells without access: [lmap inst $blocked {$inst getName}]"
+    # a changed cell beside a blocked pin takes back its old size and place; only where no
+    # changed cell stands beside it are the blocked cell's own nets routed again
+    set near {}
+    set reach [ord::microns_to_dbu 1.0]
+    foreach cell $blocked {
+      set box [$cell getBBox]
+      foreach inst $changed {
+        if {![dict exists $before [$inst getName]]} continue
+        set other [$inst getBBox]
+        if {[$other xMin] <= [$box xMax] + $reach && [$other xMax] >= [$box xMin] - $reach
+            && [$other yMin] <= [$box yMax] + $reach && [$other yMax] >= [$box yMin] - $reach} {
+          lappend near $inst
+        }
+      }
+    }
+    set near [lsort -unique $near]
+    if {[llength $near]} {
+      puts $eco_report "probe $round: [llength $near] changed cells beside them take back their old size and place: [lmap inst $near {$inst getName}]"
+      set nets [nets_of $near]
+      revert $near
+      legalize $changed
+      reroute [concat $nets [nets_of $near]]
+    } else {
+      reroute [nets_of $blocked]
+    }
   }
-  if {$failed} {
-    error "the ECO's detailed route still failed after [expr {$round}] rounds"
+  file delete $probe
+  if {!$clean} {
+    error "the ECO's probe still found pins without access after $round rounds"
   }
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set drc_count 0
   if {[file exists $report_dir/eco_drc.rpt]} {
     set file [open $report_dir/eco_drc.rpt]

@@ -120,8 +120,11 @@ each mode (`doc/integration.rst`, Hand-off views).
 Stage targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
 `grt`, `route`, `eco`, `final` (all levels), or one stage of one level such as
 `make pyr_lane-route`. The ECO stage swaps cell flavours on the routed
-database, then sizes, buffers and repairs hold where the extracted wires still
-miss, and routes again only the nets of the changed cells. The final stage
+database, then sizes and repairs hold where the extracted wires still miss
+(a buffer that its slew repair inserts gives way to a stronger driver of that
+net, and a sized cell that the legalizer moves more than 2 um, or that stands
+beside a pin the router cannot reach, takes back its old size and place), and
+routes again the nets of the changed cells. The final stage
 fills and streams its result. Databases are written to
 `build/<level>/`, one a stage, and a stage is run again when the content of
 its inputs changes. Placement and earlier stages use `THREADS` (default 4)
