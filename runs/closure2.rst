@@ -496,9 +496,8 @@ um), so that a second net of 175 um ran along the north band, and the
 legalizer had moved that cell 56 um. ``net5354`` is the net of
 ``wire5354``, which the setup repair sized up in the band's top row. On the
 flow's extraction the top read -12.9 ps setup and +0.2 ps hold after the
-stage. Run 61 was not signed off; its final database had been written over
-run 58's, so run 58 stays the top's record only in its sign-off report and its
-hand-off views.
+stage. Run 61 was not signed off. Its ECO and final stages wrote over run 58's
+databases, which are gone; run 58's figures stay in this record.
 
 The lane's M4 via plates (run 62)
 ---------------------------------
@@ -531,24 +530,79 @@ figures); its DRC, like run 56's, samples windows, and the top's sign-off
 (whose windows found the markers) is the run that reads lane 1's plates again.
 The build of run 62 was copied into the main build, whose stamps it matches.
 
+The ECO stage's reroute (runs 63 and 64)
+----------------------------------------
+
+Three changes to ``flow/scripts/eco_apply.tcl`` (commit 42f5bf1) come from
+run 61's ECO stage:
+
+- A buffer that the slew repair inserts gives way to the strongest buffer of
+  its driver's flavour (``BUFx12f``): the repair had chosen a delay cell for a
+  232 um net, and its new net ran 175 um along the north band.
+- A sized cell that the legalizer moves more than 2 um takes back its old size
+  and place. In runs 63 and 64 no sized cell moved more than 1.5 um (the move
+  of 56 um in run 61 was that delay cell's), so this rule did not act yet.
+- The router's stop on ``DRT-1231`` is probed in a session of its own. In a
+  scratch session, ``detailed_route`` on run 61's route database, unchanged,
+  stopped on the same scan-enable pin (``pin_access`` alone passed there);
+  with the blocked cell's five nets routed again before it, its first pass
+  ended at 18 violations and its second at 4, where a second route in the
+  session of a stopped one starts from nothing. The stage now writes a copy of
+  its database, lets one pass of the router run on it in another session,
+  takes back a changed cell beside any blocked pin or else routes the blocked
+  cell's nets again, and repeats until the probe passes, before its own route.
+
+Run 63, with the first two changes and the old way after the stop, began at
+8,509 violations and stood at 119 after 50 passes, and was stopped. Run 64,
+with all three, on run 61's route: the probe's first round named
+``g_lane[2].u_bist.u_up_sequencer.index[2]``, its second passed (176 and 27
+violations after its two passes), and the stage's route ended clean after nine
+passes. The stage swapped nine cells' flavours, sized eleven cells (two of
+them the drivers that took the slew buffers' place) and read -11.2 ps setup
+and +2.5 ps hold on the flow's extraction afterwards (-40.3 ps and +2.3 ps
+before it). The lane's and the gather's ECO stages gave their databases byte
+for byte with the changed script.
+
+Sign-off of run 64 (the top on lane 62 and gather 60)
+------------------------------------------------------
+
+Run 64's final stage streamed the top with run 62's lane GDS, and its
+sign-off run gave ``SIGNOFF FAIL pyr_top: 25 passed; failed: drc, slack;
+open: ir, clocks``:
+
+- drc: no marker in the 152 windows sampled (the deck's ``M4.W.3`` markers of
+  run 58 are gone); it failed only because its pending row had nothing left
+  under it, and the row is removed.
+- slack: setup -11.2 ps at the slow corner in func and bist on one endpoint,
+  ``g_lane[0].u_bist.rst_n`` to ``g_lane[3].u_bist.l0_complete``: the merged
+  core reset (synthesis joined the synchronized reset with a register of lane
+  0's BIST controller) crosses the die through 14 repair buffers, 0.79 ns from
+  its clock pin to the endpoint's gate; hold +1.1 ps. It now stands in
+  ``signoff/pending`` as ``pyr_top:slack``.
+- clocks: the port registers stand within 26.7 ps (typical) and 27.2 ps (fast)
+  of the registers' mean, where run 58 read 45.8 and 47.6 ps (44.4 allowed);
+  the clock pins' slew at the typical corner reads 65.2 ps against 60 on three
+  ring registers (``status_copy[124]`` and two others) that the clk_ring leaf
+  ``clkbuf_leaf_14_clk_ring`` at (162.6, 184.7) um drives up to 76 um west in
+  the north band.
+- ir: 4.17% and 3.79% at the lanes' centres, as in run 58 (``tool:`` row).
+- routing, LVS, electrical, crossings, equivalence and the rest pass; the
+  unit's workload power reads 318.1 mW.
+
 What is left
 ------------
 
-- The lane is signed off (run 56), but its register files' macro grid uses an
-  M4-M5 via whose M4 plate is 0.096 um tall, four times the M4 minimum, which
-  the deck's ``M4.W.3`` forbids; the top's sign-off found 14 such markers in
-  the windows it sampled in lane 1, and the lane's own run sampled none. The
-  lane's macro grid needs a via of another height (an odd multiple), which
-  means a lane rebuild from its power grid and a top rebuild on it.
-- The lane's lower register file's clock pins read 108.4 ps on the project's
-  clock-path check (80 ps): its balancing buffer stands 22.9 um away, since no
-  row is left beside the macros of the south band.
-- The gather is signed off (run 60); its clock-path slew at the pulled twins'
-  inputs (156.8 ps) is over the SDC's 80 ps, and the top is to be signed off on
-  it (run 61 stopped in its ECO reroute).
-- The top (run 58): its tile input registers stand 45.8 to 47.6 ps from the
-  mean at the typical and fast corners (44.4 ps allowed) and miss flat setup
-  by 6.9 ps, behind the tree stage's hold cells on the tile inputs; its core
-  reset comes from one register across the die (-43.1 ps before the ECO); and
-  sign-off's IR check draws each lane's current on the lane's centre line
+- The lane (run 62) and the gather (run 60) are signed off. The lane's lower
+  register file's clock pins read 108.4 ps on the project's clock-path check
+  (80 ps), since its balancing buffer stands 22.9 um away with no row left
+  beside the macros of the south band; the gather's pulled twins read 156.8 ps
+  at their inputs.
+- The top (run 64) misses setup by 11.2 ps on the merged core reset, which one
+  register drives across the die; the cause is the merge in synthesis, so the
+  fix is in the RTL or the synthesis script (a reset register for each BIST
+  controller, kept apart), with a top rebuild after it.
+- The top's clock pins at the typical corner: three ring registers on a long
+  clk_ring leaf in the north band (65.2 ps against 60).
+- Sign-off's IR check draws each lane's current on the lane's centre line
   (``tool:`` item).
+

@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58 and 60). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62 and 64). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -82,7 +82,7 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 58     pyr_top     clock tree    -0.7      -0.7        +9.9    --        --     --          ``closure2.rst``, gates on their own side's tree
 58     pyr_top     global route  -3.6      -3.6        +10.0   0         --     --          ``closure2.rst``, 1,262 hold cells
 58     pyr_top     route         --        --          --      0         1      --          ``closure2.rst``, 38 min at eight threads
-58     pyr_top     ECO           +2.1      0           +5.0    0         0      2,213       ``closure2.rst``, sign-off run, FAIL (ir, drc), current
+58     pyr_top     ECO           +2.1      0           +5.0    0         0      2,213       ``closure2.rst``, sign-off run, FAIL (ir, drc)
 59     pyr_top     clock tree    +18.9     0           +10.0   --        --     --          ``closure2.rst``, trial, tree buffers to their loads' centre
 59     pyr_top     global route  -52.9     -52.9       +5.0    0         --     --          ``closure2.rst``, trial, 1,086 hold cells, not kept
 60     pyr_gather  clock tree    +14.6     0           +9.9    --        --     --          ``closure2.rst``, twins halfway to their registers
@@ -95,6 +95,8 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 61     pyr_top     ECO           -12.9     --          +0.2    0         117    --          ``closure2.rst``, reroute of a delay-cell slew buffer's net, not kept
 62     pyr_lane    route         --        --          --      0         0      --          ``closure2.rst``, from its power grid, M4 via plates 0.120 um
 62     pyr_lane    ECO           +2.7      0           +3.8    0         0      --          ``closure2.rst``, sign-off run, PASS, current
+63     pyr_top     ECO           --        --          --      0         119    --          ``closure2.rst``, on run 61's route, stopped after 50 passes
+64     pyr_top     ECO           -11.2     -11.2       +1.1    0         0      2,233       ``closure2.rst``, on run 61's route, sign-off run, FAIL (slack, stale drc row), current
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
@@ -105,9 +107,9 @@ The layout pictures ``pyr_lane_route.png``, ``pyr_gather_route.png`` and
 ``pyr_top_route.png`` are the final stage's own pictures (``build/<level>/reports/final.png``, written
 by ``save_image``), reduced with ImageMagick (``convert -resize 800x -colors
 64``, ``-resize x800`` for the gather): the lane's from run 48, the gather's
-from run 60 and the top's from run 58.
+from run 60 and the top's from run 64.
 
-``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 58's final GDS
+``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 64's final GDS
 (``build/pyr_top/8_final.gds``; the signal layers M2 to M4 and the instances'
 frames, without the power grid and fill), reduced the same way (``convert
 -resize 800x -colors 64``).

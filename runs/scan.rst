@@ -17,9 +17,10 @@ pins, clock, length and flush result.
 
    bash checks/scan_shift.sh
 
-It read the final netlists and stitching reports in ``build/``: lane run 56,
-gather run 49 and top run 58 (their SHA-256 sums head ``runs/scan.txt``), in
-334 s, two simulations at a time. Run 38's netlists, from a frozen copy, had
+It read the final netlists and stitching reports in ``build/``: lane run 62,
+gather run 60 and top run 64 (their SHA-256 sums head ``runs/scan.txt``), in
+140 s, two simulations at a time (lane run 56, gather run 49 and top run 58
+gave the same chains before). Run 38's netlists, from a frozen copy, had
 given the lane's and the gather's chains as below and the top's own chains
 684 or 685 flops.
 

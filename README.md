@@ -1,28 +1,8 @@
 # Pyramid and gradient unit
 
-**Not signed off, and not released:** `pyr_lane` (run 56) and `pyr_gather`
-(run 60) pass sign-off; `pyr_top` (run 58) does not. See Status below and
+**Not signed off, and not released:** `pyr_lane` (run 62) and `pyr_gather`
+(run 60) pass sign-off; `pyr_top` (run 64) does not. See Status below and
 `signoff/pending`. No release has been declared.
-
-`pyr_top` is the pyramid and gradient unit of a four-camera direct visual
-odometry processor, built in ASAP7 for a 1.125 GHz core clock. It takes 10-bit
-camera tiles from one 96-bit valid/ready stream, builds a four-level image
-pyramid with x and y gradients and squared magnitude for each camera, and
-answers bilinear quad reads on two warp-engine ports with a fixed latency of
-16 cycles. Memory BIST, lane state and error flags are reached over a register
-ring on its own clock.
-
-The unit has three levels: `pyr_lane` (one hardened partition placed four
-times, one per camera, with ten SRAM macros each), `pyr_gather` (the warp
-ports, lane arbitration and interpolation) and `pyr_top` (tile splitter, bus
-stations, ring node, BIST controllers, resets). The specification is
-`doc/plan.rst` and `doc/interface.rst`; the review of the plan is
-`doc/design_review.rst` and the integration notes are `doc/integration.rst`.
-
-![pyr_lane after routing](runs/pyr_lane_route.png)
-
-*`pyr_lane` after detailed routing and fill (run 48, see `runs/index.rst`): the ten
-macros along the south edge, ports on the east edge.*
 
 ## Status
 
@@ -31,30 +11,30 @@ freeze); the top's stream input became a skid buffer after freeze, for the
 reason in `runs/tile_ready.rst`. Every level has been routed to GDS with clock
 trees, fill and an ECO stage and has had a whole `signoff run` in the three
 modes at the slow, typical and fast corners. **The lane is signed off**:
-`SIGNOFF PASS pyr_lane` in run 56 (+2.7 ps setup, +3.8 ps hold), its ECO stage
-run on run 48's route from commit 6f025ff. **The gather is signed off** as well: `SIGNOFF PASS pyr_gather` in run 60 (commit f8c5b99)
-(+5.2 ps setup, +3.3 ps hold), rebuilt with its split clock twins halfway to
-their registers (`cts_twin_pull 0.5`), which cleared the clock pins' slew at
-the typical corner that left run 49 OPEN. The top was rebuilt on the lane of run 56 and the gather of run 49 (run 58,
-from commit a7f5b48): its clock gates now hang on their own
-side's tree, global route read -3.6 ps with 1,262 hold cells (run 51: -17.0 ps
-with 2,628), the detailed route took 38 minutes, and sign-off read **+2.1 ps
-setup and +5.0 ps hold**, routing, LVS and electrical clean. Its verdict is
-FAIL on IR drop at the lanes' centres, which stands as a pending item marked
-`tool:` (sign-off draws each lane's 73.24 mW on the lane's centre line;
-`checks/ir_floorplan.sh` stands in for it), on 14 DRC markers of M4.W.3 that lie
-in the lane's register-file via plates (a lane defect that the lane's own
-sampled windows missed), and OPEN on its port registers' skew at the typical
-and fast corners (up to 47.6 ps against 44.4 ps) and on the gather's verdict.
-Flat timing on the final netlists of runs 56, 49 and 58 meets hold and misses
-setup by 6.9 ps on 14 of the top's tile input registers. The top, BIST, scan and
-flat-timing figures rest on the gather of run 49; the top has not been signed
-off on the gather of run 60. All that fails stands in `signoff/pending` with
-its figure and cause, and `runs/` records what was run (`runs/closure2.rst`).
+`SIGNOFF PASS pyr_lane` in run 62 (commit f47e9d1; +2.7 ps setup, +3.8 ps
+hold), rebuilt from its power grid with M4 via plates of 0.120 um, since the
+0.096 um plates of run 56 broke the deck's `M4.W.3` in every lane copy; its
+netlist, views and timing are run 56's. **The gather is signed off** as well:
+`SIGNOFF PASS pyr_gather` in run 60 (commit f8c5b99; +5.2 ps setup, +3.3 ps
+hold). The top was rebuilt on those partitions (run 61, commit f8c5b99) and
+its ECO stage run again on run 61's route with a probe of the router's pin
+access (run 64, commit 42f5bf1), which routed clean where run 61's reroute
+had ended at 117 violations. Its sign-off reads **-11.2 ps setup** on one
+endpoint, the merged core reset that one register drives across the die, and
+**+1.1 ps hold**; DRC, routing, LVS and electrical pass, and the port
+registers stand within 27.2 ps of the mean (44.4 ps allowed; 47.6 ps in run
+58). It stays open on that setup miss, on three ring registers' clock-pin slew
+at the typical corner (65.2 ps against 60), and on IR drop at the lanes'
+centres, a pending item marked `tool:` (sign-off draws each lane's 73.24 mW on
+the lane's centre line; `checks/ir_floorplan.sh` stands in for it). Flat
+timing on the final netlists of runs 62, 60 and 64 meets hold and misses setup
+by 35.6 ps on three endpoints, the worst a scan input that crosses the die
+into lane 2. All that fails stands in `signoff/pending` with its figure and
+cause, and `runs/` records what was run (`runs/closure2.rst`).
 
 ![pyr_top, the whole die](runs/pyr_top_die.png)
 
-*The whole die of `pyr_top` from run 58's final GDS, with the power grid and
+*The whole die of `pyr_top` from run 64's final GDS, with the power grid and
 fill left out (`flow/scripts/picture.py`, run on that GDS; `make picture` makes
 it from the current one): M2 blue, M3 green, M4 red and the instances'
 frames. The four lanes fill the corners with their ten macros (the white
@@ -67,27 +47,27 @@ draws it, power grid included.*
 |---|---|---|---|
 | Tile build time | at most 700 cycles | 668 cycles | bench `+test=workload`, `FIGURE tile_cycles` |
 | Gather latency without contention | 16 cycles | 16 on every uncontended request | bench `+test=workload`, `FIGURE gather_latency` |
-| BIST of all 40 macros | at most 6,000 cycles | 2,939 cycles; on the final netlists of runs 56, 49 and 58, 40 of 40 pass alone and together in 2,934 cycles, and each of 40 injected faults is flagged on its own macro only | bench `+test=workload`; `checks/bist_results.sh`, `runs/bist.rst` |
+| BIST of all 40 macros | at most 6,000 cycles | 2,939 cycles; on the final netlists of runs 62, 60 and 64, 40 of 40 pass alone and together in 2,934 cycles, and each of 40 injected faults is flagged on its own macro only | bench `+test=workload`; `checks/bist_results.sh`, `runs/bist.rst` |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 100% of branches at every level | `signoff run`, coverage |
 | Gate-level simulation | every bench run | 24 of 24 at every level | `signoff run`, gatesim |
 | Lane size | about 22,000 cells | 21,162 synthesized, 25,017 standard cells routed | run 48 |
 | Gather size | about 22,000 cells | 19,463 synthesized, 25,697 standard cells routed | run 60 |
-| Top's own cells | about 10,000 | 10,456 synthesized with the skid buffer (9,975 before); 13,946 standard cells routed in run 58 | synthesis, run 58 |
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +2.7 ps (run 56; -4.5 ps on 4 endpoints in run 48); gather +5.2 ps (run 60; +5.4 ps in run 49); top +2.1 ps (run 58; -78.0 ps in run 38) | `signoff run` |
-| Hold, every corner | met | lane +3.8 ps (run 56), gather +3.3 ps (run 60), top +5.0 ps (run 58; -6.7 ps in run 38) | `signoff run` |
-| Flat timing across the levels | met | hold met in every mode (+4.2 ps at the fast corner); setup -6.9 ps on 14 of the top's tile input registers at the slow corner in func and bist (runs 56, 49 and 58; run 38: -81.6 ps and -13.4 ps) | `checks/flat_timing.sh` |
-| Routing | clean | clean at every level (runs 56, 49, 58) | `signoff run`, routing |
-| DRC (KLayout deck) | no class beyond a stock block's | lane and gather pass (runs 56, 60); the top fails on 14 markers of M4.W.3 in lane 1's windows (run 58), the lane's register-file via plates, which the lane's own sampled windows missed, so every lane copy carries them | `signoff run`, drc |
-| LVS (pins traced through the GDS) | clean | pass at every level (runs 56, 49, 58) | `signoff run`, lvs |
+| Top's own cells | about 10,000 | 10,456 synthesized with the skid buffer (9,975 before); 14,143 standard cells routed in run 64 | synthesis, run 64 |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +2.7 ps (run 62; -4.5 ps on 4 endpoints in run 48); gather +5.2 ps (run 60; +5.4 ps in run 49); top -11.2 ps on one endpoint, the merged core reset (run 64; +2.1 ps in run 58 on the gather of run 49, -78.0 ps in run 38) | `signoff run` |
+| Hold, every corner | met | lane +3.8 ps (run 62), gather +3.3 ps (run 60), top +1.1 ps (run 64; +5.0 ps in run 58, -6.7 ps in run 38) | `signoff run` |
+| Flat timing across the levels | met | hold met in every mode (+3.3 ps at the fast corner); setup -35.6 ps on 3 endpoints at the slow corner in func and bist, the worst a scan input into lane 2 (runs 62, 60 and 64; runs 56, 49 and 58: -6.9 ps on 14 tile input registers; run 38: -81.6 ps and -13.4 ps) | `checks/flat_timing.sh` |
+| Routing | clean | clean at every level (runs 62, 60, 64) | `signoff run`, routing |
+| DRC (KLayout deck) | no class beyond a stock block's | pass at every level (runs 62, 60, 64); run 58's top had failed on 14 markers of M4.W.3 in lane 1's windows, the lane's 0.096 um M4 via plates, which the lane's own sampled windows had missed | `signoff run`, drc |
+| LVS (pins traced through the GDS) | clean | pass at every level (runs 62, 60, 64) | `signoff run`, lvs |
 | Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um, bands 5.94 um | `checks/layout_targets.tcl` |
-| Utilization | 54% | lane 56.8% (run 48), gather 63.8% (run 60) after routing; the top's own cells 33.5% (run 58) | `checks/layout_targets.tcl` |
-| SLVT share | at most 35% of cells | lane 0.4% (run 56), gather 0.2% (run 60), top 0.6% (run 58) | `checks/layout_targets.tcl` |
-| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 156.8 ps at the input of a split twin halfway to its registers, 18 pins over (run 60; 98.8 ps, 5 pins, with twins beside their leaf in run 49); top 178.9 ps at the input of a leaf buffer in the south band, on a net of 25 leaves driven from the west channel, 58 pins over (run 58; 147.7 ps, 39 pins, in run 38) | `checks/clock_slew.tcl` |
-| Clock-pin slew at the typical corner | 60 ps | lane met (run 56); gather met (run 60, the split twins halfway to their registers; 7 of 4,190 pins over, up to 93.2 ps, in run 49); top met (run 58; 11 pins up to 63.6 ps in run 38); the top's port registers at the typical and fast corners 45.8 and 47.6 ps from the mean against 44.4 ps, 12 and 16 of 194 (run 58) | `signoff run`, clocks |
+| Utilization | 54% | lane 56.8% (run 48), gather 63.8% (run 60) after routing; the top's own cells 33.8% (run 64) | `checks/layout_targets.tcl` |
+| SLVT share | at most 35% of cells | lane 0.4% (run 62), gather 0.2% (run 60), top 0.5% (run 64) | `checks/layout_targets.tcl` |
+| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 156.8 ps at the input of a split twin halfway to its registers, 18 pins over (run 60; 98.8 ps, 5 pins, with twins beside their leaf in run 49); top 141.3 ps at the input of a leaf buffer in the south band, on a net of leaves driven from the west channel, 62 pins over (run 64; 178.9 ps, 58 pins, in run 58; 147.7 ps, 39 pins, in run 38) | `checks/clock_slew.tcl` |
+| Clock-pin slew at the typical corner | 60 ps | lane met (run 62); gather met (run 60, the split twins halfway to their registers; 7 of 4,190 pins over, up to 93.2 ps, in run 49); top 65.2 ps on 3 ring registers of one long clk_ring leaf in the north band (run 64; met in run 58; 11 pins up to 63.6 ps in run 38); the top's port registers within 26.7 and 27.2 ps of the mean at the typical and fast corners against 44.4 ps (run 64; 45.8 and 47.6 ps in run 58) | `signoff run`, clocks |
 | Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.284% with the rows under its macro row cleared (0.326% before, 1.087% on run 27's grid), gather 0.217%, top 1.35% at the plan's bumps on the M8 and M9 pitch of 5.2 um | `checks/ir_floorplan.sh` |
-| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 56, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 60); top 4.17% on VDD and 3.79% on VSS at the lanes' centres fed at the bumps (run 58), where sign-off draws each lane's current; its worst standard cell 2.3%; a pending item marked tool, the floorplan check standing in (2.26% fed over every M9 strap in run 38) | `signoff run`, ir |
-| Workload power | reported | lane 73.2 mW (run 56), gather 16.3 mW (run 60), whole unit 318.2 mW (run 58, typical corner) | `signoff run`, power |
-| Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 710; every chain shifts on the final netlists (runs 56, 49, 58) | `checks/scan_shift.sh`, `runs/scan.rst` |
+| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 62, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 60); top 4.17% on VDD and 3.79% on VSS at the lanes' centres fed at the bumps (run 64, as in run 58), where sign-off draws each lane's current; its worst standard cell 2.3% (run 58); a pending item marked tool, the floorplan check standing in (2.26% fed over every M9 strap in run 38) | `signoff run`, ir |
+| Workload power | reported | lane 73.2 mW (run 62), gather 16.3 mW (run 60), whole unit 318.1 mW (run 64, typical corner) | `signoff run`, power |
+| Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 710; every chain shifts on the final netlists (runs 62, 60, 64) | `checks/scan_shift.sh`, `runs/scan.rst` |
 | Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known in every cycle | `checks/four_state.sh` |
 | Memory paths with the test logic | meet the core clock | met in func and bist at the slow and fast corners, at least +176.2 ps setup and +15.1 ps hold (estimates on the typical-only macro views, run 56) | `checks/macro_paths.sh`, `runs/macro_paths.rst` |
 | Mutants | caught by the benches | lane 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20; every survivor but one is equivalent, with its reason | `signoff run`, mutants; `runs/mutants.rst` |
@@ -143,7 +123,7 @@ Where the `signoff` command cannot serve the design, the item stays open in
 `signoff/pending` with a reason that starts with `tool:`, and the project's own
 smallest check stands in. One such item is open: the top's static IR drop,
 which sign-off reads at the lanes' centres, where it draws each lane's whole
-current (run 58); `checks/ir_floorplan.sh`, which loads each partition's own
+current (runs 58 and 64, with sign-off 1.6d); `checks/ir_floorplan.sh`, which loads each partition's own
 grid with its workload power per area, stands in for it.
 
 ## Layout of the repository
