@@ -165,8 +165,8 @@ lane copy on its own rows. It runs two sessions at a time and takes about
 five minutes. It reads ``build/signoff/<level>/`` by default and fails when a
 netlist or SPEF there is missing or older than the level's final database
 (``--source flow`` reads the final stage's netlist and SPEF instead). The
-committed files come from the sign-off layouts of runs 56 (lane), 49 (gather)
-and 58 (top). The top's tree and bus stations set every figure in them, so they
+committed files come from the sign-off layouts of runs 62 (lane), 60 (gather)
+and 64 (top). The top's tree and bus stations set every figure in them, so they
 are generated again after every rebuild of the top.
 
 A port group is a port name without its bit index. Times at a partition pin
@@ -204,53 +204,57 @@ partition does not read (``pix_last``, ``lane_rsp_valid``) or one held by
 case analysis (``test_mode``, ``scan_en``).
 
 The table below gives the worst group of each side, from the files of runs
-56, 49 and 58. The ``bist`` figures equal those of ``func``, and the min side
+62, 60 and 64. The ``bist`` figures equal those of ``func``, and the min side
 does not depend on the period, so it is the same in ``shift``.
 
 ==========  =====  =====  ===================================  ===================================
 Partition   Mode   Dir    Largest ``max_dly`` (budget)         Least ``min_dly`` (budget)
 ==========  =====  =====  ===================================  ===================================
-pyr_lane    func   in     572.7 ps (622.2), ``scan_in`` of     3.3 ps (30), ``rd_req_x``,
-                          lane 0                               lane 3
-pyr_lane    func   out    653.9 ps (622.2), ``pix_ready``      -12.1 ps (-30), ``rd_rsp_data``,
-                          of lane 0                            lane 1
-pyr_lane    shift  in     2717.7 ps (2500), ``scan_in`` of     as ``func``
-                          lane 0
-pyr_lane    shift  out    2590.7 ps (2500), ``scan_out`` of    as ``func``
+pyr_lane    func   in     788.1 ps (622.2), ``scan_in`` of     10.6 ps (30), ``rd_req_y``,
+                          lane 2                               lane 3
+pyr_lane    func   out    647.8 ps (622.2), ``pix_ready``      -11.8 ps (-30), ``rd_rsp_data``,
+                          of lane 0                            lane 0
+pyr_lane    shift  in     2933.1 ps (2500), ``scan_in`` of     as ``func``
                           lane 2
-pyr_gather  func   in     574.0 ps (622.2), ``warp0_req_y``    -12.1 ps (30), ``scan_in``
-pyr_gather  func   out    365.1 ps (622.2), ``warp0_rsp_gx``   -3.5 ps (-30), ``lane_req_x``
-pyr_gather  shift  in     2719.0 ps (2500), ``warp0_req_y``    as ``func``
-pyr_gather  shift  out    2510.1 ps (2500), ``warp0_rsp_gx``   as ``func``
+pyr_lane    shift  out    2596.1 ps (2500), ``scan_out`` of    as ``func``
+                          lane 0
+pyr_gather  func   in     568.4 ps (622.2), ``warp0_req_x``    -13.5 ps (30), ``scan_in``
+pyr_gather  func   out    368.8 ps (622.2), ``warp0_rsp_gx``   -3.1 ps (-30), ``lane_req_y``
+pyr_gather  shift  in     2713.4 ps (2500), ``warp0_req_x``    as ``func``
+pyr_gather  shift  out    2513.8 ps (2500), ``warp0_rsp_gx``   as ``func``
 ==========  =====  =====  ===================================  ===================================
 
 In ``func`` and ``bist`` the gather keeps within its setup budget at every
-port, with 48.2 ps left at the warp request inputs. The lane does not at one
-output: lane 0's ``pix_ready`` reaches the top's registers 31.7 ps
-later than its 622.2 ps budget allows; every lane input keeps within its
-budget, with 49.5 ps left at lane 0's ``scan_in``.
+port, with 53.8 ps left at the warp request inputs. The lane does not at two
+groups: lane 2's ``scan_in`` arrives 165.9 ps later than its 622.2 ps budget
+allows, since the top carries ``scan_in[21]`` across the die through five
+repair buffers (run 58 left 49.5 ps at lane 0's ``scan_in``), and lane 0's
+``pix_ready`` reaches the top's registers 25.6 ps later than its budget
+allows.
 
-On the hold side the lane's read request inputs (``rd_req_x`` of lane 3) and
-the gather's ``scan_in`` arrive up to 26.7 and 42.1 ps earlier than the 30 ps
-assumed, and every output holds long enough (17.9 ps to spare at lane 1's
+On the hold side the lane's read request inputs (``rd_req_y`` of lane 3) and
+the gather's ``scan_in`` arrive up to 19.4 and 43.5 ps earlier than the 30 ps
+assumed, and every output holds long enough (18.2 ps to spare at lane 0's
 ``rd_rsp_data``). These hold figures are read at the slow corner only. Flat
-timing of run 58 meets hold in every mode at the fast corner (+4.2 ps) and
-setup at the slow corner in ``shift`` (129.8 ps to spare), and misses setup by
-6.9 ps in ``func`` and ``bist`` on 14 of the top's own tile input registers
+timing of runs 62, 60 and 64 meets hold in every mode at the fast corner
+(+3.3 ps) and setup at the slow corner in ``shift`` (127.8 ps to spare), and
+misses setup by 35.6 ps in ``func`` and ``bist`` on three endpoints: that
+``scan_in[21]`` into lane 2's scan input, the merged core reset into lane 3's
+BIST controller (-11.2 ps, as at the top alone) and ``pix_data[0]`` (-0.4 ps)
 (``checks/flat_timing.sh``).
 
 In ``shift`` the top passes its test and warp inputs on after the 2.5 ns
 outside delay of its own port budget, so the partition pins see them up to
-219.0 ps beyond the partitions' 2.5 ns, and the lanes' ``scan_out`` is
-required up to 90.7 ps sooner. The partitions' own side of these ports is
+433.1 ps beyond the partitions' 2.5 ns (lane 2's ``scan_in``), and the lanes'
+``scan_out`` is required up to 96.1 ps sooner. The partitions' own side of these ports is
 short. The partitions' sign-off therefore rests on port budgets that the
 assembled block does not keep at the ports named above, and only flat timing
 covers them.
 
-At the slow corner the lanes' clock pins are reached 182.9 to 208.7 ps after
-the edge at the die's pin and the gather's 204.8 to 232.5 ps (run 58). Inside,
-the top times the lane's tree at 280.9 to 281.6 ps and the gather's at
-260.5 ps. The partitions' latency files give 296.7 and 276.6 ps for the same
+At the slow corner the lanes' clock pins are reached 181.8 to 210.1 ps after
+the edge at the die's pin and the gather's 205.7 to 233.8 ps (run 64). Inside,
+the top times the lane's tree at 281.4 to 282.4 ps and the gather's at
+260.9 ps. The partitions' latency files give 296.7 and 276.6 ps for the same
 trees, since they count the late arrival alone, where the tables average early
 and late.
 

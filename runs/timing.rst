@@ -9,10 +9,10 @@ mode and corner, the summary lines and the worst path of every path group:
 ==============================  ==============================================
 File                            Source
 ==============================  ==============================================
-``runs/timing/pyr_lane.txt``    sign-off run 56, ``timing/MODE/CORNER/*.rpt``
-``runs/timing/pyr_gather.txt``  sign-off run 49, the same reports
-``runs/timing/pyr_top.txt``     sign-off run 58, the same reports
-``runs/timing/flat.txt``        ``checks/flat_timing.sh`` on runs 56, 49 and 58
+``runs/timing/pyr_lane.txt``    sign-off run 62, ``timing/MODE/CORNER/*.rpt``
+``runs/timing/pyr_gather.txt``  sign-off run 60, the same reports
+``runs/timing/pyr_top.txt``     sign-off run 64, the same reports
+``runs/timing/flat.txt``        ``checks/flat_timing.sh`` on runs 62, 60 and 64
 ==============================  ==============================================
 
 A level's summary lines are the slack items of its sign-off ``report.json``
@@ -81,12 +81,12 @@ Commands and run times
 ----------------------
 
 The excerpts and the flat run were made from ``build/signoff`` with no
-arguments, after the top's sign-off run 58::
+arguments, after the top's sign-off run 64::
 
     bash checks/flat_timing.sh
     python3 checks/timing_excerpts.py
 
-The flat run took about 9 minutes (six sessions of about 3 min, two at a time),
+The flat run took about 6 minutes (six sessions of under 2 min, three at a time with ``FLAT_JOBS=3``),
 the excerpts under a second. Run 38's excerpts had been cut from a frozen copy
 of its sign-off folders (``--signoff <copy> --flat <folder>``).
 ``checks/timing_excerpts.py`` takes the run numbers from the current rows of
