@@ -5,7 +5,7 @@ Every macro of the lane sits behind a collar that multiplexes its address,
 write data and enables between the functional path and the BIST command, and
 registers its read data at the macro pins. The statement of work names these
 paths as the main timing risk, so they are reported on their own, per macro and
-pin group, from the signed-off lane of run 56 (``runs/macro_paths.txt``). Every
+pin group, from the signed-off lane of run 62 (``runs/macro_paths.txt``; run 56 gave the same table). Every
 group meets the core clock in both modes at both corners. The smallest margins
 are 176.2 ps of setup (BIST write data of ``u_l0_bank2``) and 15.1 ps of hold
 (functional address of ``u_up_bank2`` at the fast corner). Run 27's lane gave
@@ -56,7 +56,7 @@ read register. The write mask of the register file is tied and has no path.
 Results
 -------
 
-Worst slack in ps over the ten macros (``runs/macro_paths.txt``, run 56):
+Worst slack in ps over the ten macros (``runs/macro_paths.txt``, run 62):
 
 ==============  =====  =====  =====  =====  =====  =====  =====  =====
 Group           func setup    func hold     bist setup    bist hold
@@ -76,7 +76,7 @@ read data       563.9  566.6  97.9   129.7  563.9  566.6  97.9   129.7
 The rest of this section reads the paths of run 27's lane, whose table had
 the same groups and the same ordering of margins (write data the slowest BIST
 group, hold at the macro inputs the tightest); its figures were not read again
-on run 56.
+on runs 56 and 62.
 
 The mode change, from the select into every macro input, has 39.8 ps of setup
 at the slow corner (``u_l0_bank2`` write data) and 47.0 ps of hold at the fast

@@ -42,9 +42,9 @@ separates the two legs at the macros.
 Results
 -------
 
-Worst slack in ps (sign-off's figures for the levels, runs 56, 49 and 58, the
+Worst slack in ps (sign-off's figures for the levels, runs 62, 60 and 64, the
 lesser of the register and output items; ``checks/flat_timing.sh`` for the
-flat design, on runs 56, 49 and 58):
+flat design, on runs 62, 60 and 64):
 
 ==========  =====  ==========  ==========  ==========  ==========
 Level       Mode   Setup SS    Hold SS     Setup FF    Hold FF
@@ -52,28 +52,30 @@ Level       Mode   Setup SS    Hold SS     Setup FF    Hold FF
 pyr_lane    func   +2.7        +3.8        +107.9      +5.1
 pyr_lane    bist   +2.7        +3.8        +107.9      +5.1
 pyr_lane    shift  +1,236.0    +3.8        +1,341.2    +5.1
-pyr_gather  func   +5.4        +9.3        +95.7       +4.2
-pyr_gather  bist   +5.4        +9.3        +95.7       +4.2
-pyr_gather  shift  +1,242.9    +9.3        +1,329.1    +4.2
-pyr_top     func   +2.1        +24.2       +222.1      +5.0
-pyr_top     bist   +2.1        +24.2       +222.1      +5.0
-pyr_top     shift  +129.8      +24.2       +437.1      +5.0
-flat        func   -6.9        +16.1       +222.0      +4.2
-flat        bist   -6.9        +16.1       +222.0      +4.2
-flat        shift  +129.8      +16.1       +437.1      +4.2
+pyr_gather  func   +5.2        +12.3       +91.0       +3.3
+pyr_gather  bist   +5.2        +12.3       +91.0       +3.3
+pyr_gather  shift  +1,244.0    +12.3       +1,324.4    +3.3
+pyr_top     func   -11.2       +28.4       +193.7      +1.1
+pyr_top     bist   -11.2       +28.4       +193.7      +1.1
+pyr_top     shift  +127.8      +28.4       +452.5      +1.1
+flat        func   -35.6       +17.4       +193.7      +3.3
+flat        bist   -35.6       +17.4       +193.7      +3.3
+flat        shift  +127.8      +17.4       +452.5      +3.3
 ==========  =====  ==========  ==========  ==========  ==========
 
-The negative figures are the open item ``flat_timing`` of ``signoff/pending``:
-14 of the top's tile input registers (``tile_data`` into
-``u_splitter.slot_data``), which the top's own sign-off reads at +2.1 ps. Run
-38's top read -78.0 ps and -6.7 ps and its flat run -81.6 ps and -13.4 ps.
+The negative figures are the open items ``pyr_top:slack`` and ``flat_timing``
+of ``signoff/pending``: the merged core reset into lane 3's BIST controller
+(-11.2 ps at the top alone and flat) and, flat only, ``scan_in[21]`` into lane
+2's scan input (-35.6 ps) and ``pix_data[0]`` (-0.4 ps). Runs 56, 49 and 58
+read +2.1 ps at the top and -6.9 ps flat on 14 tile input registers; run 38's
+top read -78.0 ps and -6.7 ps and its flat run -81.6 ps and -13.4 ps.
 
 Two figures need a word. Hold in ``shift`` equals hold in ``func`` at every
 level. The kit's ``SDFH`` flops carry a hold check on ``D`` with no ``when``
 condition beside the two that require ``SE`` low, so ``D`` stays timed while
 ``scan_en`` is 1, and the flat run's worst hold path reads the same in
 ``shift`` as in ``func``. The top's worst ``shift`` setup is in the path
-delay group, from ``rst_ring_n`` to ``u_command_bridge.hold[4]`` (129.8 ps
+delay group, from ``rst_ring_n`` to ``u_command_bridge.hold[6]`` (127.8 ps in run 64
 against the 888.9 ps maximum delay), because in test mode the reset pin passes
 the synchronizer and reaches the ring logic through gates.
 

@@ -69,7 +69,7 @@ draws it, power grid included.*
 | Workload power | reported | lane 73.2 mW (run 62), gather 16.3 mW (run 60), whole unit 318.1 mW (run 64, typical corner) | `signoff run`, power |
 | Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 710; every chain shifts on the final netlists (runs 62, 60, 64) | `checks/scan_shift.sh`, `runs/scan.rst` |
 | Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known in every cycle | `checks/four_state.sh` |
-| Memory paths with the test logic | meet the core clock | met in func and bist at the slow and fast corners, at least +176.2 ps setup and +15.1 ps hold (estimates on the typical-only macro views, run 56) | `checks/macro_paths.sh`, `runs/macro_paths.rst` |
+| Memory paths with the test logic | meet the core clock | met in func and bist at the slow and fast corners, at least +176.2 ps setup and +15.1 ps hold (estimates on the typical-only macro views, run 62) | `checks/macro_paths.sh`, `runs/macro_paths.rst` |
 | Mutants | caught by the benches | lane 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20; every survivor but one is equivalent, with its reason | `signoff run`, mutants; `runs/mutants.rst` |
 
 ## Building and testing
