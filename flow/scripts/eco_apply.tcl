@@ -135,21 +135,25 @@ puts $eco_report "route_violation_nets [llength $drc_nets]"
 
 if {[llength $changed] || [llength $drc_nets]} {
   # unchanged cells stay where they are while the changed ones are legalized
-  set statuses {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend statuses $inst
+  proc legalize {movable} {
+    global block
+    set statuses {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $movable $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend statuses $inst
+      }
+    }
+    detailed_placement
+    foreach inst $statuses {
+      $inst setPlacementStatus PLACED
     }
   }
-  detailed_placement
-  foreach inst $statuses {
-    $inst setPlacementStatus PLACED
-  }
+  legalize $changed
 
-  # a cell sized up where no room was left takes back its old size and place, since the
-  # legalizer moved one of the top's 56 um (run 61) and the pins round a cell that grows lose
-  # their access; the first of the two is judged here, the second after the router's stop below
+  # a sized cell that the legalizer moves far, where no room was left beside it, takes back its
+  # old size and place (in run 61 the legalizer moved a new delay cell of the slew repair 56 um);
+  # a sized cell beside a pin that the router cannot reach is taken back after the probe below
   set eco_max_move [ord::microns_to_dbu 2.0]
   proc revert {insts} {
     global before db
@@ -172,20 +176,6 @@ if {[llength $changed] || [llength $drc_nets]} {
       }
     }
     return $far
-  }
-  proc legalize {movable} {
-    global block
-    set statuses {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $movable $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend statuses $inst
-      }
-    }
-    detailed_placement
-    foreach inst $statuses {
-      $inst setPlacementStatus PLACED
-    }
   }
   set reverted_cells {}
   for {set round 0} {$round < 4} {incr round} {
