@@ -239,7 +239,7 @@ assumed, and every output holds long enough (18.2 ps to spare at lane 0's
 timing of runs 62, 60 and 64 meets hold in every mode at the fast corner
 (+3.3 ps) and setup at the slow corner in ``shift`` (127.8 ps to spare), and
 misses setup by 35.6 ps in ``func`` and ``bist`` on three endpoints: that
-``scan_in[21]`` into lane 2's scan input, the merged core reset into lane 3's
+``scan_in[21]`` into lane 2's scan input, the top's core reset into lane 3's
 BIST controller (-11.2 ps, as at the top alone) and ``pix_data[0]`` (-0.4 ps)
 (``checks/flat_timing.sh``).
 

@@ -561,7 +561,10 @@ passes. The stage swapped nine cells' flavours, sized eleven cells (two of
 them the drivers that took the slew buffers' place) and read -11.2 ps setup
 and +2.5 ps hold on the flow's extraction afterwards (-40.3 ps and +2.3 ps
 before it). The lane's and the gather's ECO stages gave their databases byte
-for byte with the changed script.
+for byte with the changed script. Commit c9b742b, which only moves the
+stage's first legalization into the procedure that its later ones use, gave
+all three levels' ECO databases byte for byte again, so the final stage of
+run 64 was not run again.
 
 Sign-off of run 64 (the top on lane 62 and gather 60)
 ------------------------------------------------------
@@ -574,10 +577,12 @@ open: ir, clocks``:
   run 58 are gone); it failed only because its pending row had nothing left
   under it, and the row is removed.
 - slack: setup -11.2 ps at the slow corner in func and bist on one endpoint,
-  ``g_lane[0].u_bist.rst_n`` to ``g_lane[3].u_bist.l0_complete``: the merged
-  core reset (synthesis joined the synchronized reset with a register of lane
-  0's BIST controller) crosses the die through 14 repair buffers, 0.79 ns from
-  its clock pin to the endpoint's gate; hold +1.1 ps. It now stands in
+  ``g_lane[0].u_bist.rst_n`` to ``g_lane[3].u_bist.l0_complete``: the top's
+  core reset register ``rst_local_n`` (``rtl/top/pyr_top.sv``; the netlist
+  names it after the net of lane 0's BIST controller, its D pin is
+  ``rst_partition_n``) reaches every BIST controller across the die through
+  14 repair buffers, 0.79 ns from its clock pin to the endpoint's gate; hold
+  +1.1 ps. It now stands in
   ``signoff/pending`` as ``pyr_top:slack``.
 - clocks: the port registers stand within 26.7 ps (typical) and 27.2 ps (fast)
   of the registers' mean, where run 58 read 45.8 and 47.6 ps (44.4 allowed);
@@ -597,10 +602,13 @@ What is left
   (80 ps), since its balancing buffer stands 22.9 um away with no row left
   beside the macros of the south band; the gather's pulled twins read 156.8 ps
   at their inputs.
-- The top (run 64) misses setup by 11.2 ps on the merged core reset, which one
-  register drives across the die; the cause is the merge in synthesis, so the
-  fix is in the RTL or the synthesis script (a reset register for each BIST
-  controller, kept apart), with a top rebuild after it.
+- The top (run 64) misses setup by 11.2 ps on its core reset: the top's own
+  logic is held in reset by one register (``rst_local_n`` in
+  ``rtl/top/pyr_top.sv``, named ``g_lane[0].u_bist.rst_n`` in the netlist),
+  and it reaches every BIST controller across the die. The
+  fix is a copy of that register for each lane's BIST controller and station,
+  kept apart in synthesis, with the benches run again and a top rebuild from
+  synthesis after it.
 - The top's clock pins at the typical corner: three ring registers on a long
   clk_ring leaf in the north band (65.2 ps against 60).
 - Sign-off's IR check draws each lane's current on the lane's centre line

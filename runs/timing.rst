@@ -64,7 +64,7 @@ flat        shift  +127.8      +17.4       +452.5      +3.3
 ==========  =====  ==========  ==========  ==========  ==========
 
 The negative figures are the open items ``pyr_top:slack`` and ``flat_timing``
-of ``signoff/pending``: the merged core reset into lane 3's BIST controller
+of ``signoff/pending``: the top's core reset into lane 3's BIST controller
 (-11.2 ps at the top alone and flat) and, flat only, ``scan_in[21]`` into lane
 2's scan input (-35.6 ps) and ``pix_data[0]`` (-0.4 ps). Runs 56, 49 and 58
 read +2.1 ps at the top and -6.9 ps flat on 14 tile input registers; run 38's

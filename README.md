@@ -18,9 +18,9 @@ netlist, views and timing are run 56's. **The gather is signed off** as well:
 `SIGNOFF PASS pyr_gather` in run 60 (commit f8c5b99; +5.2 ps setup, +3.3 ps
 hold). The top was rebuilt on those partitions (run 61, commit f8c5b99) and
 its ECO stage run again on run 61's route with a probe of the router's pin
-access (run 64, commit 42f5bf1), which routed clean where run 61's reroute
+access (run 64, commit 42f5bf1; commit c9b742b gives the same databases), which routed clean where run 61's reroute
 had ended at 117 violations. Its sign-off reads **-11.2 ps setup** on one
-endpoint, the merged core reset that one register drives across the die, and
+endpoint, the core reset that one register drives across the die, and
 **+1.1 ps hold**; DRC, routing, LVS and electrical pass, and the port
 registers stand within 27.2 ps of the mean (44.4 ps allowed; 47.6 ps in run
 58). It stays open on that setup miss, on three ring registers' clock-pin slew
@@ -53,7 +53,7 @@ draws it, power grid included.*
 | Lane size | about 22,000 cells | 21,162 synthesized, 25,017 standard cells routed | run 48 |
 | Gather size | about 22,000 cells | 19,463 synthesized, 25,697 standard cells routed | run 60 |
 | Top's own cells | about 10,000 | 10,456 synthesized with the skid buffer (9,975 before); 14,143 standard cells routed in run 64 | synthesis, run 64 |
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +2.7 ps (run 62; -4.5 ps on 4 endpoints in run 48); gather +5.2 ps (run 60; +5.4 ps in run 49); top -11.2 ps on one endpoint, the merged core reset (run 64; +2.1 ps in run 58 on the gather of run 49, -78.0 ps in run 38) | `signoff run` |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +2.7 ps (run 62; -4.5 ps on 4 endpoints in run 48); gather +5.2 ps (run 60; +5.4 ps in run 49); top -11.2 ps on one endpoint, the core reset from one register across the die (run 64; +2.1 ps in run 58 on the gather of run 49, -78.0 ps in run 38) | `signoff run` |
 | Hold, every corner | met | lane +3.8 ps (run 62), gather +3.3 ps (run 60), top +1.1 ps (run 64; +5.0 ps in run 58, -6.7 ps in run 38) | `signoff run` |
 | Flat timing across the levels | met | hold met in every mode (+3.3 ps at the fast corner); setup -35.6 ps on 3 endpoints at the slow corner in func and bist, the worst a scan input into lane 2 (runs 62, 60 and 64; runs 56, 49 and 58: -6.9 ps on 14 tile input registers; run 38: -81.6 ps and -13.4 ps) | `checks/flat_timing.sh` |
 | Routing | clean | clean at every level (runs 62, 60, 64) | `signoff run`, routing |
