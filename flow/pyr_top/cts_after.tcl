@@ -57,6 +57,39 @@ proc location {iterm} {
   return [list $x $y]
 }
 
+# a leaf buffer that stands far from its registers moves part way to their centre (cts_twin_pull),
+# since the split keeps the leaf's buffer in place with the half it keeps: after several splits
+# clkbuf_leaf_14_clk_ring stood 80 um east of its last three registers, whose clock pins read 65.2 ps
+# of slew at the typical corner (run 64)
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set sink [$iterm getInst]
+    if {[is_clock_buffer $sink] || [[$sink getMaster] isBlock]} {
+      set leaf 0
+      break
+    }
+    lassign [$sink getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || ![llength $xs]} continue
+  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  lassign [$inst getLocation] x y
+  if {[ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]] <= $cts_leaf_span / 2.0} continue
+  $inst setLocation [expr {int($x + $cts_twin_pull * ($cx - $x))}] [expr {int($y + $cts_twin_pull * ($cy - $y))}]
+  incr leaf_moves
+}
+puts $trunk_report "leaf buffers moved toward their registers: $leaf_moves"
+
 foreach port $clock_ports {
   set pins {}
   foreach entry $partition_clock_pins {
@@ -282,3 +315,8 @@ foreach port $clock_ports {
   }
 }
 close $trunk_report
+
+# long signal wires get their buffers here, on the placement's straight wires, since at global
+# route the repair follows the router's path: scan_in[21] took five buffers on a 380 um loop round
+# the gather for a 107 um run down the west channel (run 64); the later stages legalize them
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin

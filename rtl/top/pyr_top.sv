@@ -58,6 +58,7 @@ module pyr_top (
   logic          core_reset_sync_n;
   logic          rst_partition_n;
   logic          rst_local_n;
+  logic [3:0]    rst_lane_n;
   logic          ring_reset_n;
   logic          ring_reset_core_n;
   logic          core_reset_ring_n;
@@ -118,8 +119,11 @@ module pyr_top (
 
   // core reset
   // partitions register rst_partition_n once more, and the top's own logic
-  // runs on the matching copy rst_local_n, so every level enters and leaves
-  // reset on the same edge
+  // runs on the matching copies, so every level enters and leaves reset on
+  // the same edge: rst_local_n for the splitter and the bridges, and
+  // rst_lane_n for each lane's BIST controller and bus stations, which stand
+  // beside their lane; keep holds the copies apart in synthesis, which would
+  // merge registers of one input into one that spans the die
   pyr_reset_sync u_core_reset_sync (
     .clk          (clk_core),
     .test_mode    (test_mode),
@@ -130,7 +134,11 @@ module pyr_top (
 
   always_ff @(posedge clk_core) begin
     rst_partition_n <= core_reset_sync_n;
-    rst_local_n     <= rst_partition_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    rst_local_n <= rst_partition_n;
   end
 
   // ring reset
@@ -184,11 +192,16 @@ module pyr_top (
 
   // lanes, stations and bist
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      rst_lane_n[lane] <= rst_partition_n;
+    end
+
     pyr_bus_station #(
       .WIDTH (12)
     ) u_request_station (
       .clk       (clk_core),
-      .rst_n     (rst_local_n),
+      .rst_n     (rst_lane_n[lane]),
       .scan_en   (scan_en),
       .in_valid  (gather_req_valid[lane]),
       .in_data   ({gather_req_level[2*lane +: 2], gather_req_x[5*lane +: 5], gather_req_y[5*lane +: 5]}),
@@ -200,7 +213,7 @@ module pyr_top (
       .WIDTH (266)
     ) u_response_station (
       .clk       (clk_core),
-      .rst_n     (rst_local_n),
+      .rst_n     (rst_lane_n[lane]),
       .scan_en   (scan_en),
       .in_valid  (rd_rsp_valid[lane]),
       .in_data   ({rd_rsp_status[lane], rd_rsp_tile[lane], rd_rsp_data[lane]}),
@@ -211,7 +224,7 @@ module pyr_top (
 
     pyr_bist_controller u_bist (
       .clk          (clk_core),
-      .rst_n        (rst_local_n),
+      .rst_n        (rst_lane_n[lane]),
       .start        (command_arrived && command[lane]),
       .start_select (command[4 + 10*lane +: 10]),
       .bist_mode    (bist_mode[lane]),
