@@ -68,7 +68,9 @@ clock latency and without a hold check.
 two-stage synchronizer and one more register, which drives ``rst_core_n`` of
 every partition. A partition registers that input once and resets from the
 registered copy. The top's own core logic takes its reset one register later
-as well, so every level enters and leaves reset on the same ``clk_core`` edge.
+as well, so every level enters and leaves reset on the same ``clk_core`` edge:
+each lane's BIST controller and bus stations from a register of their own
+beside that lane, the splitter and the bridges from one more.
 Every ``ready`` and every accepting register is held by its local reset, so no
 port takes a transfer while the logic behind it is in reset. ``rst_ring_n``
 passes a two-stage synchronizer on ``clk_ring`` and resets the ring node. Each
@@ -898,7 +900,11 @@ Signal                   Clock       Source and use
                                      register, to ``rst_core_n`` of the lanes
                                      and the gather
 ``rst_local_n``          clk_core    ``rst_partition_n`` through one register,
-                                     the top's own core logic
+                                     the splitter and the core side of the
+                                     bridges
+``rst_lane_n[N]``        clk_core    ``rst_partition_n`` through one register
+                                     for each lane, that lane's BIST
+                                     controller and bus stations
 ``ring_reset_n``         clk_ring    pin through ``pyr_reset_sync``, the ring
                                      node
 ``ring_reset_core_n``    clk_core    ``ring_reset_n`` through

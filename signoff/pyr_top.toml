@@ -75,8 +75,8 @@ reason = "the ring reset pin is asynchronous and enters its two-stage synchroniz
 
 [[crossing]]
 scheme = "reset"
-from = ["g_lane[0].u_bist.rst_n", "u_ring_reset_sync.synchronized_n"]
-reason = "each domain's synchronized reset enters a second synchronizer in the other domain, which holds that side of both handshakes in reset; synthesis merged the core's copy with a register of lane 0's BIST controller"
+from = ["rst_local_n", "u_ring_reset_sync.synchronized_n"]
+reason = "each domain's synchronized reset enters a second synchronizer in the other domain, which holds that side of both handshakes in reset; on the core side that is rst_local_n, the copy of the core reset that the top's splitter and bridges run on"
 
 [[crossing]]
 scheme = "qualified"
