@@ -57,3 +57,5 @@ set max_routing_layer M7
 # the south band beside the tile pins
 set place_density 0.45
 set place_repair_timing 1
+# the bus stations' bits stand at the partition pins that drive them
+set hold_partition_registers 1

@@ -55,14 +55,11 @@ for {set rows -60} {$rows <= 60} {incr rows} {
 }
 set offsets [lsort -real -index 0 $offsets]
 
-set taken [dict create]
-set held {}
-foreach pair [port_registers] {
-  lassign $pair inst bterm
-  if {[info exists held_port_sides] && [$bterm getIoType] ni $held_port_sides} continue
+# a register on the free site nearest a pin, held there through global placement
+proc hold_at_pin {inst pin} {
+  global core inset row_height site_width offsets taken held
   set master [$inst getMaster]
   set width [$master getWidth]
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
   set pin_x [expr {min(max([$pin xCenter], [$core xMin] + $inset), [$core xMax] - $inset - $width)}]
   set pin_y [expr {min(max([$pin yCenter], [$core yMin] + $inset), [$core yMax] - $inset - $row_height)}]
   set row [expr {($pin_y - [$core yMin]) / $row_height}]
@@ -76,14 +73,57 @@ foreach pair [port_registers] {
       break
     }
   }
-  if {$best eq ""} continue
+  if {$best eq ""} {
+    return
+  }
   lassign $best x y
   dict lappend taken $y $x [expr {$x + $width}]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   lappend held $inst
 }
+
+set taken [dict create]
+set held {}
+foreach pair [port_registers] {
+  lassign $pair inst bterm
+  if {[info exists held_port_sides] && [$bterm getIoType] ni $held_port_sides} continue
+  hold_at_pin $inst [[lindex [$bterm getBPins] 0] getBBox]
+}
 puts "port registers held at their pins: [llength $held]"
+
+# a level may hold as well each register that stands alone between two partitions through
+# repeaters (its scan output aside), a bus station bit, at the pin that drives it
+# (hold_partition_registers): the top's station bits stood 7.9 um up or down the channel from
+# their loads on average, and their wires filled the channel's vertical tracks beside lane 0's
+# pins, so that the global router sent scan_out[16] and scan_in[21] of lane 2 round the gather
+# (run 65's first global route)
+if {[info exists hold_partition_registers] && $hold_partition_registers} {
+  set port_held [llength $held]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads [port_fanout [$iterm getNet]]
+      if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+      set register [[lindex $loads 0] getInst]
+      if {![is_register $register] || [$register getPlacementStatus] eq "FIRM"} continue
+      set output ""
+      foreach pin [$register getITerms] {
+        if {[$pin isOutputSignal]} {
+          set output [$pin getNet]
+        }
+      }
+      if {$output eq "" || $output eq "NULL"} continue
+      set next [lmap load [port_fanout $output] {
+        expr {[[$load getMTerm] getName] eq "SI" ? [continue] : $load}
+      }]
+      if {[llength $next] != 1 || ![[[[lindex $next 0] getInst] getMaster] isBlock]} continue
+      hold_at_pin $register [$iterm getBBox]
+    }
+  }
+  puts "partition registers held at their pins: [expr {[llength $held] - $port_held}]"
+}
 
 # the placer's own buffering is not kept, since the trees below replace it on the widest nets
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 \
