@@ -27,6 +27,11 @@ set clock_bottom_layer M6
 # of the east channel drove 106 registers over 50 um (190 ps of slew)
 set cts_leaf_limit 30
 
+# leaves spread over more than 30 um (x plus y) are split here, since at 40 um a leaf of the east
+# side's tree drove 31 tile registers over 33 um in the south band and read 70.8 ps at their clock
+# pins at the typical corner on global-route wires (run 65)
+set cts_leaf_span 30.0
+
 # the partitions' clock pins hang on a trunk of the top's own, mirrored about the die's axis,
 # since the tree builder's branches to the east lanes came out 40 to 45 ps late once routed
 set cts_before_tree flow/pyr_top/cts_before.tcl

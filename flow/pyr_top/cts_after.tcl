@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
   set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
   set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
   lassign [$inst getLocation] x y
-  if {[ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]] <= $cts_leaf_span / 2.0} continue
+  if {[ord::dbu_to_microns [expr {int(abs($cx - $x) + abs($cy - $y))}]] <= $cts_leaf_span / 2.0} continue
   $inst setLocation [expr {int($x + $cts_twin_pull * ($cx - $x))}] [expr {int($y + $cts_twin_pull * ($cy - $y))}]
   incr leaf_moves
 }

@@ -1,3 +1,69 @@
+# nets whose first global route leaves the box of their pins by more than 20 um, as a record:
+# the repair below buffers a long net along its route, so a detour there stays in the layout
+proc route_boxes {guide_file} {
+  set boxes [dict create]
+  set file [open $guide_file]
+  set net ""
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "(" || $line eq ")"} continue
+    set fields [split $line]
+    if {[llength $fields] == 1} {
+      set net $line
+      continue
+    }
+    lassign $fields x0 y0 x1 y1
+    if {[dict exists $boxes $net]} {
+      lassign [dict get $boxes $net] a b c d
+      dict set boxes $net [list [expr {min($a, $x0)}] [expr {min($b, $y0)}] [expr {max($c, $x1)}] [expr {max($d, $y1)}]]
+    } else {
+      dict set boxes $net [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+proc pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend xs [[$bpin getBBox] xCenter]
+      lappend ys [[$bpin getBBox] yCenter]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+write_guides $report_dir/grt_first.guide
+set detours {}
+dict for {name box} [route_boxes $report_dir/grt_first.guide] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  lassign $box a b c d
+  lassign [pin_box $net] p q r s
+  set excess [ord::dbu_to_microns [expr {int(max($p - $a, $q - $b, $c - $r, $d - $s))}]]
+  if {$excess > 20.0} {
+    lappend detours [list $name $excess]
+  }
+}
+file delete $report_dir/grt_first.guide
+set detour_report [open $report_dir/grt_detours.txt w]
+puts $detour_report "nets routed more than 20 um outside their pins' box: [llength $detours]"
+foreach entry [lsort -real -decreasing -index 1 $detours] {
+  puts $detour_report "[lindex $entry 0] [format %.1f [lindex $entry 1]] um"
+}
+close $detour_report
+
 source flow/scripts/grt_balance.tcl
 
 # the partitions' clock pins against the top's register mean on global-route wires, which
