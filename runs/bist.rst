@@ -6,9 +6,9 @@ every level, assembled into the whole unit: the netlist of ``pyr_top`` with
 four copies of the ``pyr_lane`` netlist and one of the ``pyr_gather``
 netlist, the macro models in ``rtl/sim`` and the cell models of the ASAP7
 platform. The netlists are the final ones of lane run 62, gather run 60 and
-top run 64 (``build/<level>/8_final.v``; their SHA-256 sums head
-``runs/bist.txt``). The netlists of runs 56, 49 and 58, and run 38's in a
-frozen copy, gave the same figures cycle for cycle.
+top run 67 (``build/<level>/8_final.v``; their SHA-256 sums head
+``runs/bist.txt``). The netlists of runs 62, 60 and 64, of runs 56, 49 and
+58, and run 38's in a frozen copy, gave the same figures cycle for cycle.
 
 ``checks/bist_results.sh`` builds two Verilator benches on that assembly. The
 first is the project's testbench ``pyr_tb``. The second,
@@ -27,7 +27,7 @@ netlists, once with ``bank1.u_macro`` and once for each of the 40 macros.
 
 After ``make final`` the script needs no setting and reads
 ``build/<level>/8_final.v``; ``BUILD_DIR``, ``OUT_DIR`` and ``TABLE`` point it
-elsewhere. The whole run took 491 s on the netlists of run 64 (873 s on those of run 58). The two benches are
+elsewhere. The whole run took 703 s on the netlists of run 67 beside other runs (491 s on those of run 64, 873 s on those of run 58). The two benches are
 built side by side with one job each, in about 10 minutes, and the 84
 simulations then take under a minute, two at a time. ``runs/bist.txt`` is
 written by the script and lists every macro and run.

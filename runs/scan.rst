@@ -18,9 +18,10 @@ pins, clock, length and flush result.
    bash checks/scan_shift.sh
 
 It read the final netlists and stitching reports in ``build/``: lane run 62,
-gather run 60 and top run 64 (their SHA-256 sums head ``runs/scan.txt``), in
-140 s, two simulations at a time (lane run 56, gather run 49 and top run 58
-gave the same chains before). Run 38's netlists, from a frozen copy, had
+gather run 60 and top run 67 (their SHA-256 sums head ``runs/scan.txt``), in
+281 s, two simulations at a time beside other runs (top run 64 had its own
+chains one flop shorter, before the four reset copies of run 65; lane run 56,
+gather run 49 and top run 58 gave the same chains before). Run 38's netlists, from a frozen copy, had
 given the lane's and the gather's chains as below and the top's own chains
 684 or 685 flops.
 
@@ -32,7 +33,7 @@ Level           Chains  Flops  Longest         Clocks                  Flush
 ==============  ======  =====  ==============  ======================  =======
 ``pyr_lane``    8       4,609  577 of 800      ``clk_core``            pass
 ``pyr_gather``  6       4,190  699 of 800      ``clk_core``            pass
-``pyr_top``     43      3,196  710 of 800      38 partition chains,    pass
+``pyr_top``     43      3,200  711 of 800      38 partition chains,    pass
                                                4 ``clk_core`` and 1
                                                ``clk_ring``
 ==============  ======  =====  ==============  ======================  =======
@@ -41,8 +42,8 @@ The lane's chains hold 576 flops each and one holds 577. The gather's hold 698
 or 699. The top's chains 0 to 31 pass straight through to the eight chains of
 each lane, in lane order, and chains 32 to 37 to the six of the gather. Its
 own flops are on chain 38 (``clk_ring``, 359 flops) and chains 39 to 42
-(``clk_core``, 709 or 710 flops). The whole unit has 25,822 scan flops on the
-43 chains of the top's pins, the longest with 710 flops.
+(``clk_core``, 710 or 711 flops). The whole unit has 25,826 scan flops on the
+43 chains of the top's pins, the longest with 711 flops.
 
 Each level's flush was also judged against bad inputs, and every one failed
 as it must: a stitching report with one length or one clock changed, a limit
