@@ -23,8 +23,10 @@ databases laid out as ``build/`` and at another output folder. On the
 layouts of run 38, ``make -j2 handoff`` took 4 min 20 s, most of it in the
 nine SDC sessions. On the layouts of runs 56, 49 and 58, ``make handoff`` with
 ``HANDOFF_SOURCE`` at a folder of links to the final files took 10 min 32 s
-in one job, and the top's timing netlist was sign-off's netlist of run 58 byte
-for byte. Run on ``build/`` itself, ``make handoff`` can start the final stage
+in one job. On the layouts of runs 62, 60 and 67, ``make -j2 handoff`` with
+``HANDOFF_SOURCE`` at a folder of links to the three level folders of
+``build/`` took 5 min 1 s beside a sign-off run, and the top's timing netlist
+was sign-off's netlist of run 67 byte for byte. Run on ``build/`` itself, ``make handoff`` can start the final stage
 of a level again through the GDS rule although its stamp is unchanged; the
 stage then gives the same database, and a GDS that differs only in its date
 fields.
@@ -166,7 +168,7 @@ five minutes. It reads ``build/signoff/<level>/`` by default and fails when a
 netlist or SPEF there is missing or older than the level's final database
 (``--source flow`` reads the final stage's netlist and SPEF instead). The
 committed files come from the sign-off layouts of runs 62 (lane), 60 (gather)
-and 64 (top). The top's tree and bus stations set every figure in them, so they
+and 67 (top). The top's tree and bus stations set every figure in them, so they
 are generated again after every rebuild of the top.
 
 A port group is a port name without its bit index. Times at a partition pin
@@ -204,57 +206,56 @@ partition does not read (``pix_last``, ``lane_rsp_valid``) or one held by
 case analysis (``test_mode``, ``scan_en``).
 
 The table below gives the worst group of each side, from the files of runs
-62, 60 and 64. The ``bist`` figures equal those of ``func``, and the min side
+62, 60 and 67. The ``bist`` figures equal those of ``func``, and the min side
 does not depend on the period, so it is the same in ``shift``.
 
 ==========  =====  =====  ===================================  ===================================
 Partition   Mode   Dir    Largest ``max_dly`` (budget)         Least ``min_dly`` (budget)
 ==========  =====  =====  ===================================  ===================================
-pyr_lane    func   in     788.1 ps (622.2), ``scan_in`` of     10.6 ps (30), ``rd_req_y``,
+pyr_lane    func   in     511.6 ps (622.2), ``scan_in`` of     18.5 ps (30), ``bist_l0_addr``,
                           lane 2                               lane 3
-pyr_lane    func   out    647.8 ps (622.2), ``pix_ready``      -11.8 ps (-30), ``rd_rsp_data``,
+pyr_lane    func   out    645.1 ps (622.2), ``pix_ready``      -3.2 ps (-30), ``rd_rsp_tile``,
                           of lane 0                            lane 0
-pyr_lane    shift  in     2933.1 ps (2500), ``scan_in`` of     as ``func``
+pyr_lane    shift  in     2656.6 ps (2500), ``scan_in`` of     as ``func``
                           lane 2
-pyr_lane    shift  out    2596.1 ps (2500), ``scan_out`` of    as ``func``
-                          lane 0
-pyr_gather  func   in     568.4 ps (622.2), ``warp0_req_x``    -13.5 ps (30), ``scan_in``
-pyr_gather  func   out    368.8 ps (622.2), ``warp0_rsp_gx``   -3.1 ps (-30), ``lane_req_y``
-pyr_gather  shift  in     2713.4 ps (2500), ``warp0_req_x``    as ``func``
-pyr_gather  shift  out    2513.8 ps (2500), ``warp0_rsp_gx``   as ``func``
+pyr_lane    shift  out    2588.4 ps (2500), ``scan_out`` of    as ``func``
+                          lane 2
+pyr_gather  func   in     553.6 ps (622.2), ``warp0_req_x``    -11.0 ps (30), ``scan_in``
+pyr_gather  func   out    367.6 ps (622.2), ``warp0_rsp_mag``  -25.9 ps (-30),
+                                                               ``lane_req_level``
+pyr_gather  shift  in     2698.6 ps (2500), ``warp0_req_x``    as ``func``
+pyr_gather  shift  out    2512.6 ps (2500), ``warp0_rsp_mag``  as ``func``
 ==========  =====  =====  ===================================  ===================================
 
 In ``func`` and ``bist`` the gather keeps within its setup budget at every
-port, with 53.8 ps left at the warp request inputs. The lane does not at two
-groups: lane 2's ``scan_in`` arrives 165.9 ps later than its 622.2 ps budget
-allows, since the top carries ``scan_in[21]`` across the die through five
-repair buffers (run 58 left 49.5 ps at lane 0's ``scan_in``), and lane 0's
-``pix_ready`` reaches the top's registers 25.6 ps later than its budget
-allows.
+port, with 68.6 ps left at the warp request inputs. The lane does at every
+group but one: lane 0's ``pix_ready`` reaches the top's registers 22.9 ps
+later than its budget allows. Lane 2's ``scan_in`` now keeps 110.6 ps of its
+budget; in run 64 the top had carried ``scan_in[21]`` round the gather
+through five repair buffers, 165.9 ps past it (``runs/closure3.rst``).
 
-On the hold side the lane's read request inputs (``rd_req_y`` of lane 3) and
-the gather's ``scan_in`` arrive up to 19.4 and 43.5 ps earlier than the 30 ps
-assumed, and every output holds long enough (18.2 ps to spare at lane 0's
-``rd_rsp_data``). These hold figures are read at the slow corner only. Flat
-timing of runs 62, 60 and 64 meets hold in every mode at the fast corner
-(+3.3 ps) and setup at the slow corner in ``shift`` (127.8 ps to spare), and
-misses setup by 35.6 ps in ``func`` and ``bist`` on three endpoints: that
-``scan_in[21]`` into lane 2's scan input, the top's core reset into lane 3's
-BIST controller (-11.2 ps, as at the top alone) and ``pix_data[0]`` (-0.4 ps)
+On the hold side the lane's BIST address inputs (``bist_l0_addr`` of lane 3)
+and the gather's ``scan_in`` arrive up to 11.5 and 41.0 ps earlier than the
+30 ps assumed, and every output holds long enough (26.8 ps to spare at lane
+0's ``rd_rsp_tile``, 4.1 ps at the gather's ``lane_req_level``). These hold
+figures are read at the slow corner only. Flat timing of runs 62, 60 and 67
+meets setup and hold in every mode: +3.4 ps setup at the slow corner in
+``func`` and ``bist`` and +2.7 ps hold at the fast corner
 (``checks/flat_timing.sh``).
 
 In ``shift`` the top passes its test and warp inputs on after the 2.5 ns
 outside delay of its own port budget, so the partition pins see them up to
-433.1 ps beyond the partitions' 2.5 ns (lane 2's ``scan_in``), and the lanes'
-``scan_out`` is required up to 96.1 ps sooner. The partitions' own side of these ports is
+198.6 ps beyond the partitions' 2.5 ns (the gather's ``warp0_req_x``; lane
+2's ``scan_in`` 156.6 ps), and the lanes' ``scan_out`` is required up to 88.4
+ps sooner. The partitions' own side of these ports is
 short. The partitions' sign-off therefore rests on port budgets that the
 assembled block does not keep at the ports named above, and only flat timing
 covers them.
 
-At the slow corner the lanes' clock pins are reached 181.8 to 210.1 ps after
-the edge at the die's pin and the gather's 205.7 to 233.8 ps (run 64). Inside,
-the top times the lane's tree at 281.4 to 282.4 ps and the gather's at
-260.9 ps. The partitions' latency files give 296.7 and 276.6 ps for the same
+At the slow corner the lanes' clock pins are reached 178.2 to 202.9 ps after
+the edge at the die's pin and the gather's 200.0 to 227.1 ps (run 67). Inside,
+the top times the lane's tree at 280.8 to 281.2 ps and the gather's at
+260.8 ps. The partitions' latency files give 296.7 and 276.6 ps for the same
 trees, since they count the late arrival alone, where the tables average early
 and late.
 
@@ -340,3 +341,24 @@ The figures below are estimates and are marked so wherever they are reported.
 - The power of the macros, 3 mW for each active 256x64 macro and 2 mW for each
   smaller one, 96 mW for all 40. It is also the load of the IR-drop analysis.
 - Simulation results, which rest on the project's own models of the macros.
+
+What stays open
+---------------
+
+``signoff/pending`` holds every item that is not met, with its figure and
+cause; after runs 62, 60 and 67 these are:
+
+- ``pyr_top:ir``: sign-off reads 4.17% static IR drop on VDD at the lanes'
+  centres against 2.5%, where it draws each lane's current on the lane's
+  centre line; the item is marked ``tool:``, and the project's floorplan
+  check, which loads each partition's own grid, reads 1.35% at the bumps.
+- ``clock_slew``: the project's check of the SDC's 80 ps clock-path limit
+  reads 108.4 ps in the lane, 156.8 ps in the gather and 129.7 ps at the top,
+  each at the input of a clock buffer or a macro clock pin.
+- ``utilization``: the top's own cells fill 32.5% of the area left to them
+  against 54%.
+
+The lane's ``pix_ready`` of lane 0 is required at the top 22.9 ps sooner than
+the lane's budget assumes (Partition budgets); flat timing covers it and
+meets. The top's verdict is ``SIGNOFF OPEN`` on the IR item alone, so the
+block is not signed off as a whole.

@@ -276,7 +276,9 @@ side of the row.
 
 The two channels between the lanes and the gather are at most 12 um wide. They
 hold the bus stations, the BIST controllers next to their lanes, the splitter
-and the ring node, so that the top's own cells fill them. Narrow bands along
+and the ring node, so that the top's own cells fill them. Each station bit
+stands at the height of the lane pin that faces its gather pin, so that both
+of its wires cross the channel straight. Narrow bands along
 the north and south edges hold the top's port buffers and are the only places
 where top-level signals cross the centre column sideways, because a partition
 leaves only M7, which runs north and south, to the top.

@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62 and 64). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64 and 67). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -96,7 +96,17 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 62     pyr_lane    route         --        --          --      0         0      --          ``closure2.rst``, from its power grid, M4 via plates 0.120 um
 62     pyr_lane    ECO           +2.7      0           +3.8    0         0      --          ``closure2.rst``, sign-off run, PASS, current
 63     pyr_top     ECO           --        --          --      0         119    --          ``closure2.rst``, on run 61's route, stopped after 50 passes
-64     pyr_top     ECO           -11.2     -11.2       +1.1    0         0      2,233       ``closure2.rst``, on run 61's route, sign-off run, FAIL (slack, stale drc row), current
+64     pyr_top     ECO           -11.2     -11.2       +1.1    0         0      2,233       ``closure2.rst``, on run 61's route, sign-off run, FAIL (slack, stale drc row)
+65     pyr_top     placement     -166.3    -327.7      --      63        --     --          ``closure3.rst``, core reset copies for each lane, from synthesis on lanes 62 and gather 60
+65     pyr_top     clock tree    +10.6     0           +9.8    --        --     --          ``closure3.rst``, far leaves pulled in, long wires buffered on placement wires
+65     pyr_top     global route  -101.7    -191.7      +9.6    0         --     --          ``closure3.rst``, lane 2's scan nets round the gather, stopped
+66     pyr_top     placement     +76.7     0           --      126       --     --          ``closure3.rst``, station bits held at their pins
+66     pyr_top     clock tree    +23.0     0           +9.6    --        --     --          ``closure3.rst``
+66     pyr_top     global route  +11.0     0           +10.1   0         --     --          ``closure3.rst``, 25 clock pins over 60 ps at the typical corner, stopped
+67     pyr_top     clock tree    +19.3     0           +10.1   --        --     --          ``closure3.rst``, leaves split over 30 um
+67     pyr_top     global route  +11.5     0           +10.1   0         --     --          ``closure3.rst``, no clock pin over 60 ps at the typical corner
+67     pyr_top     route         --        --          --      0         0      --          ``closure3.rst``, 17 min at eight threads
+67     pyr_top     ECO           +9.6      0           +5.6    0         0      2,144       ``closure3.rst``, sign-off run, OPEN (ir, tool), current
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
@@ -107,9 +117,9 @@ The layout pictures ``pyr_lane_route.png``, ``pyr_gather_route.png`` and
 ``pyr_top_route.png`` are the final stage's own pictures (``build/<level>/reports/final.png``, written
 by ``save_image``), reduced with ImageMagick (``convert -resize 800x -colors
 64``, ``-resize x800`` for the gather): the lane's from run 48, the gather's
-from run 60 and the top's from run 64.
+from run 60 and the top's from run 67.
 
-``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 64's final GDS
+``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 67's final GDS
 (``build/pyr_top/8_final.gds``; the signal layers M2 to M4 and the instances'
 frames, without the power grid and fill), reduced the same way (``convert
 -resize 800x -colors 64``).

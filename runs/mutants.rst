@@ -6,13 +6,19 @@ runs every bench run on each. The lane is judged with the top-level bench and
 the lane's own bench (``tb/pyr_lane_tb.sv``), which stalls the pixel stream
 after every pair position and reads every answer word by word. The runs below
 are ``signoff run --only bench,coverage,mutants`` at ``pyr_lane`` and
-``pyr_top`` with the lane bench and the RTL of the skid buffer.
+``pyr_top`` with the lane bench and the RTL of the skid buffer, and for the
+top the whole sign-off of run 67, on the RTL with the core reset copies of
+each lane (``runs/closure3.rst``). That RTL change moved the top's draw: its
+survivor 27 is the fault that the draw before numbered 26, and the draw no
+longer takes the ring-reset bypass that the draw before numbered 29, so that
+survivor is not in this draw; it stays listed below, since no test was added
+for it.
 
 =========  ====================  ====================  =================================
 Level      Caught, all           Caught, control       Survivors
 =========  ====================  ====================  =================================
 pyr_lane   28 of 30 (27 before)  20 of 20              13, 29 (both equivalent)
-pyr_top    27 of 30 (26 before)  19 of 20 (18 before)  13, 26, 29, 90
+pyr_top    28 of 30 (27 before)  19 of 20              13, 27, 90
 =========  ====================  ====================  =================================
 
 The lane bench kills lane mutant 10 in its ``bist`` run, where the status-2
@@ -39,7 +45,7 @@ pyr_lane  29     ``level1_row[5]`` stuck at 0 in the partial-row flag. The flag
                  every level-1 quad still match.
 pyr_top   13     Upper bank 2's write bit 61. The gather drops bits 63 to 57 of a
                  word, and the BIST path does not use the mutated bit.
-pyr_top   26     Lane 3's level-0 background stuck at 1. March C- writes and expects
+pyr_top   27     Lane 3's level-0 background stuck at 1. March C- writes and expects
                  the same bit, the macro models fail only by inverting bit 0, and a
                  build rewrites every word before it is read.
 pyr_top   90     Lane 0's level-2 ``correction_y_1`` loads every cycle. The fault
@@ -51,7 +57,7 @@ pyr_top   90     Lane 0's level-2 ``correction_y_1`` loads every cycle. The faul
 Survivor that is not equivalent
 -------------------------------
 
-Top mutant 29 removes the test-mode bypass of the core-side copy of the ring
+Top mutant 29 of the draw before run 67 removes the test-mode bypass of the core-side copy of the ring
 reset. Without the bypass the copy moves by two ``clk_core`` cycles, which is
 inside the specification's ring-reset windows, so no check at the pins can
 see it. It stays listed.

@@ -32,16 +32,16 @@ pyr_lane,wire_length_um,195724
 pyr_top,bench_bist_cycles,2939
 pyr_top,bench_gather_latency,16
 pyr_top,bench_tile_cycles,668
-pyr_top,cell_area_um2,2232.48
+pyr_top,cell_area_um2,2143.52
 pyr_top,core_area_um2,73367.7
 pyr_top,die_area_um2,73986.4
 pyr_top,excepted_endpoints,2456
 pyr_top,exceptions,10
-pyr_top,hold_slack_ns,0.001081
+pyr_top,hold_slack_ns,0.005564
 pyr_top,max_delays_ns,0.8889
 pyr_top,period_ns,0.8889
-pyr_top,power_mw,318.122
-pyr_top,setup_slack_ns,-0.011214
-pyr_top,synth_cells,10456
-pyr_top,timed_endpoints,24136
-pyr_top,wire_length_um,182433
+pyr_top,power_mw,317.962
+pyr_top,setup_slack_ns,0.009592
+pyr_top,synth_cells,10451
+pyr_top,timed_endpoints,24160
+pyr_top,wire_length_um,140830

@@ -11,8 +11,8 @@ File                            Source
 ==============================  ==============================================
 ``runs/timing/pyr_lane.txt``    sign-off run 62, ``timing/MODE/CORNER/*.rpt``
 ``runs/timing/pyr_gather.txt``  sign-off run 60, the same reports
-``runs/timing/pyr_top.txt``     sign-off run 64, the same reports
-``runs/timing/flat.txt``        ``checks/flat_timing.sh`` on runs 62, 60 and 64
+``runs/timing/pyr_top.txt``     sign-off run 67, the same reports
+``runs/timing/flat.txt``        ``checks/flat_timing.sh`` on runs 62, 60 and 67
 ==============================  ==============================================
 
 A level's summary lines are the slack items of its sign-off ``report.json``
@@ -42,9 +42,9 @@ separates the two legs at the macros.
 Results
 -------
 
-Worst slack in ps (sign-off's figures for the levels, runs 62, 60 and 64, the
+Worst slack in ps (sign-off's figures for the levels, runs 62, 60 and 67, the
 lesser of the register and output items; ``checks/flat_timing.sh`` for the
-flat design, on runs 62, 60 and 64):
+flat design, on runs 62, 60 and 67):
 
 ==========  =====  ==========  ==========  ==========  ==========
 Level       Mode   Setup SS    Hold SS     Setup FF    Hold FF
@@ -55,27 +55,27 @@ pyr_lane    shift  +1,236.0    +3.8        +1,341.2    +5.1
 pyr_gather  func   +5.2        +12.3       +91.0       +3.3
 pyr_gather  bist   +5.2        +12.3       +91.0       +3.3
 pyr_gather  shift  +1,244.0    +12.3       +1,324.4    +3.3
-pyr_top     func   -11.2       +28.4       +193.7      +1.1
-pyr_top     bist   -11.2       +28.4       +193.7      +1.1
-pyr_top     shift  +127.8      +28.4       +452.5      +1.1
-flat        func   -35.6       +17.4       +193.7      +3.3
-flat        bist   -35.6       +17.4       +193.7      +3.3
-flat        shift  +127.8      +17.4       +452.5      +3.3
+pyr_top     func   +9.6        +21.8       +235.8      +5.6
+pyr_top     bist   +9.6        +21.8       +235.8      +5.6
+pyr_top     shift  +188.6      +21.8       +497.0      +5.6
+flat        func   +3.4        +17.4       +229.8      +2.7
+flat        bist   +3.4        +17.4       +229.8      +2.7
+flat        shift  +188.6      +17.4       +497.0      +2.7
 ==========  =====  ==========  ==========  ==========  ==========
 
-The negative figures are the open items ``pyr_top:slack`` and ``flat_timing``
-of ``signoff/pending``: the top's core reset into lane 3's BIST controller
-(-11.2 ps at the top alone and flat) and, flat only, ``scan_in[21]`` into lane
-2's scan input (-35.6 ps) and ``pix_data[0]`` (-0.4 ps). Runs 56, 49 and 58
-read +2.1 ps at the top and -6.9 ps flat on 14 tile input registers; run 38's
-top read -78.0 ps and -6.7 ps and its flat run -81.6 ps and -13.4 ps.
+Every figure is met. Runs 62, 60 and 64 had read -11.2 ps at the top, at its
+core reset into lane 3's BIST controller, and -35.6 ps flat, at
+``scan_in[21]`` into lane 2's scan input (``runs/closure3.rst``); runs 56, 49
+and 58 read +2.1 ps at the top and -6.9 ps flat on 14 tile input registers;
+run 38's top read -78.0 ps and -6.7 ps and its flat run -81.6 ps and -13.4
+ps.
 
 Two figures need a word. Hold in ``shift`` equals hold in ``func`` at every
 level. The kit's ``SDFH`` flops carry a hold check on ``D`` with no ``when``
 condition beside the two that require ``SE`` low, so ``D`` stays timed while
 ``scan_en`` is 1, and the flat run's worst hold path reads the same in
 ``shift`` as in ``func``. The top's worst ``shift`` setup is in the path
-delay group, from ``rst_ring_n`` to ``u_command_bridge.hold[6]`` (127.8 ps in run 64
+delay group, from ``rst_ring_n`` to ``u_command_bridge.hold[11]`` (188.6 ps in run 67
 against the 888.9 ps maximum delay), because in test mode the reset pin passes
 the synchronizer and reaches the ring logic through gates.
 
@@ -83,12 +83,12 @@ Commands and run times
 ----------------------
 
 The excerpts and the flat run were made from ``build/signoff`` with no
-arguments, after the top's sign-off run 64::
+arguments, after the top's sign-off run 67::
 
     bash checks/flat_timing.sh
     python3 checks/timing_excerpts.py
 
-The flat run took about 6 minutes (six sessions of under 2 min, three at a time with ``FLAT_JOBS=3``),
+The flat run took about 6 minutes (six sessions of under 2.5 min, four at a time with ``FLAT_JOBS=4``),
 the excerpts under a second. Run 38's excerpts had been cut from a frozen copy
 of its sign-off folders (``--signoff <copy> --flat <folder>``).
 ``checks/timing_excerpts.py`` takes the run numbers from the current rows of

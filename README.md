@@ -1,40 +1,38 @@
 # Pyramid and gradient unit
 
 **Not signed off, and not released:** `pyr_lane` (run 62) and `pyr_gather`
-(run 60) pass sign-off; `pyr_top` (run 64) does not. See Status below and
+(run 60) pass sign-off; `pyr_top` (run 67) is open on one item, IR drop, which
+is pending as a fault of the sign-off command (`tool:`). See Status below and
 `signoff/pending`. No release has been declared.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (`doc/plan.rst`, RTL
-freeze); the top's stream input became a skid buffer after freeze, for the
-reason in `runs/tile_ready.rst`. Every level has been routed to GDS with clock
-trees, fill and an ECO stage and has had a whole `signoff run` in the three
-modes at the slow, typical and fast corners. **The lane is signed off**:
-`SIGNOFF PASS pyr_lane` in run 62 (commit f47e9d1; +2.7 ps setup, +3.8 ps
-hold), rebuilt from its power grid with M4 via plates of 0.120 um, since the
-0.096 um plates of run 56 broke the deck's `M4.W.3` in every lane copy; its
-netlist, views and timing are run 56's. **The gather is signed off** as well:
-`SIGNOFF PASS pyr_gather` in run 60 (commit f8c5b99; +5.2 ps setup, +3.3 ps
-hold). The top was rebuilt on those partitions (run 61, commit f8c5b99) and
-its ECO stage run again on run 61's route with a probe of the router's pin
-access (run 64, commit 42f5bf1; commit c9b742b gives the same databases), which routed clean where run 61's reroute
-had ended at 117 violations. Its sign-off reads **-11.2 ps setup** on one
-endpoint, the core reset that one register drives across the die, and
-**+1.1 ps hold**; DRC, routing, LVS and electrical pass, and the port
-registers stand within 27.2 ps of the mean (44.4 ps allowed; 47.6 ps in run
-58). It stays open on that setup miss, on three ring registers' clock-pin slew
-at the typical corner (65.2 ps against 60), and on IR drop at the lanes'
-centres, a pending item marked `tool:` (sign-off draws each lane's 73.24 mW on
-the lane's centre line; `checks/ir_floorplan.sh` stands in for it). Flat
-timing on the final netlists of runs 62, 60 and 64 meets hold and misses setup
-by 35.6 ps on three endpoints, the worst a scan input that crosses the die
-into lane 2. All that fails stands in `signoff/pending` with its figure and
-cause, and `runs/` records what was run (`runs/closure2.rst`).
+freeze); after freeze the top's stream input became a skid buffer
+(`runs/tile_ready.rst`) and each lane's BIST controller and bus stations got a
+core reset register of their own (`runs/closure3.rst`), each for a reason from
+a report. Every level has been routed to GDS with clock trees, fill and an
+ECO stage and has had a whole `signoff run` in the three modes at the slow,
+typical and fast corners. **The lane is signed off**: `SIGNOFF PASS pyr_lane`
+in run 62 (commit f47e9d1; +2.7 ps setup, +3.8 ps hold). **The gather is
+signed off** as well: `SIGNOFF PASS pyr_gather` in run 60 (commit f8c5b99;
++5.2 ps setup, +3.3 ps hold). Both were signed off again on the same builds
+after the top's RTL change. The top was rebuilt from synthesis on those
+partitions (run 67, commit fd43798): it meets **+9.6 ps setup** and **+5.6 ps
+hold**, its clock pins read at most 46.2 ps at the typical corner and its port
+registers stand within 26.6 ps of the mean (44.4 ps allowed); routing, DRC,
+LVS, electrical, power and every function check pass. Its sign-off is open
+only on IR drop at the lanes' centres, a pending item marked `tool:` (sign-off
+draws each lane's 73.24 mW on the lane's centre line and reads 4.17%;
+`checks/ir_floorplan.sh` stands in for it and reads 1.35%). **Flat timing is
+met** on the final netlists of runs 62, 60 and 67 with sign-off's parasitics:
++3.4 ps setup and +2.7 ps hold. The project's clock-path check (80 ps in the
+SDC) and the top's utilization stay open in `signoff/pending` with their
+figures and causes, and `runs/` records what was run (`runs/closure3.rst`).
 
 ![pyr_top, the whole die](runs/pyr_top_die.png)
 
-*The whole die of `pyr_top` from run 64's final GDS, with the power grid and
+*The whole die of `pyr_top` from run 67's final GDS, with the power grid and
 fill left out (`flow/scripts/picture.py`, run on that GDS; `make picture` makes
 it from the current one): M2 blue, M3 green, M4 red and the instances'
 frames. The four lanes fill the corners with their ten macros (the white
@@ -47,30 +45,30 @@ draws it, power grid included.*
 |---|---|---|---|
 | Tile build time | at most 700 cycles | 668 cycles | bench `+test=workload`, `FIGURE tile_cycles` |
 | Gather latency without contention | 16 cycles | 16 on every uncontended request | bench `+test=workload`, `FIGURE gather_latency` |
-| BIST of all 40 macros | at most 6,000 cycles | 2,939 cycles; on the final netlists of runs 62, 60 and 64, 40 of 40 pass alone and together in 2,934 cycles, and each of 40 injected faults is flagged on its own macro only | bench `+test=workload`; `checks/bist_results.sh`, `runs/bist.rst` |
+| BIST of all 40 macros | at most 6,000 cycles | 2,939 cycles; on the final netlists of runs 62, 60 and 67, 40 of 40 pass alone and together in 2,934 cycles, and each of 40 injected faults is flagged on its own macro only | bench `+test=workload`; `checks/bist_results.sh`, `runs/bist.rst` |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 100% of branches at every level | `signoff run`, coverage |
 | Gate-level simulation | every bench run | 24 of 24 at every level | `signoff run`, gatesim |
 | Lane size | about 22,000 cells | 21,162 synthesized, 25,017 standard cells routed | run 48 |
 | Gather size | about 22,000 cells | 19,463 synthesized, 25,697 standard cells routed | run 60 |
-| Top's own cells | about 10,000 | 10,456 synthesized with the skid buffer (9,975 before); 14,143 standard cells routed in run 64 | synthesis, run 64 |
-| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +2.7 ps (run 62; -4.5 ps on 4 endpoints in run 48); gather +5.2 ps (run 60; +5.4 ps in run 49); top -11.2 ps on one endpoint, the core reset from one register across the die (run 64; +2.1 ps in run 58 on the gather of run 49, -78.0 ps in run 38) | `signoff run` |
-| Hold, every corner | met | lane +3.8 ps (run 62), gather +3.3 ps (run 60), top +1.1 ps (run 64; +5.0 ps in run 58, -6.7 ps in run 38) | `signoff run` |
-| Flat timing across the levels | met | hold met in every mode (+3.3 ps at the fast corner); setup -35.6 ps on 3 endpoints at the slow corner in func and bist, the worst a scan input into lane 2 (runs 62, 60 and 64; runs 56, 49 and 58: -6.9 ps on 14 tile input registers; run 38: -81.6 ps and -13.4 ps) | `checks/flat_timing.sh` |
-| Routing | clean | clean at every level (runs 62, 60, 64) | `signoff run`, routing |
-| DRC (KLayout deck) | no class beyond a stock block's | pass at every level (runs 62, 60, 64); run 58's top had failed on 14 markers of M4.W.3 in lane 1's windows, the lane's 0.096 um M4 via plates, which the lane's own sampled windows had missed | `signoff run`, drc |
-| LVS (pins traced through the GDS) | clean | pass at every level (runs 62, 60, 64) | `signoff run`, lvs |
+| Top's own cells | about 10,000 | 10,451 synthesized with the skid buffer and the reset copies (9,975 before the skid buffer); 13,242 standard cells routed in run 67 | synthesis, run 67 |
+| Core clock, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +2.7 ps (run 62; -4.5 ps on 4 endpoints in run 48); gather +5.2 ps (run 60; +5.4 ps in run 49); top +9.6 ps (run 67; -11.2 ps in run 64 at the core reset that one register drove across the die, +2.1 ps in run 58, -78.0 ps in run 38) | `signoff run` |
+| Hold, every corner | met | lane +3.8 ps (run 62), gather +3.3 ps (run 60), top +5.6 ps (run 67; +1.1 ps in run 64, -6.7 ps in run 38) | `signoff run` |
+| Flat timing across the levels | met | met in every mode: +3.4 ps setup at the slow corner and +2.7 ps hold at the fast corner (runs 62, 60 and 67; runs 62, 60 and 64: -35.6 ps setup on 3 endpoints; run 38: -81.6 ps and -13.4 ps) | `checks/flat_timing.sh` |
+| Routing | clean | clean at every level (runs 62, 60, 67) | `signoff run`, routing |
+| DRC (KLayout deck) | no class beyond a stock block's | pass at every level (runs 62, 60, 67); run 58's top had failed on 14 markers of M4.W.3 in lane 1's windows, the lane's 0.096 um M4 via plates, which the lane's own sampled windows had missed | `signoff run`, drc |
+| LVS (pins traced through the GDS) | clean | pass at every level (runs 62, 60, 67) | `signoff run`, lvs |
 | Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um, bands 5.94 um | `checks/layout_targets.tcl` |
-| Utilization | 54% | lane 56.8% (run 48), gather 63.8% (run 60) after routing; the top's own cells 33.8% (run 64) | `checks/layout_targets.tcl` |
-| SLVT share | at most 35% of cells | lane 0.4% (run 62), gather 0.2% (run 60), top 0.5% (run 64) | `checks/layout_targets.tcl` |
-| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 156.8 ps at the input of a split twin halfway to its registers, 18 pins over (run 60; 98.8 ps, 5 pins, with twins beside their leaf in run 49); top 141.3 ps at the input of a leaf buffer in the south band, on a net of leaves driven from the west channel, 62 pins over (run 64; 178.9 ps, 58 pins, in run 58; 147.7 ps, 39 pins, in run 38) | `checks/clock_slew.tcl` |
-| Clock-pin slew at the typical corner | 60 ps | lane met (run 62); gather met (run 60, the split twins halfway to their registers; 7 of 4,190 pins over, up to 93.2 ps, in run 49); top 65.2 ps on 3 ring registers of one long clk_ring leaf in the north band (run 64; met in run 58; 11 pins up to 63.6 ps in run 38); the top's port registers within 26.7 and 27.2 ps of the mean at the typical and fast corners against 44.4 ps (run 64; 45.8 and 47.6 ps in run 58) | `signoff run`, clocks |
-| Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.284% with the rows under its macro row cleared (0.326% before, 1.087% on run 27's grid), gather 0.217%, top 1.35% at the plan's bumps on the M8 and M9 pitch of 5.2 um | `checks/ir_floorplan.sh` |
-| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 62, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 60); top 4.17% on VDD and 3.79% on VSS at the lanes' centres fed at the bumps (run 64, as in run 58), where sign-off draws each lane's current; its worst standard cell 2.3% (run 58); a pending item marked tool, the floorplan check standing in (2.26% fed over every M9 strap in run 38) | `signoff run`, ir |
-| Workload power | reported | lane 73.2 mW (run 62), gather 16.3 mW (run 60), whole unit 318.1 mW (run 64, typical corner) | `signoff run`, power |
-| Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 710; every chain shifts on the final netlists (runs 62, 60, 64) | `checks/scan_shift.sh`, `runs/scan.rst` |
+| Utilization | 54% | lane 56.8% (run 48), gather 63.8% (run 60) after routing; the top's own cells 32.5% (run 67; 33.8% in run 64) | `checks/layout_targets.tcl` |
+| SLVT share | at most 35% of cells | lane 0.4% (run 62), gather 0.2% (run 60), top 0.4% (run 67) | `checks/layout_targets.tcl` |
+| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 156.8 ps at the input of a split twin halfway to its registers, 18 pins over (run 60; 98.8 ps, 5 pins, with twins beside their leaf in run 49); top 125.3 ps at the slow corner and 129.7 ps at the fast corner at the input of a split twin on a clk_ring net driven across the north band, 64 pins over at the slow corner (run 67; 141.3 ps, 62 pins, in run 64; 178.9 ps in run 58; 147.7 ps in run 38) | `checks/clock_slew.tcl` |
+| Clock-pin slew at the typical corner | 60 ps | lane met (run 62); gather met (run 60, the split twins halfway to their registers; 7 of 4,190 pins over, up to 93.2 ps, in run 49); top met, 46.2 ps at worst (run 67; 65.2 ps on 3 ring registers in run 64); the top's port registers within 25.4, 25.1 and 26.6 ps of the mean at the slow, typical and fast corners against 44.4 ps (run 67; 47.6 ps in run 58) | `signoff run`, clocks |
+| Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.285% with the rows under its macro row cleared (0.326% before, 1.087% on run 27's grid), gather 0.217%, top 1.35% at the plan's bumps on the M8 and M9 pitch of 5.2 um | `checks/ir_floorplan.sh` |
+| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 62, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 60); top 4.17% on VDD and 3.78% on VSS at the lanes' centres fed at the bumps (run 67, as in runs 64 and 58), where sign-off draws each lane's current; its worst standard cell 2.3% (run 58); a pending item marked tool, the floorplan check standing in (2.26% fed over every M9 strap in run 38) | `signoff run`, ir |
+| Workload power | reported | lane 73.2 mW (run 62), gather 16.3 mW (run 60), whole unit 318.0 mW (run 67, typical corner) | `signoff run`, power |
+| Scan chains | at most 800 flops | lane 8 chains of 576 or 577, gather 6 of 698 or 699, top 43 chains, longest 711; every chain shifts on the final netlists (runs 62, 60, 67) | `checks/scan_shift.sh`, `runs/scan.rst` |
 | Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known in every cycle | `checks/four_state.sh` |
 | Memory paths with the test logic | meet the core clock | met in func and bist at the slow and fast corners, at least +176.2 ps setup and +15.1 ps hold (estimates on the typical-only macro views, run 62) | `checks/macro_paths.sh`, `runs/macro_paths.rst` |
-| Mutants | caught by the benches | lane 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20; every survivor but one is equivalent, with its reason | `signoff run`, mutants; `runs/mutants.rst` |
+| Mutants | caught by the benches | lane 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 (run 67); every survivor is equivalent, with its reason, and one of an earlier draw is not | `signoff run`, mutants; `runs/mutants.rst` |
 
 ## Building and testing
 
@@ -105,7 +103,9 @@ database, then sizes and repairs hold where the extracted wires still miss
 net, and a sized cell that the legalizer moves more than 2 um, or that stands
 beside a pin the router cannot reach, takes back its old size and place), and
 routes again the nets of the changed cells. The final stage
-fills and streams its result. Databases are written to
+fills and streams its result. The top holds each bus station bit at the partition pin
+that drives it through global placement, and its tree stage buffers long
+signal wires on the placement's straight wires. Databases are written to
 `build/<level>/`, one a stage, and a stage is run again when the content of
 its inputs changes. Placement and earlier stages use `THREADS` (default 4)
 threads, later stages the count pinned in `flow/<level>/backend.mk`, so runs
@@ -123,7 +123,7 @@ Where the `signoff` command cannot serve the design, the item stays open in
 `signoff/pending` with a reason that starts with `tool:`, and the project's own
 smallest check stands in. One such item is open: the top's static IR drop,
 which sign-off reads at the lanes' centres, where it draws each lane's whole
-current (runs 58 and 64, with sign-off 1.6d); `checks/ir_floorplan.sh`, which loads each partition's own
+current (runs 58, 64 and 67, with sign-off 1.6d); `checks/ir_floorplan.sh`, which loads each partition's own
 grid with its workload power per area, stands in for it.
 
 ## Layout of the repository
