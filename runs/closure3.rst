@@ -221,6 +221,39 @@ recorded ones, with the same figures):
 - Utilization: the top's own cells fill 32.5% of their area (2,144 of 6,600
   um2; 33.8% in run 64); the row stays.
 
+Branches split as well (trial on run 67's placement)
+----------------------------------------------------
+
+The top's clock-path slew of run 67 sits at the inputs of leaves and twins:
+the split of a leaf puts its twin on the leaf's input net, so a branch
+buffer ends with many loads over a wide area (``clkbuf_1_1__f_clk_ring``, a
+BUFx24, drives 16 of them over 60 by 36 um). A trial in a scratch checkout on
+run 67's placement let the same split act on a branch buffer of the tree
+builder (``clkbuf_*`` or ``clksplit*``, no partition pin among its loads)
+whose loads spread over more than 60 um, and put the parent of each split
+buffer back on the list. Measured on global-route wires in a session of its
+own at the slow corner, over every input pin of the clock nets:
+
+==============================  ==============  ===============
+Figure                          Run 67          Trial
+==============================  ==============  ===============
+buffers split                   54              75
+clock-tree pins over 80 ps      60              0
+worst clock-tree pin            110.6 ps        72.9 ps
+clock pins over 60 ps, typical  0 (53.2 ps)     0 (48.7 ps)
+tree stage setup                +19.3 ps        -10.2 ps
+global route setup, hold        +11.5, +10.1    +10.1, +10.1
+partitions after top's mean     +6.5 to +13.5   +13.3 to +20.2
+==============================  ==============  ===============
+
+Run 67's final layout read 125.3 ps where global-route wires read 110.6 ps,
+so the trial's 72.9 ps leaves about 7 ps at the same ratio. The trial was not
+routed: the change is in ``flow/scripts/cts.tcl``, which every level's tree
+stage reads, and the partitions now stand later against the top's registers,
+which moves the margins of every crossing that flat timing met by 3.4 ps. It
+stays for the next rebuild of the top, with routing, sign-off and flat timing
+to judge it; the flow in this checkout is run 67's.
+
 What is left
 ------------
 
