@@ -2,7 +2,9 @@
 # every level to GDS, the sign-off command at each level, then the project's own scripts
 set -u
 cd "$(dirname "$0")/.."
-cores=${SIGNOFF_CORES:-8}
+cores=${SIGNOFF_CORES:-14}
+# each level runs at its own pinned thread count, so building the partitions side by side changes no result
+jobs=${SIGNOFF_JOBS:-3}
 out=build/signoff_summary
 mkdir -p "$out"
 : > "$out/results.txt"
@@ -22,17 +24,31 @@ step() {
 }
 
 # layouts and partition views
-step build make final views
+step build make -j "$jobs" final views
 
-# the partitions first, since the top reads their verdicts
-for level in pyr_lane pyr_gather pyr_top; do
-  signoff run "signoff/$level.toml" -j "$cores" > "$out/$level.log" 2>&1
-  verdict=$(tail -n 1 "$out/$level.log")
-  case "$verdict" in
-    "SIGNOFF PASS"*) result PASS "$level: $verdict" ;;
-    *) result FAIL "$level: $verdict (log: $out/$level.log)" ;;
+# each run writes its figures to runs/signoff.csv
+judge() {
+  local level=$1 cores=$2
+  signoff run "signoff/$level.toml" -j "$cores" --record > "$out/$level.log" 2>&1
+}
+
+verdict() {
+  local level=$1 line
+  line=$(tail -n 1 "$out/$level.log")
+  case "$line" in
+    "SIGNOFF PASS"*) result PASS "$level: $line" ;;
+    *) result FAIL "$level: $line (log: $out/$level.log)" ;;
   esac
-done
+}
+
+# the partitions first and side by side, since the top reads their verdicts
+judge pyr_lane $((cores / 2)) &
+judge pyr_gather $((cores - cores / 2)) &
+wait
+verdict pyr_lane
+verdict pyr_gather
+judge pyr_top "$cores"
+verdict pyr_top
 
 # the project's own scripts
 step four-state bash checks/four_state.sh

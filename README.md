@@ -83,8 +83,10 @@ placement with the floorplan and scan target check and its bad-input test,
 the lane's IR-drop check at the floorplan with its bad-input test, and
 `signoff run --early` on every level. It takes about 15 minutes.
 
-`make signoff` builds every level to GDS and runs `signoff run` at each level,
-then the project's own checks (`checks/signoff.sh`): four-state simulation,
+`make signoff` builds every level to GDS (the partitions side by side, each
+level at its own pinned thread count) and runs `signoff run --record` at each
+level (the partitions side by side, then the top), which writes the figures to
+`runs/signoff.csv`, then the project's own checks (`checks/signoff.sh`): four-state simulation,
 floorplan targets, layout targets and clock-path slew, IR drop at the
 floorplan, scan shift and March C- of every macro on the final netlists, flat
 timing, the macro paths with the test logic, the partition budgets and the
