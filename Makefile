@@ -68,8 +68,11 @@ build/%/1_synth.hash: FORCE
 build/%/1_synth.v: build/%/1_synth.hash
 	LEVEL=$* RTL_FILES="$($*_RTL)" $(YOSYS) -l build/$*/logs/1_synth.log -c flow/scripts/synth.tcl
 
-# another level's port plan is hashed by content; its database is what make orders on
-build/%/2_floorplan.hash: FORCE | build/%/1_synth.v $$(subst _ports.tcl,.odb,$$(filter %_ports.tcl,$$($$*_FLOORPLAN_INPUTS))) $$($$*_VIEWS)
+# another level's port plan is hashed by content; its database is what make orders on (worked out
+# here, since a % inside a pattern rule's prerequisites is taken for the stem)
+$(foreach level,pyr_lane pyr_gather pyr_top,$(eval $(level)_FLOORPLAN_AFTER := \
+  $(patsubst %_ports.tcl,%.odb,$(filter %_ports.tcl,$($(level)_FLOORPLAN_INPUTS)))))
+build/%/2_floorplan.hash: FORCE | build/%/1_synth.v $$($$*_FLOORPLAN_AFTER) $$($$*_VIEWS)
 	@$(call stamp,build/$*/1_synth.v $($*_FLOORPLAN_INPUTS) $($*_VIEWS) flow/scripts/floorplan.tcl flow/$*/floorplan.tcl $(COMMON) $(SETTINGS),$(THREADS))
 
 build/%/2_floorplan.odb: build/%/2_floorplan.hash
@@ -119,7 +122,7 @@ build/%/7_eco.odb: build/%/7_eco.hash
 	$(call run2,$*,eco,7_eco)
 	$(call run2,$*,eco_apply,7_eco_apply)
 
-build/%/8_final.hash: FORCE | build/%/7_eco.odb
+build/%/8_final.hash: FORCE | build/%/7_eco.odb $$($$*_GDS)
 	@$(call stamp,build/$*/7_eco.odb $($*_VIEWS) $($*_GDS) constraints/$*.sdc flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/gds.py $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
 
 build/%/8_final.odb build/%/8_final.def build/%/8_final.v: build/%/8_final.hash

@@ -53,7 +53,10 @@ def main(argv):
         if cell.name != design and cell.parent_cells() == 0:
             print(f"ERROR: orphan cell {cell.name}")
             errors += 1
-    result.write(out)
+    # no time stamp in the library header, so that a rebuilt level streams byte for byte as before
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(out, options)
     for number in range(len(streams)):
         os.remove(f"{out}.part{number}.gds")
     print(f"wrote {out} with {result.cells()} cells, {errors} errors")
