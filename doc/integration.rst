@@ -26,10 +26,13 @@ nine SDC sessions. On the layouts of runs 56, 49 and 58, ``make handoff`` with
 in one job. On the layouts of runs 62, 60 and 67, ``make -j2 handoff`` with
 ``HANDOFF_SOURCE`` at a folder of links to the three level folders of
 ``build/`` took 5 min 1 s beside a sign-off run, and the top's timing netlist
-was sign-off's netlist of run 67 byte for byte. Run on ``build/`` itself, ``make handoff`` can start the final stage
+was sign-off's netlist of run 67 byte for byte. In the release checkout of
+run 68, ``make -j2 handoff`` on ``build/`` itself took 5 min 48 s after
+``make signoff``, and each level's timing netlist was sign-off's of run 68
+byte for byte. Run on ``build/`` itself, ``make handoff`` can start the final stage
 of a level again through the GDS rule although its stamp is unchanged; the
-stage then gives the same database, and a GDS that differs only in its date
-fields.
+stage then gives the same database, and, since the streams carry no time
+stamps (commit d6a88d7), the same GDS.
 
 =================  ================================  ==========================================
 View               File                              Made by
@@ -345,8 +348,10 @@ The figures below are estimates and are marked so wherever they are reported.
 What stays open
 ---------------
 
-``signoff/pending`` holds every item that is not met, with its figure and
-cause; after runs 62, 60 and 67 these are:
+These notes describe release 1.0 (commit d6a88d7; ``doc/plan.rst``, Release
+1.0), whose release run 68 rebuilt runs 62, 60 and 67 byte for byte, so every
+figure given here for those runs is the release's. ``signoff/pending`` holds
+every item that is not met, with its figure and cause; these are:
 
 - ``pyr_top:ir``: sign-off reads 4.17% static IR drop on VDD at the lanes'
   centres against 2.5%, where it draws each lane's current on the lane's
@@ -355,8 +360,9 @@ cause; after runs 62, 60 and 67 these are:
 - ``clock_slew``: the project's check of the SDC's 80 ps clock-path limit
   reads 108.4 ps in the lane, 156.8 ps in the gather and 129.7 ps at the top,
   each at the input of a clock buffer or a macro clock pin.
-- ``utilization``: the top's own cells fill 32.5% of the area left to them
-  against 54%.
+- ``utilization``: the top's own cells fill 22.0% of the area left to them
+  at the floorplan, 23.9% after placement and 32.5% after routing, against
+  54%.
 
 The lane's ``pix_ready`` of lane 0 is required at the top 22.9 ps sooner than
 the lane's budget assumes (Partition budgets); flat timing covers it and

@@ -42,6 +42,33 @@ intensity and both gradients in x and then in y, takes the magnitude of the
 nearest pixel, and presents the response 16 cycles after it accepted the
 request.
 
+Release 1.0
+-----------
+
+Release 1.0 is commit d6a88d7. Its figures come from run 68, ``make signoff``
+on a clean checkout of that commit with an empty ``build/`` folder
+(``runs/release.rst``), which built every level from synthesis to GDS, signed
+off each level and ran the project's own checks. Every database of run 68
+came out byte for byte that of run 62 (lane), run 60 (gather) and run 67
+(top), so the figures that the documents give for those runs are the
+release's.
+
+==============  ====================  ==========================================
+Level           Sign-off (run 68)     Open
+==============  ====================  ==========================================
+``pyr_lane``    ``SIGNOFF PASS``      the project's clock-path slew, 108.4 ps
+``pyr_gather``  ``SIGNOFF PASS``      the project's clock-path slew, 156.8 ps
+``pyr_top``     ``SIGNOFF OPEN``      IR drop (``tool:``), the project's
+                                      clock-path slew, 125.3 ps, and the top's
+                                      utilization, 32.5%
+==============  ====================  ==========================================
+
+The unit is therefore **not signed off** at release 1.0: the top's verdict is
+open on the IR item, a fault of the sign-off command that the project's
+floorplan check stands in for, and two of the project's own targets are
+missed. Each miss stands in ``signoff/pending`` with its figure, its cause and
+the attempts behind it.
+
 Clocks, resets and modes
 ------------------------
 

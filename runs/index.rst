@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64 and 67). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68 and 69). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -107,6 +107,10 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 67     pyr_top     global route  +11.5     0           +10.1   0         --     --          ``closure3.rst``, no clock pin over 60 ps at the typical corner
 67     pyr_top     route         --        --          --      0         0      --          ``closure3.rst``, 17 min at eight threads
 67     pyr_top     ECO           +9.6      0           +5.6    0         0      2,144       ``closure3.rst``, sign-off run, OPEN (ir, tool), current
+68     pyr_lane    ECO           +2.7      0           +3.8    0         0      3,724       ``release.rst``, release run of d6a88d7 from a clean checkout, run 62 byte for byte, PASS
+68     pyr_gather  ECO           +5.2      0           +3.3    0         0      3,981       ``release.rst``, release run, run 60 byte for byte, PASS
+68     pyr_top     ECO           +9.6      0           +5.6    0         0      2,144       ``release.rst``, release run, run 67 byte for byte, OPEN (ir, tool)
+69     pyr_top     ECO           +9.5      0           +1.7    0         0      2,151       ``release.rst``, trial in a scratch checkout, branches split, route and ECO at four threads, not in the flow
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was

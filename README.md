@@ -1,13 +1,18 @@
 # Pyramid and gradient unit
 
-**Not signed off, and not released:** `pyr_lane` (run 62) and `pyr_gather`
-(run 60) pass sign-off; `pyr_top` (run 67) is open on one item, IR drop, which
-is pending as a fault of the sign-off command (`tool:`). See Status below and
-`signoff/pending`. No release has been declared.
+**Release 1.0, not signed off.** Release 1.0 is commit d6a88d7. Its figures
+come from run 68, `make signoff` on a clean checkout of that commit, which
+rebuilt runs 62 (`pyr_lane`), 60 (`pyr_gather`) and 67 (`pyr_top`) byte for
+byte (`runs/release.rst`). `pyr_lane` and `pyr_gather` pass sign-off;
+`pyr_top` is open on one item, IR drop, which is pending as a fault of the
+sign-off command (`tool:`). The project's clock-path slew check fails at every
+level and the top's utilization is below its target. See Status below and
+`signoff/pending`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (`doc/plan.rst`, RTL
+The design is **not signed off**, and is released as 1.0 with the misses
+listed (`doc/plan.rst`, Release 1.0). The RTL is frozen (`doc/plan.rst`, RTL
 freeze); after freeze the top's stream input became a skid buffer
 (`runs/tile_ready.rst`) and each lane's BIST controller and bus stations got a
 core reset register of their own (`runs/closure3.rst`), each for a reason from
@@ -29,6 +34,10 @@ met** on the final netlists of runs 62, 60 and 67 with sign-off's parasitics:
 +3.4 ps setup and +2.7 ps hold. The project's clock-path check (80 ps in the
 SDC) and the top's utilization stay open in `signoff/pending` with their
 figures and causes, and `runs/` records what was run (`runs/closure3.rst`).
+Run 68, `make signoff` on a clean checkout of commit d6a88d7, rebuilt every
+database of runs 62, 60 and 67 byte for byte and gave the same verdicts and
+figures (`runs/release.rst`), so the figures of those runs in the table below
+are release 1.0's.
 
 ![pyr_top, the whole die](runs/pyr_top_die.png)
 
@@ -90,7 +99,8 @@ level (the partitions side by side, then the top), which writes the figures to
 floorplan targets, layout targets and clock-path slew, IR drop at the
 floorplan, scan shift and March C- of every macro on the final netlists, flat
 timing, the macro paths with the test logic, the partition budgets and the
-timing excerpts in `runs/timing/`. It takes hours.
+timing excerpts in `runs/timing/`. It took about four and a half hours in
+run 68, most of it the gather's detailed route.
 
 `make handoff` writes each level's views from its final database to
 `build/handoff/<level>/`: GDS, LEF abstract, Liberty at the slow, typical and
@@ -125,7 +135,7 @@ Where the `signoff` command cannot serve the design, the item stays open in
 `signoff/pending` with a reason that starts with `tool:`, and the project's own
 smallest check stands in. One such item is open: the top's static IR drop,
 which sign-off reads at the lanes' centres, where it draws each lane's whole
-current (runs 58, 64 and 67, with sign-off 1.6d); `checks/ir_floorplan.sh`, which loads each partition's own
+current (runs 58, 64, 67 and 68, with sign-off 1.6d); `checks/ir_floorplan.sh`, which loads each partition's own
 grid with its workload power per area, stands in for it.
 
 ## Layout of the repository
