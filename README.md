@@ -69,7 +69,7 @@ draws it, power grid included.*
 | Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um, bands 5.94 um | `checks/layout_targets.tcl` |
 | Utilization | 54% | lane 56.8% (run 48), gather 63.8% (run 60) after routing; the top's own cells 32.5% (run 67; 33.8% in run 64) | `checks/layout_targets.tcl` |
 | SLVT share | at most 35% of cells | lane 0.4% (run 62), gather 0.2% (run 60), top 0.4% (run 67) | `checks/layout_targets.tcl` |
-| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 156.8 ps at the input of a split twin halfway to its registers, 18 pins over (run 60; 98.8 ps, 5 pins, with twins beside their leaf in run 49); top 125.3 ps at the slow corner and 129.7 ps at the fast corner at the input of a split twin on a clk_ring net driven across the north band, 64 pins over at the slow corner (run 67; 141.3 ps, 62 pins, in run 64; 178.9 ps in run 58; 147.7 ps in run 38) | `checks/clock_slew.tcl` |
+| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps at the lower register file's clock pins, 4 pins over (run 48; 85.5 ps at one pin in run 44); gather 156.8 ps at the input of a split twin halfway to its registers, 18 pins over (run 60; 98.8 ps, 5 pins, with twins beside their leaf in run 49); top 125.3 ps at the slow corner and 129.7 ps at the fast corner at the input of a split twin on a clk_ring net driven across the north band, 64 pins over at the slow corner (run 67; 141.3 ps, 62 pins, in run 64; 178.9 ps in run 58; 147.7 ps in run 38; 80.9 ps, 3 pins, in the routed trial run 69 with the wide branches split, which missed flat setup by 4.0 ps and is not in the flow) | `checks/clock_slew.tcl` |
 | Clock-pin slew at the typical corner | 60 ps | lane met (run 62); gather met (run 60, the split twins halfway to their registers; 7 of 4,190 pins over, up to 93.2 ps, in run 49); top met, 46.2 ps at worst (run 67; 65.2 ps on 3 ring registers in run 64); the top's port registers within 25.4, 25.1 and 26.6 ps of the mean at the slow, typical and fast corners against 44.4 ps (run 67; 47.6 ps in run 58) | `signoff run`, clocks |
 | Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.285% with the rows under its macro row cleared (0.326% before, 1.087% on run 27's grid), gather 0.217%, top 1.35% at the plan's bumps on the M8 and M9 pitch of 5.2 um | `checks/ir_floorplan.sh` |
 | Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane met (run 62, with the rows under its macro row cleared; 0.546% in run 44, 1.23% in run 27); gather met (run 60); top 4.17% on VDD and 3.78% on VSS at the lanes' centres fed at the bumps (run 67, as in runs 64 and 58), where sign-off draws each lane's current; its worst standard cell 2.3% (run 58); a pending item marked tool, the floorplan check standing in (2.26% fed over every M9 strap in run 38) | `signoff run`, ir |
