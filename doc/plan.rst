@@ -48,9 +48,9 @@ Release 1.0
 Release 1.0 is commit d6a88d7. Its figures come from run 68, ``make signoff``
 on a clean checkout of that commit with an empty ``build/`` folder
 (``runs/release.rst``), which built every level from synthesis to GDS, signed
-off each level and ran the project's own checks. Every database of run 68
-came out byte for byte that of run 62 (lane), run 60 (gather) and run 67
-(top), so the figures that the documents give for those runs are the
+off each level and ran the project's own checks. Every database and netlist
+of run 68 came out byte for byte that of run 62 (lane), run 60 (gather) and
+run 67 (top), its SPEF and GDS files apart from their date fields, so the figures that the documents give for those runs are the
 release's.
 
 ==============  ====================  ==========================================
