@@ -11,8 +11,8 @@ top the whole sign-off of run 67, on the RTL with the core reset copies of
 each lane (``runs/closure3.rst``). That RTL change moved the top's draw: its
 survivor 27 is the fault that the draw before numbered 26, and the draw no
 longer takes the ring-reset bypass that the draw before numbered 29, so that
-survivor is not in this draw; it stays listed below, since no test was added
-for it.
+survivor is not in this draw. It is listed below with the run that now kills
+it.
 
 =========  ====================  ====================  =================================
 Level      Caught, all           Caught, control       Survivors
@@ -57,7 +57,41 @@ pyr_top   90     Lane 0's level-2 ``correction_y_1`` loads every cycle. The faul
 Survivor that is not equivalent
 -------------------------------
 
-Top mutant 29 of the draw before run 67 removes the test-mode bypass of the core-side copy of the ring
-reset. Without the bypass the copy moves by two ``clk_core`` cycles, which is
-inside the specification's ring-reset windows, so no check at the pins can
-see it. It stays listed.
+Top mutant 29 of the draw before run 67 removes the test-mode bypass of the
+core-side copy of the ring reset. The core side of both bridges then enters
+and leaves a test-mode ring reset two ``clk_core`` edges late. At the nominal
+clocks that stays inside the ring reset's windows at the pins, except for a
+BIST start whose command request rises just before the reset.
+
+The ``reset_sweep`` run now ends with that case in test mode. It drops
+``rst_ring_n`` so that the second or the third ``clk_core`` edge after the
+ring edge that raises the command request is the first to sample it low, four
+times each. The core loads the command two ``clk_core`` cycles after the
+request at the earliest, so each of these starts must be lost. A reset one
+ring cycle later must leave the start to run.
+
+The current draw does not take this fault, so it was applied to a copy
+of the RTL, with ``test_mode`` of ``u_ring_reset_core_sync`` in ``pyr_top``
+tied to 0. The bench was built with Verilator (``--binary --timing``) and run
+at the nominal clocks. On the copy every early reset let the start run:
+
+.. code-block:: text
+
+   ERROR 56855290 core edge 64026: test-mode ring reset sampled on core edge 2 after the command request: the start ran
+   ERROR 58745290 core edge 66155: test-mode ring reset sampled on core edge 3 after the command request: the start ran
+   ...
+   ERROR 70085290 core edge 78925: test-mode ring reset sampled on core edge 3 after the command request: the start ran
+   BENCH FAIL 8 errors
+
+=======================  ==================  ==================================
+Bench                    RTL                 RTL with mutant 29
+=======================  ==================  ==================================
+before, all 12 runs      pass                pass
+now, ``reset_sweep``     pass                fail, 8 errors
+now, the other 11 runs   pass                pass
+=======================  ==================  ==================================
+
+``reset_sweep`` with seeds 1 to 24, which move the ring clock's phase, passes
+on the RTL and fails with 8 errors on the copy. ``signoff run
+signoff/pyr_top.toml --only design,bench`` passes all 12 runs with the new
+bench. Coverage and the mutant draw were not run again.

@@ -62,13 +62,17 @@
     return edge_number > ring_low_edge + ring_reset_entry && edge_number < ring_high_edge + ring_reset_exit;
   endfunction
 
+  // also called on a clk_core falling edge, from where the next ring edge still samples the pin first
+  function automatic void ring_reset_fall();
+    rst_ring_n = 1'b0;
+    ring_low_edge = ring_cycle + 1;
+    ring_high_edge = 32'h3fffffff;
+    ring_reset(ring_cycle + 1);
+  endfunction
+
   function automatic void ring_reset_step();
-    if (ring_cycle == ring_reset_assert_at) begin
-      rst_ring_n = 1'b0;
-      ring_low_edge = ring_cycle + 1;
-      ring_high_edge = 32'h3fffffff;
-      ring_reset(ring_cycle + 1);
-    end
+    if (ring_cycle == ring_reset_assert_at)
+      ring_reset_fall();
     if (ring_cycle == ring_reset_release_at) begin
       rst_ring_n = 1'b1;
       ring_high_edge = ring_cycle + 1;

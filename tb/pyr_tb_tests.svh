@@ -1036,6 +1036,10 @@
     int start_edge;
     int finish_edge;
     int ring_start;
+    int reference_edge;
+    int fall_edge;
+    int core_edge;
+    bit late;
     logic [9:0] swept;
     logic [9:0] selected [4];
     logic [9:0] failing [4];
@@ -1131,4 +1135,52 @@
         fail($sformatf("BIST_STATUS_3 read on ring edge %0d after the ring reset gave %h",
                        ring_header_edge[id] - ring_high_edge + 1, value));
     end
+
+    // In test mode rst_ring_n resets the core side of the bridges on every clk_core edge that samples it low
+    // (Pyramid and gradient unit: architecture, section "Test"; Plan of the pyramid and gradient unit,
+    // sections "Clocks, resets and modes" and "Clock-domain bridges"). The command request of a start rises
+    // on the second ring edge after its last beat and is loaded two clk_core cycles later at the earliest,
+    // so a pin sampled low on the second or third core edge after that ring edge loses the start. A fall
+    // one ring cycle later does not.
+    set_test_mode(1'b1);
+    ring_write(REG_BIST_SELECT + 2, 32'h300);
+    bist_start(4'b0100, start_edge);
+    bist_wait(4'b0100, selected, failing, start_edge, finish_edge);
+    for (int trial = 0; trial < 9; trial++) begin
+      late = trial == 8;
+      core_edge = 2 + trial % 2;
+      ring_write(REG_BIST_SELECT + 2, 32'h100);
+      frame_id = ring_next_id;
+      fork
+        ring_frame(2, UNIT_NODE, REG_BIST_START, 32'h4, 0, value, lost, id);
+        begin
+          while (!ring_end_edge.exists(frame_id))
+            @(ring_step_done);
+          reference_edge = ring_end_edge[frame_id] + 2 + int'(late);
+          wait (ring_cycle >= reference_edge);
+          fall_edge = ring_core_at[reference_edge] + core_edge;
+          do
+            @(core_step_done);
+          while (cycle < fall_edge - 1);
+          ring_reset_fall();
+          ring_reset_release_at = ring_cycle + 1 + ring_reset_min;
+        end
+      join
+      if (lost)
+        fail("ring: BIST start frame before the test-mode ring reset was lost");
+      wait (ring_cycle > ring_reset_release_at + 8);
+      bist_ran(2, 10'h100, 600, ran);
+      if (ran && !late)
+        fail($sformatf("test-mode ring reset sampled on core edge %0d after the command request: the start ran",
+                       core_edge));
+      if (!ran && late)
+        fail("test-mode ring reset a ring cycle after the command request: the start was lost");
+      if (ran) begin
+        wait_core(600);
+        ring_write(REG_BIST_SELECT + 2, 32'h300);
+        bist_start(4'b0100, start_edge);
+        bist_wait(4'b0100, selected, failing, start_edge, finish_edge);
+      end
+    end
+    set_test_mode(1'b0);
   endtask
