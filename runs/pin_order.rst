@@ -15,12 +15,12 @@ that the file runs through the five groups in their order, that no name is
 listed twice, and that no other signal pin is on the south edge. A file that
 can't be read fails the check.
 
-Run on the final database of run 38 (``pyr_top/8_final.odb`` of the
-frozen copy in ``/var/cache/pyr_snap38``):
+Run on the final database of run 38 (``pyr_top/8_final.odb`` of a frozen
+copy of that run's build folder, written ``<copy>`` below):
 
 .. code-block:: text
 
-   LEVELS=pyr_top DATABASE=/var/cache/pyr_snap38/pyr_top/8_final.odb \
+   LEVELS=pyr_top DATABASE=<copy>/pyr_top/8_final.odb \
      openroad -no_init -no_splash -threads 1 -exit checks/layout_targets.tcl
 
    PASS pyr_top pin_order: tile_* 167.6 to 176.9, warp0_req_* 177.0 to 180.7, warp0_rsp_* 180.8 to 189.2, warp1_req_* 189.3 to 193.0, warp1_rsp_* 193.1 to 201.5
