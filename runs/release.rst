@@ -64,7 +64,10 @@ A clone of commit d6a88d7 into an empty folder, then ``make signoff`` (from
      SIGNOFF OPEN pyr_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
   with the figures of runs 62, 60 and 67: setup +2.7, +5.2 and +9.6 ps, hold
-  +3.8, +3.3 and +5.6 ps, power 73.2, 16.3 and 318.0 mW. The ``lock`` check
+  +3.8, +3.3 and +5.6 ps, power 73.2, 16.3 and 318.0 mW. The top's clock
+  pins read at most 46.2 ps at the typical corner, and its port registers
+  stand within 25.4, 25.1 and 26.6 ps of their mean at the slow, typical and
+  fast corners (44.4 ps allowed). The ``lock`` check
   had no locked limits beside the clean checkout and compared nothing there
   (N/A); ``signoff lock`` in the working checkout gives ``LOCK PASS`` (0 of 3
   locked files missing or changed). ``runs/signoff.csv`` is the file that
@@ -94,11 +97,16 @@ A clone of commit d6a88d7 into an empty folder, then ``make signoff`` (from
   Four-state simulation passed 10 of 10 outputs, scan 16 of 16 checks, BIST
   40 of 40 macros in 2,934 cycles with each injected fault on its own macro,
   flat timing +3.4 ps setup at the slow corner and +2.7 ps hold at the fast
-  corner in func and bist, the floorplan IR check 1.349% on VDD and 1.268% on
-  VSS at the top, and every macro pin group met the core clock; the budgets
-  and the timing excerpts were written again with the same figures (the
-  committed ``runs/bist.txt``, ``runs/scan.txt`` and ``runs/timing/flat.txt``
-  are this run's, and differ from run 67's only in paths and wall times).
+  corner in func and bist, the floorplan IR check 0.285% in the lane (0.326%
+  before the rows under its macro row were cleared, 1.087% on run 27's grid),
+  0.217% in the gather and 1.349% on VDD and 1.268% on VSS at the top, whose
+  M8 and M9 straps stand 5.2 um apart, and every macro pin group met the core
+  clock; the budgets and the timing excerpts were written again with the same
+  figures (the committed ``runs/bist.txt``, ``runs/scan.txt`` and
+  ``runs/timing/flat.txt`` are this run's, and differ from run 67's only in
+  paths and wall times). The netlist and report paths of ``runs/bist.txt`` and
+  ``runs/scan.txt`` were later rewritten from the build machine's absolute
+  paths to ``build/...``, as their generators now write them.
   The three failures are the misses that ``signoff/pending`` lists:
   ``floorplan-targets`` fails on the top's utilization at the floorplan
   (22.0% in ``3_scan.odb`` against 54% +/- 1) and after placement (23.9%
