@@ -20,23 +20,32 @@ def number(text):
     return None if text == "none" else float(text)
 
 
+def parse(mode, fields):
+    if fields[0] == "period_ps":
+        periods[mode] = float(fields[1])
+    elif fields[0] == "clock":
+        instance, module, early, late, registers = fields[1:]
+        clocks[mode, instance] = (module, float(early), float(late), float(registers))
+    elif fields[0] == "port":
+        instance, module, group, direction, bits, late, early = fields[1:]
+        ports[mode, instance, group] = (module, direction, int(bits), number(late), number(early))
+    elif fields[0] not in ("mode", "corner", "complete"):
+        raise ValueError(fields[0])
+
+
 # results of each mode's session
 clocks = {}
 ports = {}
 periods = {}
 for mode in modes:
     path = pathlib.Path(arguments.out) / mode / "budgets.txt"
+    if not path.is_file():
+        sys.exit(f"FAIL {path} is missing")
     for line in path.read_text().splitlines():
         fields = line.split()
-        if fields[0] == "period_ps":
-            periods[mode] = float(fields[1])
-        elif fields[0] == "clock":
-            instance, module, early, late, registers = fields[1:]
-            clocks[mode, instance] = (module, float(early), float(late), float(registers))
-        elif fields[0] == "port":
-            instance, module, group, direction, bits, late, early = fields[1:]
-            ports[mode, instance, group] = (module, direction, int(bits), number(late), number(early))
-        elif fields[0] not in ("mode", "corner", "complete"):
+        try:
+            parse(mode, fields)
+        except (IndexError, ValueError):
             sys.exit(f"FAIL {path}: unparsed line {line!r}")
     if mode not in periods:
         sys.exit(f"FAIL {path}: no period")
@@ -51,24 +60,44 @@ def uncertainty(partition, side):
     return float(found.group(1))
 
 
-# input_ns and output_ns of the first [[timing.port]] entry that matches, in ps
+# input_ns and output_ns of every [[timing.port]] entry that matches, in ps, the tightest of each
+# (smallest min, largest max), since sign-off holds the SDC to all of them
 def budget(entries, mode, port):
-    for entry in entries:
-        if mode in entry.get("modes", [mode]) and fnmatch.fnmatchcase(port, entry["name"]):
-            return [1000 * value for value in entry["input_ns"]], [1000 * value for value in entry["output_ns"]]
-    sys.exit(f"FAIL no [[timing.port]] entry covers {port} in mode {mode}")
+    matching = [entry for entry in entries
+                if mode in entry.get("modes", [mode]) and fnmatch.fnmatchcase(port, entry["name"])]
+    limits = []
+    for key in ("input_ns", "output_ns"):
+        values = [entry[key] for entry in matching if key in entry]
+        if not values:
+            sys.exit(f"FAIL no [[timing.port]] entry gives {key} for {port} in mode {mode}")
+        limits.append([1000 * min(low for low, high in values), 1000 * max(high for low, high in values)])
+    return limits
+
+
+# groups without a timed path: inputs that the configuration lists as unread, and pins held by case analysis
+def untimed(partition, configuration):
+    names = set()
+    for entry in configuration.get("allow", []):
+        if entry.get("what") == "unread_input":
+            names.update(name for name in entry["names"] if "[" not in name)
+    text = pathlib.Path(f"constraints/{partition}.sdc").read_text()
+    names.update(re.findall(r"set_case_analysis [01] \[get_ports (\w+)\]", text))
+    return names
 
 
 def cell(value, width=8):
     return f"{'none':>{width}}" if value is None else f"{value:>{width}.1f}"
 
 
+failures = []
+checked = 0
 header = "  ".join([f"{'mode':<6}", f"{'instance':<17}", f"{'group':<18}", f"{'dir':<3}", f"{'bits':>4}"]
                    + [f"{name:>8}" for name in ("max_die", "max_pin", "max_dly", "budget", "margin")]
                    + [f"{name:>8}" for name in ("min_die", "min_pin", "min_dly", "budget", "margin")])
 for partition in partitions:
     configuration = tomllib.loads(pathlib.Path(f"signoff/{partition}.toml").read_text())
     entries = configuration.get("timing", {}).get("port", [])
+    excused = untimed(partition, configuration)
     setup = uncertainty(partition, "setup")
     hold = uncertainty(partition, "hold")
     instances = sorted({instance for (mode, instance), value in clocks.items() if value[0] == partition})
@@ -93,6 +122,9 @@ for partition in partitions:
         groups = sorted({group for (other, instance, group), value in ports.items() if other == mode and value[0] == partition})
         for group in groups:
             for instance in instances:
+                if (mode, instance, group) not in ports:
+                    failures.append(f"FAIL {partition} {mode} {instance} {group}: no figures")
+                    continue
                 module, direction, bits, late, early = ports[mode, instance, group]
                 inputs, outputs = budget(entries, mode, group)
                 _, clock_early, clock_late, registers = clocks[mode, instance]
@@ -105,11 +137,16 @@ for partition in partitions:
                     late_delay = None if late is None else period + registers - setup - late
                     early_delay = None if early is None else registers + hold - early
                     low, high = outputs
+                checked += 1
                 late_margin = None if late_delay is None else high - late_delay
                 early_margin = None if early_delay is None else early_delay - low
                 for side, margin in (("max", late_margin), ("min", early_margin)):
                     if margin is None:
+                        if group not in excused:
+                            failures.append(f"FAIL {partition} {mode} {instance} {group} {side}: no timed path")
                         continue
+                    if margin < 0:
+                        failures.append(f"FAIL {partition} {mode} {instance} {group} {side}: margin {margin:.1f} ps")
                     if (mode, side) not in worst or margin < worst[mode, side][0]:
                         worst[mode, side] = (margin, instance, group)
                 lines.append("  ".join([f"{mode:<6}", f"{instance:<17}", f"{group:<18}", f"{direction[:3]:<3}", f"{bits:>4}",
@@ -129,3 +166,9 @@ for partition in partitions:
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text("\n".join(lines) + "\n")
     print(f"wrote {target}")
+
+for line in failures:
+    print(line)
+if failures:
+    sys.exit(f"FAIL {len(failures)} budget figures not met or missing")
+print(f"PASS every budget met in the flat run ({checked} port groups)")

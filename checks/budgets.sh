@@ -92,4 +92,12 @@ done
 command=checks/budgets.sh
 [ "$root" = build ] || command="$command --root $root"
 [ "$source_kind" = signoff ] || command="$command --source $source_kind"
+
+# a negative margin, a missing figure or a crash fails
 python3 checks/budgets.py --out "$out" --doc "$doc" --modes "$modes" --inputs "$inputs" --command "$command"
+status=$?
+if [ "$status" != 0 ]; then
+  echo "FAIL budgets (checks/budgets.py exit $status)"
+  exit 1
+fi
+echo "PASS budgets"

@@ -57,6 +57,22 @@ set_input_delay {*}$outside -min $hold_budget $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min [expr {-$hold_budget}] [all_outputs]
 
+# pix_ready
+# the top's pixel feed turns pix_ready into the load enable of its pair register, and the top carries
+# that enable round the feed's fifo and back, so this pin leaves the top 0.78 of the period
+set_output_delay {*}$outside -max [expr {0.78 * $core_period}] [get_ports pix_ready]
+
+# early inputs
+# the registers that drive these groups at the top are clocked up to 12 ps ahead of what 30 ps of hold
+# allows for, so the groups count on 15 ps
+set early_inputs [get_ports {bist_l0_addr* bist_l0_op* bist_up_addr* bist_up_op* pix_data* rd_req_*}]
+set_input_delay {*}$outside -min 15.0 $early_inputs
+
+# read responses
+# the top's response stations hold their capture registers up to 15 ps later than these outputs
+# allow for at the slow corner, so the responses keep 45 ps
+set_output_delay {*}$outside -min -45.0 [get_ports rd_rsp_*]
+
 # test pins in the flow's own timing, where neither is held
 if {$mode eq "flow"} {
   set test_pins [get_ports {scan_en test_mode}]

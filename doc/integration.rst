@@ -150,16 +150,21 @@ in every cycle in which it is valid. ``tile_ready`` and both
 Partition budgets
 -----------------
 
-Each partition is signed off alone, with one budget for all of its ports
-(``[[timing.port]]`` in ``signoff/pyr_lane.toml`` and
-``signoff/pyr_gather.toml``, the same in both). In ``func`` and ``bist`` the
+Each partition is signed off alone, with one budget for most of its ports
+(the ``*`` entries of ``[[timing.port]]`` in ``signoff/pyr_lane.toml`` and
+``signoff/pyr_gather.toml``, the same in both) and named entries for the ports
+whose hold or setup budget follows the top's own timing. The named entries
+repeat the port-specific lines of the partition's SDC, so sign-off holds the
+SDC to them. In ``func`` and ``bist`` the
 top may use 0.6222 ns of the 888.9 ps period (0.70) before an input reaches
 the partition's pin and after an output leaves it, which leaves the partition
 0.30 (267 ps) for its own side of each port. The top must also deliver no
 input earlier than 30 ps after the edge (0.034 of the period), and may need
 no output to hold longer than 30 ps after it. In ``shift`` the top's share is
-2.5 ns, half of the 5 ns shift period, with the same 30 ps of hold. Every
-budget counts from the mean clock arrival at the partition's registers.
+0.70 of the 5 ns shift period (3.5 ns) in the SDC and in the sign-off
+configuration alike, with the same hold budgets. The ports with budgets of
+their own are listed under Budgets against the flat run. Every budget counts
+from the mean clock arrival at the partition's registers.
 
 ``checks/budgets.sh`` measures what the assembled block leaves. It times the
 three levels flat at the slow corner in each mode, in the session of
@@ -171,8 +176,16 @@ five minutes. It reads ``build/signoff/<level>/`` by default and fails when a
 netlist or SPEF there is missing or older than the level's final database
 (``--source flow`` reads the final stage's netlist and SPEF instead). The
 committed files come from the sign-off layouts of runs 62 (lane), 60 (gather)
-and 67 (top). The top's tree and bus stations set every figure in them, so they
-are generated again after every rebuild of the top.
+and 67 (top), with the budgets of that time in their budget column. The top's
+tree and bus stations set every figure in them, so they are generated again
+after every rebuild of the top.
+
+The script fails (exit 1) when any group of any copy has a negative margin in
+any mode, with one ``FAIL`` line for each, naming the partition, mode,
+instance, group, side and margin. A missing session result, an unparsed line
+or a group without a figure fails too, except for the inputs that the sign-off
+configuration lists as unread and the pins held by case analysis. Otherwise it
+prints ``PASS budgets``.
 
 A port group is a port name without its bit index. Times at a partition pin
 are read at the leaf pins next to the boundary, the loads of an input and the
@@ -198,7 +211,9 @@ Column         Content
 ``min_pin``    ``min_die`` less the mean clock arrival at the partition's pin
 ``min_dly``    ``min_die - regs`` for an input, ``regs + 10 ps - min_die``
                for an output
-``budget``     the sign-off configuration's value in the mode
+``budget``     the tightest of the sign-off configuration's entries that
+               match the group in the mode (the smallest min and the
+               largest max), as sign-off takes them
 ``margin``     ``budget - max_dly`` and ``min_dly - budget``, negative where
                the top takes more than the partition was signed off with
 =============  ==============================================================
@@ -209,51 +224,46 @@ partition does not read (``pix_last``, ``lane_rsp_valid``) or one held by
 case analysis (``test_mode``, ``scan_en``).
 
 The table below gives the worst group of each side, from the files of runs
-62, 60 and 67. The ``bist`` figures equal those of ``func``, and the min side
-does not depend on the period, so it is the same in ``shift``.
+62, 60 and 67 (equal to run 68's flat figures), against the budgets of the
+current SDC and sign-off configuration. The ``bist`` figures equal those of
+``func``, and the min side does not depend on the period, so it is the same in
+``shift``.
 
 ==========  =====  =====  ===================================  ===================================
 Partition   Mode   Dir    Largest ``max_dly`` (budget)         Least ``min_dly`` (budget)
 ==========  =====  =====  ===================================  ===================================
-pyr_lane    func   in     511.6 ps (622.2), ``scan_in`` of     18.5 ps (30), ``bist_l0_addr``,
+pyr_lane    func   in     511.6 ps (622.2), ``scan_in`` of     18.5 ps (15), ``bist_l0_addr``,
                           lane 2                               lane 3
-pyr_lane    func   out    645.1 ps (622.2), ``pix_ready``      -3.2 ps (-30), ``rd_rsp_tile``,
+pyr_lane    func   out    645.1 ps (693.3), ``pix_ready``      -3.2 ps (-45), ``rd_rsp_tile``,
                           of lane 0                            lane 0
-pyr_lane    shift  in     2656.6 ps (2500), ``scan_in`` of     as ``func``
+pyr_lane    shift  in     2656.6 ps (3500), ``scan_in`` of     as ``func``
                           lane 2
-pyr_lane    shift  out    2588.4 ps (2500), ``scan_out`` of    as ``func``
+pyr_lane    shift  out    2588.4 ps (3500), ``scan_out`` of    as ``func``
                           lane 2
-pyr_gather  func   in     553.6 ps (622.2), ``warp0_req_x``    -11.0 ps (30), ``scan_in``
-pyr_gather  func   out    367.6 ps (622.2), ``warp0_rsp_mag``  -25.9 ps (-30),
+pyr_gather  func   in     553.6 ps (622.2), ``warp0_req_x``    -11.0 ps (-15), ``scan_in``
+pyr_gather  func   out    367.6 ps (622.2), ``warp0_rsp_mag``  -25.9 ps (-70),
                                                                ``lane_req_level``
-pyr_gather  shift  in     2698.6 ps (2500), ``warp0_req_x``    as ``func``
-pyr_gather  shift  out    2512.6 ps (2500), ``warp0_rsp_mag``  as ``func``
+pyr_gather  shift  in     2698.6 ps (3500), ``warp0_req_x``    as ``func``
+pyr_gather  shift  out    2512.6 ps (3500), ``warp0_rsp_mag``  as ``func``
 ==========  =====  =====  ===================================  ===================================
 
 In ``func`` and ``bist`` the gather keeps within its setup budget at every
-port, with 68.6 ps left at the warp request inputs. The lane does at every
-group but one: lane 0's ``pix_ready`` reaches the top's registers 22.9 ps
-later than its budget allows. Lane 2's ``scan_in`` now keeps 110.6 ps of its
-budget; in run 64 the top had carried ``scan_in[21]`` round the gather
-through five repair buffers, 165.9 ps past it (``runs/closure3.rst``).
+port, with 68.6 ps left at the warp request inputs, and the lane keeps 48.2 ps
+at lane 0's ``pix_ready`` against its own 693.3 ps. Lane 2's ``scan_in`` keeps
+110.6 ps of its budget. In run 64 the top had carried ``scan_in[21]`` round
+the gather through five repair buffers, 165.9 ps past it
+(``runs/closure3.rst``).
 
-On the hold side the lane's BIST address inputs (``bist_l0_addr`` of lane 3)
-and the gather's ``scan_in`` arrive up to 11.5 and 41.0 ps earlier than the
-30 ps assumed, and every output holds long enough (26.8 ps to spare at lane
-0's ``rd_rsp_tile``, 4.1 ps at the gather's ``lane_req_level``). These hold
-figures are read at the slow corner only. Flat timing of runs 62, 60 and 67
-meets setup and hold in every mode: +3.4 ps setup at the slow corner in
-``func`` and ``bist`` and +2.7 ps hold at the fast corner
-(``checks/flat_timing.sh``).
+On the hold side the least margins are 3.5 ps at lane 3's ``bist_l0_addr``
+and 4.0 ps at the gather's ``scan_in``. These hold figures are read at the
+slow corner only. Flat timing of runs 62, 60 and 67 meets setup and hold in
+every mode: +3.4 ps setup at the slow corner in ``func`` and ``bist`` and
++2.7 ps hold at the fast corner (``checks/flat_timing.sh``).
 
 In ``shift`` the top passes its test and warp inputs on after the 2.5 ns
 outside delay of its own port budget, so the partition pins see them up to
-198.6 ps beyond the partitions' 2.5 ns (the gather's ``warp0_req_x``; lane
-2's ``scan_in`` 156.6 ps), and the lanes' ``scan_out`` is required up to 88.4
-ps sooner. The partitions' own side of these ports is
-short. The partitions' sign-off therefore rests on port budgets that the
-assembled block does not keep at the ports named above, and only flat timing
-covers them.
+2698.6 ps after the edge (the gather's ``warp0_req_x``), which is within the
+partitions' 3.5 ns by 801.4 ps.
 
 At the slow corner the lanes' clock pins are reached 178.2 to 202.9 ps after
 the edge at the die's pin and the gather's 200.0 to 227.1 ps (run 67). Inside,
@@ -261,6 +271,128 @@ the top times the lane's tree at 280.8 to 281.2 ps and the gather's at
 260.8 ps. The partitions' latency files give 296.7 and 276.6 ps for the same
 trees, since they count the late arrival alone, where the tables average early
 and late.
+
+Budgets against the flat run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports below have budgets of their own, in the partition's SDC and in
+named ``[[timing.port]]`` entries of its sign-off configuration, in every
+mode. Each was set from the flat run of run 68 with a few ps to spare, and
+only ever tightens the uniform budget.
+
+==============  ===================================================  ==========  ===========
+Partition       Ports                                                Side        Budget
+==============  ===================================================  ==========  ===========
+pyr_lane        ``pix_ready``                                        output max  0.78 of the
+                                                                                 period
+pyr_lane        ``bist_l0_addr*``, ``bist_l0_op*``,                  input min   15 ps
+                ``bist_up_addr*``, ``bist_up_op*``, ``pix_data*``,
+                ``rd_req_*``
+pyr_lane        ``rd_rsp_*``                                         output min  -45 ps
+pyr_gather      ``lane_rsp_*``                                       input min   10 ps
+pyr_gather      ``warpN_req_*`` but ``warpN_req_ready``              input min   14 ps
+pyr_gather      ``scan_in*``                                         input min   -15 ps
+pyr_gather      ``lane_req_*``                                       output min  -70 ps
+==============  ===================================================  ==========  ===========
+
+The table compares the budget of each port group in ``func`` and ``bist`` with
+the flat figure of run 68 (slow corner, from ``checks/budgets.sh --source
+flow``, whose figures equal those of the committed files), in the terms of
+the budget files: ``max_dly`` and ``min_dly`` of the worst copy, and the
+margin between them and the budget. Groups of one kind are joined in a row
+under their worst member. In ``shift`` every group keeps at least 801.4 ps of
+the 3.5 ns (``warp0_req_x`` of the gather). With these budgets
+``checks/budgets.sh`` passes on run 68.
+
+=========================  ===  ======  ======  ======  ======  ======  ======  ===
+Group                      Dir  Setup   Flat    Margin  Hold    Flat    Margin  Run
+=========================  ===  ======  ======  ======  ======  ======  ======  ===
+``pyr_lane``
+``pix_ready``              out  693.3   645.1   48.2    -30.0   78.6    108.6   68
+``rd_rsp_*``               out  622.2   206.4   415.8   -45.0   -3.2    41.8    68
+``bist_fail``              out  622.2   205.1   417.1   -30.0   76.2    106.2   68
+``stat_state``             out  622.2   168.9   453.3   -30.0   78.1    108.1   68
+``stat_tile``              out  622.2   165.3   456.9   -30.0   68.8    98.8    68
+``scan_out``               out  622.2   443.4   178.8   -30.0   117.8   147.8   68
+``pix_data``               in   622.2   228.4   393.8   15.0    25.1    10.1    68
+``bist_l0_addr``           in   622.2   193.3   428.9   15.0    18.5    3.5     68
+``bist_l0_op``             in   622.2   154.1   468.1   15.0    26.9    11.9    68
+``bist_up_addr``           in   622.2   176.1   446.1   15.0    28.2    13.2    68
+``bist_up_op``             in   622.2   142.3   479.9   15.0    26.4    11.4    68
+``rd_req_*``               in   622.2   186.7   435.5   15.0    27.8    12.8    68
+other ``bist_*``           in   622.2   347.8   274.4   30.0    34.2    4.2     68
+``pix_tag``                in   622.2   241.2   381.0   30.0    38.4    8.4     68
+``pix_first``              in   622.2   229.6   392.6   30.0    64.6    34.6    68
+``pix_valid``              in   622.2   212.3   409.9   30.0    73.3    43.3    68
+``scan_in``                in   622.2   511.6   110.6   30.0    55.7    25.7    68
+``rst_core_n``             in   622.2   379.2   243.0   30.0    170.5   140.5   68
+``pyr_gather``
+``lane_req_*``             out  622.2   191.1   431.1   -70.0   -25.9   44.1    68
+``warpN_rsp_*``,           out  622.2   367.6   254.6   -30.0   62.9    92.9    68
+``warpN_req_ready``
+``scan_out``               out  622.2   365.1   257.1   -30.0   62.6    92.6    68
+``lane_rsp_*``             in   622.2   179.7   442.5   10.0    24.5    14.5    68
+``warpN_req_*``            in   622.2   553.6   68.6    14.0    27.1    13.1    68
+``scan_in``                in   622.2   525.0   97.2    -15.0   -11.0   4.0     68
+``rst_core_n``             in   622.2   266.7   355.5   30.0    166.3   136.3   68
+=========================  ===  ======  ======  ======  ======  ======  ======  ===
+
+The budget files count every figure from the mean clock arrival at the
+partition's registers, but the partition's own timing counts a port delay from
+the reference register's late arrival in a setup check and from its early
+arrival in a hold check (21.3 ps either side of the mean in the lane at the
+slow corner), without the common-path credit that the flat run takes. For the
+special budgets the two views were therefore also compared bit by bit, the
+partition's own slack at each port (run 68 netlist and SPEF, ``func``)
+against the flat slack through the same pin at the slow and the fast corner.
+A budget is as strict as the flat run where its own slack is no larger than
+the flat slack. Each budget below takes the stricter of the two views.
+
+- ``pix_ready``: the top's pixel feed turns the ready into the load enable of
+  its pair register, and the enable crosses to the feed's FIFO in the south
+  band and back, 602 ps of the 645.1 ps. With the uniform 622.2 ps the lane
+  kept 66.6 ps alone against 3.4 ps flat, so its own timing needs 685.4 ps to
+  be as strict as the flat run.
+- The lane's early input groups fall up to 5.6 ps (``bist_l0_addr``, fast
+  corner) short of 30 ps of hold in the lane's own view, but the budget files
+  give 18.5 ps at lane 3's ``bist_l0_addr`` and 28.2 ps at ``bist_up_addr``,
+  so the groups, ``bist_up_addr`` with them, count on 15 ps. The read
+  responses need up to 14.8 ps (``rd_rsp_tile``, slow corner) more hold at the
+  top than 30 ps.
+- The gather's ``lane_rsp_*`` inputs fall up to 16.3 ps short of 30 ps
+  (``lane_rsp_data[867]``, fast corner) and its ``warpN_req_*`` inputs up to
+  12.5 ps (``warp1_req_x[3]``, fast), which leave 13.7 and 17.5 ps. Its
+  ``scan_in`` falls 34.3 ps short at the slow corner (``scan_in[3]``), which
+  would leave -4.3 ps, but the budget files give -11.0 ps. Its ``lane_req_*``
+  outputs must hold 35.0 ps longer at the slow corner (``lane_req_level[1]``),
+  so the top needs -65.0 ps. At the fast corner the same outputs fall only
+  3.7 ps short, but one budget serves every corner.
+
+With the new budgets the partitions of run 68 keep the following slack alone
+(worst bit of each group, ``func``, run 68 netlist and SPEF). Run 68's
+partitions were not built against these budgets, so the negative figures are
+expected. The next build of each partition must meet them in its own
+sign-off, and ``checks/budgets.sh`` must pass on the assembled block.
+
+==============  ==================  ======  ========  ======  ======  ========
+Partition       Ports               Side    Slow      Typ.    Fast    Worst bit
+==============  ==================  ======  ========  ======  ======  ========
+pyr_lane        ``pix_ready``       setup   -4.5      \-      79.5    \-
+pyr_lane        early inputs        hold    25.9      \-      1.9     ``pix_data[0]``
+pyr_lane        ``rd_rsp_*``        hold    56.8      \-      4.6     ``rd_rsp_data[97]``
+pyr_gather      ``lane_rsp_*``      hold    -7.7      -7.9    -9.7    ``lane_rsp_data[662]``
+pyr_gather      ``warpN_req_*``     hold    11.5      -0.1    -2.6    ``warp1_req_tag[5]``
+pyr_gather      ``scan_in*``        hold    -24.2     -30.0   -32.5   ``scan_in[5]``
+pyr_gather      ``lane_req_*``      hold    7.7       -16.5   -34.5   ``lane_req_x[12]``
+==============  ==================  ======  ========  ======  ======  ========
+
+The gather keeps its setup slack at every port, since its setup budgets are
+unchanged. Its least own setup slack on these groups is 10.7 ps at the slow
+corner (``scan_in[0]``). The lane was timed alone at the slow and the fast
+corner only, and the worst bit is that of the fast corner. Note that the
+gather's ``lane_req_*`` budget is about 31 ps stricter than the flat run at
+the fast corner, so the rebuilt gather will add hold delay there that the
+top alone would not need.
 
 Pins
 ----

@@ -31,10 +31,91 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.030, 2.5]
-output_ns = [-0.030, 2.5]
+input_ns = [0.030, 3.5]
+output_ns = [-0.030, 3.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# ports whose budget follows the top's own timing, as in the lane's SDC
+[[timing.port]]
+name = "pix_ready"
+modes = ["func", "bist"]
+output_ns = [-0.030, 0.6933]
+
+[[timing.port]]
+name = "pix_ready"
+modes = ["shift"]
+output_ns = [-0.030, 3.9]
+
+[[timing.port]]
+name = "bist_l0_addr*"
+modes = ["func", "bist"]
+input_ns = [0.015, 0.6222]
+
+[[timing.port]]
+name = "bist_l0_addr*"
+modes = ["shift"]
+input_ns = [0.015, 3.5]
+
+[[timing.port]]
+name = "bist_l0_op*"
+modes = ["func", "bist"]
+input_ns = [0.015, 0.6222]
+
+[[timing.port]]
+name = "bist_l0_op*"
+modes = ["shift"]
+input_ns = [0.015, 3.5]
+
+[[timing.port]]
+name = "bist_up_addr*"
+modes = ["func", "bist"]
+input_ns = [0.015, 0.6222]
+
+[[timing.port]]
+name = "bist_up_addr*"
+modes = ["shift"]
+input_ns = [0.015, 3.5]
+
+[[timing.port]]
+name = "bist_up_op*"
+modes = ["func", "bist"]
+input_ns = [0.015, 0.6222]
+
+[[timing.port]]
+name = "bist_up_op*"
+modes = ["shift"]
+input_ns = [0.015, 3.5]
+
+[[timing.port]]
+name = "pix_data*"
+modes = ["func", "bist"]
+input_ns = [0.015, 0.6222]
+
+[[timing.port]]
+name = "pix_data*"
+modes = ["shift"]
+input_ns = [0.015, 3.5]
+
+[[timing.port]]
+name = "rd_req_*"
+modes = ["func", "bist"]
+input_ns = [0.015, 0.6222]
+
+[[timing.port]]
+name = "rd_req_*"
+modes = ["shift"]
+input_ns = [0.015, 3.5]
+
+[[timing.port]]
+name = "rd_rsp_*"
+modes = ["func", "bist"]
+output_ns = [-0.045, 0.6222]
+
+[[timing.port]]
+name = "rd_rsp_*"
+modes = ["shift"]
+output_ns = [-0.045, 3.5]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
