@@ -54,8 +54,10 @@ set target clock_slew/$corner/$mode
 # an SDC without a clock-path slew limit passes with a note, and fails only under STRICT=1
 set strict [expr {[info exists ::env(STRICT)] && $::env(STRICT)}]
 
-# PARASITICS=estimate replaces the extracted SPEF by placement estimates, for databases that are not routed
+# PARASITICS=estimate replaces the extracted SPEF by placement estimates, and PARASITICS=global_route
+# by the wires of a global route made here, for databases that are not routed
 set estimate [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "estimate"}]
+set routed_estimate [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_route"}]
 
 # the kit's fast and slow views differ in a few arcs, and one macro view serves every corner
 suppress_message STA 1111
@@ -139,6 +141,25 @@ if {$estimate} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "parasitics estimated from placement (PARASITICS=estimate), not extracted"
+} elseif {$routed_estimate} {
+
+  # the flow's own layers and adjustment, so that the wires are those of its global route stage
+  set max_routing_layer [setting max_routing_layer]
+  set dont_use_cells {}
+  source flow/scripts/backend.tcl
+  source flow/$level/backend.tcl
+  if {![info exists clock_bottom_layer]} {
+    set clock_bottom_layer M4
+  }
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
+  set_global_routing_layer_adjustment M2-$max_routing_layer $grt_adjustment
+  set_thread_count 4
+  if {[catch {global_route -congestion_iterations 30} message]} {
+    fail "global route failed, $message"
+  }
+  estimate_parasitics -global_routing
+  set parasitics "parasitics estimated from a global route (PARASITICS=global_route), not extracted"
 } else {
   set spef [level_path $level SPEF 8_final.spef]
   if {![file exists $spef]} {
