@@ -141,6 +141,60 @@ register are clocked together and the boundary needs no hold repair (design
 review R9). ``clk_ring`` enters at the north edge as well and clocks the ring
 node alone.
 
+Clock tree sizing
+~~~~~~~~~~~~~~~~~
+
+The SDC limits every clock path to 80 ps of slew, and the tree must meet that
+at the slow corner. The tree is sized to 72 ps on the table of
+``flow/scripts/clock_table.tcl`` (``runs/clock_table.txt``), which keeps a
+tenth of the limit for the difference between one wire and a routed net. The
+table gives the far-end slew of each clock buffer on one wire of M5, M6 or M7
+at the extraction rules' resistance and capacitance, with 60 ps at the
+buffer's input and the load lumped at the far end. A register's clock pin is
+taken at 0.604 fF and a macro clock pin at 25 fF. M5 has the highest
+resistance of the three and sets the limits below.
+
+=============================  ===============  ===============
+Load at the far end            BUFx12 (um)      BUFx24 (um)
+=============================  ===============  ===============
+8 registers                    80               85
+16 registers                   65               70
+24 registers                   50               60
+10 fF of buffer inputs         65               70
+one macro clock pin            35               40
+two macro clock pins           5                20
+=============================  ===============  ===============
+
+The tree follows from these lengths:
+
+- A leaf takes at most 32 registers within a span of 35 um (x plus y, its
+  buffer included), so no register is further than 35 um of wire from its
+  BUFx12, inside the 40 to 50 um that the table gives for 24 to 32
+  registers. The tree builder's clusters hold 24. A leaf with more registers
+  or a wider span after the tree builder is split by halving its registers
+  along the wider side until each group holds at most 24 within 35 um, and
+  each group gets a buffer of its own at its centre. The buffer hangs on the
+  nearest net of the level above within 50 um that drives fewer than 12
+  buffers (14 fF of inputs), or else on the leaf's own buffer.
+- A branch net whose buffers spread more than 75 um gets one more level of
+  group buffers, each group within half of that, so that no branch wire is
+  longer than the 65 um that a BUFx12 drives to the next buffer. A clock
+  gate's tree is built again from its registers in the same way, and a level
+  of it whose buffers stand more than 50 um from their driver gets repeaters,
+  the same number on every branch.
+- The trunk from a clock port repeats every 45 um in the partitions. At the
+  top, the trunk to the partitions' clock pins repeats every 30 um.
+- Every macro clock pin has its own BUFx24 beside it, since one buffer
+  reaches only 5 to 20 um of wire with both pins of a register file. A macro's
+  buffer more than 50 um from the net it taps is fed through repeaters, one
+  every 50 um.
+
+The tree builder itself runs with BUFx12 and a BUFx24 at the root. It leaves
+the few hundred registers of a clock gate unclustered (their leaves spread up
+to 113 um in the gather), so the bounds above are applied to its result in
+``flow/scripts/cts.tcl``, and the balancing moves that follow keep a leaf
+within 35 um and 32 registers.
+
 Latency
 -------
 

@@ -25,10 +25,16 @@ set cts_port_tolerance 10.0
 set cts_move_distance 20.0
 set cts_buffer_delay 25.0
 
-# clock wires longer than this from the port buffer to the roots are buffered, and a leaf whose
-# registers spread further than this (x plus y) is split
+# clock wires longer than this from the port buffer to the roots are buffered
 set cts_trunk_length 45.0
-set cts_leaf_span 40.0
+
+# spans (x plus y, driver included) and feed length from the clock plan (doc/plan.rst, clock tree sizing)
+set cts_leaf_span 35.0
+set cts_branch_span 75.0
+set cts_feed_length 50.0
+# a leaf takes no more than this many registers, and a branch net this many buffers
+set cts_leaf_size 32
+set cts_branch_size 12
 
 # long routed wires get buffers, since a weak port buffer on 140 um of M2 took 140 ps
 set max_wire_length 80

@@ -86,6 +86,279 @@ foreach port $clock_ports {
   puts "$port trunk of $count buffers over [format %.1f $distance] um"
 }
 
+# leaves and wide branches are bounded in span by location (doc/plan.rst, clock tree sizing)
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc span_of {places} {
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc centre_of {places} {
+  set count [expr {double([llength $places])}]
+  return [list [expr {int([tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / $count)}] \
+    [expr {int([tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / $count)}]]
+}
+
+# loads halved along the wider side until each group spans the limit or less
+proc load_groups {loads limit {size 0}} {
+  set places [lmap iterm $loads {pin_place $iterm}]
+  if {[llength $loads] <= 1 || ([span_of $places] <= $limit && ($size == 0 || [llength $loads] <= $size))} {
+    return [list $loads]
+  }
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap iterm $loads place $places {list [lindex $place $index] $iterm}]]
+  set half [expr {[llength $keyed] / 2}]
+  return [concat [load_groups [lmap entry [lrange $keyed 0 $half-1] {lindex $entry 1}] $limit $size] \
+    [load_groups [lmap entry [lrange $keyed $half end] {lindex $entry 1}] $limit $size]]
+}
+
+proc new_group_buffer {group input {place {}}} {
+  global block cts_split_master
+  if {![llength $place]} {
+    set place [centre_of [lmap iterm $group {pin_place $iterm}]]
+  }
+  lassign $place x y
+  set buffer [odb::dbInst_create $block $cts_split_master [$block makeNewInstName NULL clksplit]]
+  set net [odb::dbNet_create $block [$block makeNewNetName NULL clksplit]]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# the net above a chain of clock buffers: a clock gate's output, or the port
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# a tree below a net, built by quartering its leaf groups: every group passes the same number of
+# buffers, each standing at the centre of the groups it serves
+proc halve_groups {groups} {
+  set centres [lmap group $groups {centre_of [lmap iterm $group {pin_place $iterm}]}]
+  set index [expr {[span_of [lmap centre $centres {list [lindex $centre 0] 0}]] >= [span_of [lmap centre $centres {list 0 [lindex $centre 1]}]] ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap group $groups centre $centres {list [lindex $centre $index] $group}]]
+  set half [expr {[llength $keyed] / 2}]
+  return [list [lmap entry [lrange $keyed 0 $half-1] {lindex $entry 1}] [lmap entry [lrange $keyed $half end] {lindex $entry 1}]]
+}
+
+proc build_tree {groups input levels} {
+  if {$levels == 0} {
+    new_group_buffer [lindex $groups 0] $input
+    return
+  }
+  if {[llength $groups] == 1} {
+    set halves [list $groups]
+  } else {
+    set halves {}
+    foreach half [halve_groups $groups] {
+      if {[llength $half] > 1 && [llength $groups] > 2} {
+        lappend halves {*}[halve_groups $half]
+      } else {
+        lappend halves $half
+      }
+    }
+  }
+  # a level whose buffers stand further than the feed length from their driver gets repeaters,
+  # the same number on every branch of it, since a gated tree's head drove 134 um (gather, trial run 70)
+  global cts_feed_length
+  lassign [[[$input getFirstOutput] getInst] getLocation] from_x from_y
+  set places [lmap half $halves {centre_of [lmap iterm [concat {*}$half] {pin_place $iterm}]}]
+  set reach [tcl::mathfunc::max {*}[lmap place $places {ord::dbu_to_microns [expr {abs([lindex $place 0] - $from_x) + abs([lindex $place 1] - $from_y)}]}]]
+  set count [expr {max(1, int(ceil($reach / $cts_feed_length)))}]
+  foreach half $halves place $places {
+    lassign $place x y
+    set net $input
+    for {set step 1} {$step <= $count} {incr step} {
+      set buffer [new_group_buffer {} $net [list [expr {int($from_x + ($x - $from_x) * $step / $count)}] [expr {int($from_y + ($y - $from_y) * $step / $count)}]]]
+      set net [[$buffer findITerm Y] getNet]
+    }
+    build_tree $half $net [expr {$levels - 1}]
+  }
+}
+
+# the clock gate's own tree, taken down and built again from its registers
+proc rebuild_gated_tree {net} {
+  global balance cts_leaf_span cts_cluster_size
+  lassign [buffered_tree $net] nets sinks
+  foreach tree_net $nets {
+    if {$tree_net eq $net} continue
+    set driver [[$tree_net getFirstOutput] getInst]
+    foreach iterm [net_loads $tree_net] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $tree_net
+    odb::dbInst_destroy $driver
+  }
+  foreach iterm [net_loads $net] {
+    $iterm disconnect
+  }
+  set groups [load_groups $sinks $cts_leaf_span $cts_cluster_size]
+  set levels [expr {int(ceil(log([llength $groups]) / log(4) - 1e-9))}]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  set head [new_group_buffer {} $net [list $x $y]]
+  build_tree $groups [[$head findITerm Y] getNet] $levels
+  puts $balance "[$net getName]: [llength $sinks] registers in [llength $groups] leaves under [expr {$levels + 1}] levels"
+}
+
+proc tree_leaves {} {
+  global block
+  set leaves {}
+  set parents [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+    set loads [net_loads $net]
+    set sinks [lmap iterm $loads {expr {[is_clock_buffer [$iterm getInst]] ? [continue] : $iterm}}]
+    if {![llength $sinks] || [llength $sinks] < [llength $loads]} continue
+    lappend leaves $net
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver ne "NULL" && [is_clock_buffer [$parent_driver getInst]]} {
+      dict set parents [tree_root $parent] [$parent getName] [list $parent [[$parent_driver getInst] getLocation]]
+    }
+  }
+  return [list $leaves $parents]
+}
+
+proc bound_tree {} {
+  global block balance cts_leaf_span cts_branch_span cts_cluster_size cts_leaf_size cts_branch_size cts_feed_length
+
+  # a clock gate whose tree has a wide leaf gets a tree of its own, since the tree builder leaves the
+  # sinks of a small gated net unclustered, and its leaves spread up to 113 um (gather, trial run 70)
+  lassign [tree_leaves] leaves parents
+  set rebuilt [dict create]
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    set places [concat [list [[$driver getInst] getLocation]] [lmap iterm [net_loads $net] {pin_place $iterm}]]
+    if {[span_of $places] <= $cts_leaf_span} continue
+    set key [tree_root [[[$driver getInst] findITerm A] getNet]]
+    set gate [[$block findNet $key] getFirstOutput]
+    if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      dict set rebuilt $key 1
+    }
+  }
+  foreach key [dict keys $rebuilt] {
+    rebuild_gated_tree [$block findNet $key]
+  }
+
+  # leaves, and the nets one level above them, by tree
+  lassign [tree_leaves] leaves parents
+
+  # a wide leaf is clustered again, each group on a buffer of its own at its centre that hangs on the
+  # nearest net of the level above, so its registers keep the tree's depth
+  set regrouped 0
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    set loads [net_loads $net]
+    set places [concat [list [[$driver getInst] getLocation]] [lmap iterm $loads {pin_place $iterm}]]
+    if {[span_of $places] <= $cts_leaf_span && [llength $loads] <= $cts_leaf_size} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set key [tree_root $parent]
+    if {![dict exists $parents $key]} continue
+    set groups [load_groups $loads $cts_leaf_span $cts_cluster_size]
+
+    # a parent net takes no more than the branch size of buffers, since one BUFx24 that took 33 of
+    # them over 45 um gave their inputs 96 ps (gather, trial run 70); with no parent in reach the
+    # leaf's own buffer drives the groups
+    set hung 0
+    foreach group $groups {
+      lassign [centre_of [lmap iterm $group {pin_place $iterm}]] x y
+      set best ""
+      dict for {name entry} [dict get $parents $key] {
+        lassign $entry candidate place
+        if {[llength [net_loads $candidate]] >= $cts_branch_size} continue
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {[ord::dbu_to_microns $distance] > $cts_feed_length} continue
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        set best $net
+      } else {
+        incr hung
+      }
+      new_group_buffer $group $best
+    }
+    puts $balance "[$net getName] (span [format %.1f [span_of $places]] um) regrouped into [llength $groups] leaves, [expr {[llength $groups] - $hung}] under its own buffer"
+    if {![llength [net_loads $net]]} {
+      set inst [$driver getInst]
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+    }
+    incr regrouped
+  }
+
+  # a branch of many buffers over a wide area gains a level of group buffers, which every load
+  # under it passes alike; the tree builder's own branches of two to four buffers stay as built
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+    # the tree builder's dummy loads, whose outputs drive nothing, stay where they are
+    set loads {}
+    set buffers 1
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        lappend loads $iterm
+      } elseif {[llength [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? $pin : [continue]}}]]} {
+        set buffers 0
+      }
+    }
+    if {!$buffers || [llength $loads] < 5} continue
+    set places [concat [list [[$driver getInst] getLocation]] [lmap iterm $loads {pin_place $iterm}]]
+    if {[span_of $places] <= $cts_branch_span} continue
+    set groups [load_groups $loads [expr {$cts_branch_span / 2.0}]]
+    if {[llength $groups] < 2 || [llength $groups] == [llength $loads]} continue
+    foreach group $groups {
+      new_group_buffer $group $net
+    }
+    puts $balance "[$net getName] (branch of [llength $loads], span [format %.1f [span_of $places]] um) split into [llength $groups] groups"
+    incr split
+  }
+  return [list $regrouped $split]
+}
+
 # port registers, which sign-off holds to the registers' mean more closely than the rest
 source flow/scripts/ports.tcl
 set port_register_names [dict create]
@@ -135,10 +408,6 @@ proc arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-proc is_clock_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-
 # nets reached from a net through buffers alone, and the pins they end on
 proc buffered_tree {net} {
   set nets {}
@@ -167,6 +436,11 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+set balance [open $report_dir/cts_balance.txt w]
+set cts_split_master [$db findMaster [lindex $cts_buffers 0]]
+lassign [bound_tree] regrouped split
+puts $balance "leaves regrouped $regrouped, branches split $split"
+
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -174,7 +448,6 @@ estimate_parasitics -placement
 
 # clock gates and macros move to the tree net whose arrival lets their branches meet the
 # registers' mean, since the tree builder clocks gated branches about 100 ps late
-set balance [open $report_dir/cts_balance.txt w]
 
 
 foreach port $clock_ports {
@@ -236,8 +509,12 @@ foreach port $clock_ports {
       dict lappend macro_pins [[$iterm getInst] getName] $iterm
     }
   }
+  # each macro clock pin gets a buffer of its own, since one buffer on both 25 fF pins of the lower
+  # register file reached only 5 um of wire within the limit, and stood 23 um away (run 68)
   dict for {name iterms} $macro_pins {
-    lappend moves [list $iterms [expr {$target - $cts_macro_advance}] 1]
+    foreach iterm $iterms {
+      lappend moves [list [list $iterm] [expr {$target - $cts_macro_advance}] 1]
+    }
   }
 
   # a partition's clock pin leads the top's registers by the mean latency of the
@@ -259,7 +536,9 @@ foreach port $clock_ports {
   }
 
   # a gate or a macro gets a buffer of its own beside it, so that it loads no upper net
+  # a macro's buffer is the root size, which drives a 25 fF pin over the rows' distance from a stacked macro's pin
   set master [$db findMaster [lindex $cts_buffers 0]]
+  set macro_master [$db findMaster $cts_root_buffer]
   set partition_moves {}
   foreach move $moves {
     lassign $move iterms wanted kind
@@ -276,6 +555,13 @@ foreach port $clock_ports {
       set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
       if {!$buffered && $distance > $cts_move_distance} continue
       if {!$buffered && [info exists cts_leaf_limit] && [llength [$net getITerms]] > $cts_leaf_limit} continue
+
+      # a macro's buffer far from the net is fed through repeaters later, which it waits for; a feed
+      # of more than two took its macros 214 um from the clock port (trial run 70)
+      if {$kind == 1 && [[[$iterm getInst] getMaster] isBlock] && $distance > $cts_feed_length} {
+        if {$distance > 2 * $cts_feed_length} continue
+        set time [expr {$time + ceil($distance / $cts_feed_length) * $cts_buffer_delay}]
+      }
       set cost [expr {abs($time - $goal) + $cts_wire_weight * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
@@ -286,7 +572,7 @@ foreach port $clock_ports {
     if {$best eq ""} continue
     set sink_net $best
     if {$buffered} {
-      set buffer [odb::dbInst_create $block $master [$block makeNewInstName NULL clkbal]]
+      set buffer [odb::dbInst_create $block [expr {$kind == 1 && [[[$iterm getInst] getMaster] isBlock] ? $macro_master : $master}] [$block makeNewInstName NULL clkbal]]
       set sink_net [odb::dbNet_create $block [$block makeNewNetName NULL clkbal]]
       $sink_net setSigType CLOCK
       $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -352,6 +638,68 @@ while {$removed} {
     incr removed
   }
 }
+
+# macros' buffers far from the net they tap get a feed of repeaters, one for each group of them
+# that lies close together, since the lane's macros fed from the root over 100 um read 80.3 ps at
+# their buffers (run 68); the gates' buffers stand near enough to their nets
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [net_loads $net] {
+    if {![string match clkbal* [[$iterm getInst] getName]]} continue
+    set fed [[[[$iterm getInst] findITerm Y] getNet] getITerms]
+    if {![[[[lindex [lmap load $fed {expr {[[$load getMTerm] getIoType] eq "INPUT" ? $load : [continue]}}] 0] getInst] getMaster] isBlock]} continue
+    lassign [pin_place $iterm] x y
+    if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $cts_feed_length} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+
+  # the nearest group first, each feed starting at the nearest repeater already laid
+  set groups {}
+  foreach group [load_groups $far $cts_leaf_span] {
+    lassign [centre_of [lmap iterm $group {pin_place $iterm}]] x y
+    lappend groups [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $group]
+  }
+  set nodes [list [list $net $driver_x $driver_y]]
+  foreach entry [lsort -integer -index 0 $groups] {
+    lassign $entry -> x y group
+    set best ""
+    foreach node $nodes {
+      lassign $node node_net node_x node_y
+      set reach [expr {abs($x - $node_x) + abs($y - $node_y)}]
+      if {$best eq "" || $reach < $best_reach} {
+        set best $node
+        set best_reach $reach
+      }
+    }
+    lassign $best feed from_x from_y
+    set distance [ord::dbu_to_microns $best_reach]
+    set count [expr {max(1, int(ceil($distance / $cts_feed_length)))}]
+    for {set step 1} {$step <= $count} {incr step} {
+      set repeater [odb::dbInst_create $block $cts_split_master [$block makeNewInstName NULL clkfeed]]
+      set repeater_x [expr {int($from_x + ($x - $from_x) * $step / $count)}]
+      set repeater_y [expr {int($from_y + ($y - $from_y) * $step / $count)}]
+      $repeater setLocation $repeater_x $repeater_y
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $feed
+      set feed [odb::dbNet_create $block [$block makeNewNetName NULL clkfeed]]
+      $feed setSigType CLOCK
+      [$repeater findITerm Y] connect $feed
+      lappend nodes [list $feed $repeater_x $repeater_y]
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    puts $balance "[llength $group] balancing buffers [format %.1f $distance] um from [$net getName] fed through $count repeaters"
+  }
+}
+
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
@@ -372,7 +720,7 @@ proc leaf_candidates {nets} {
   set candidates {}
   foreach net $nets {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL" || [string match clkbal* [[$driver getInst] getName]]} continue
     set times {}
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![is_clock_buffer [$iterm getInst]]} {
@@ -389,7 +737,7 @@ proc leaf_candidates {nets} {
 
 # a leaf further than the move distance is left out, since the long wire to it broke the clock pins' slew
 proc move_outliers {nets registers target} {
-  global cts_wire_weight cts_move_distance cts_leaf_limit balance
+  global cts_wire_weight cts_move_distance cts_leaf_limit cts_leaf_span cts_leaf_size balance
   set candidates [leaf_candidates $nets]
   foreach iterm $registers {
     set time [arrival $iterm]
@@ -401,6 +749,11 @@ proc move_outliers {nets registers target} {
       set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
       if {$distance > $cts_move_distance} continue
       if {[info exists cts_leaf_limit] && [llength [$net getITerms]] > $cts_leaf_limit} continue
+
+      # a move keeps the leaf within the span that the split gave it
+      set places [concat [list [list $x $y] [[[$net getFirstOutput] getInst] getLocation]] \
+        [lmap load [$net getITerms] {expr {[[$load getMTerm] getIoType] eq "INPUT" ? [pin_place $load] : [continue]}}]]
+      if {[span_of $places] > $cts_leaf_span || [llength $places] - 1 > $cts_leaf_size} continue
       set cost [expr {abs($net_time - $target) + $cts_wire_weight * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         set best $net
@@ -408,7 +761,7 @@ proc move_outliers {nets registers target} {
         set best_time $net_time
       }
     }
-    if {$best eq ""} continue
+    if {$best eq "" || abs($best_time - $target) >= abs($time - $target)} continue
     $iterm disconnect
     $iterm connect $best
     puts $balance "[[$iterm getInst] getName] at [format %.1f $time] to [$best getName] at [format %.1f $best_time]"
@@ -441,79 +794,6 @@ foreach port $clock_ports {
     }
   }
 }
-# a leaf whose registers spread wide is split by location, since one gated leaf of the gather
-# drove 15 registers over 81 um with 68 ps of slew at the typical corner; the twin stands
-# beside the leaf's buffer, on the wire that its tree net already has, since twins placed
-# at their half's centre took wires of 50 to 125 um from the tree net, with up to 205 ps
-# of slew at their inputs (runs 45 and 47)
-proc leaf_span {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-set split_count 0
-set pending {}
-foreach inst [$block getInsts] {
-  if {[is_clock_buffer $inst]} {
-    lappend pending $inst
-  }
-}
-while {[llength $pending]} {
-  set pending [lassign $pending buffer]
-  set net [[$buffer findITerm Y] getNet]
-  set input [[$buffer findITerm A] getNet]
-  if {$net eq "NULL" || $input eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set sinks {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getInst] eq $buffer} continue
-    if {[is_clock_buffer [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]} {
-      set leaf 0
-    }
-    lappend sinks $iterm
-  }
-  if {!$leaf || [llength $sinks] < 2} continue
-  lassign [leaf_span $sinks] span_x span_y
-  if {[ord::dbu_to_microns [expr {$span_x + $span_y}]] <= $cts_leaf_span} continue
-  set index [expr {$span_x > $span_y ? 0 : 1}]
-  set sorted [lsort -integer -command [list apply {{index a b} {
-    expr {[lindex [[$a getInst] getLocation] $index] - [lindex [[$b getInst] getLocation] $index]}
-  }} $index] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set moved [lrange $sorted $half end]
-  set twin [odb::dbInst_create $block [$buffer getMaster] [$block makeNewInstName NULL clksplit]]
-  set twin_net [odb::dbNet_create $block [$block makeNewNetName NULL clksplit]]
-  $twin_net setSigType CLOCK
-  lassign [$buffer getLocation] x y
-  # a level may pull the twin part way to the centre of the registers it takes (cts_twin_pull,
-  # 0 to 1): the gather's twins beside their leaf's buffer drove registers up to 97.6 um away (run
-  # 49), and at 0.5 its clock pins all kept under 60 ps at the typical corner at global route (run 53)
-  if {[info exists cts_twin_pull] && $cts_twin_pull > 0} {
-    set xs [lmap iterm $moved {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $moved {lindex [[$iterm getInst] getLocation] 1}]
-    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set x [expr {int($x + $cts_twin_pull * ($cx - $x))}]
-    set y [expr {int($y + $cts_twin_pull * ($cy - $y))}]
-  }
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  [$twin findITerm A] connect $input
-  [$twin findITerm Y] connect $twin_net
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  incr split_count
-  lappend pending $buffer $twin
-}
-puts $balance "leaves split by location: $split_count"
 
 estimate_parasitics -placement
 repair_clock_nets

@@ -6,7 +6,7 @@ source flow/$level/backend.tcl
 if {[info exists ::env(ECO_PROBE)]} {
   load_design $::env(ECO_PROBE)
   set_routing_layers -signal M2-$max_routing_layer -clock [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]-$max_routing_layer
-  detailed_route -output_drc $report_dir/eco_probe_drc.rpt -droute_end_iter 1 -verbose 1
+  detailed_route -output_drc $report_dir/eco_probe_drc.rpt -droute_end_iter 3 -verbose 1
   exit
 }
 
@@ -231,7 +231,8 @@ if {[llength $changed] || [llength $drc_nets]} {
   # second route in the same session then starts from nothing, since the stopped one took the
   # wires with it: run 61's began at 8,618 violations and ended at 117 after 64 passes, where with
   # the blocked cell's nets routed again before the first route it began at 18; so a probe in a
-  # session of its own, one pass on a copy of the database, finds those pins first
+  # session of its own, three passes on a copy of the database, finds those pins first (the lane of
+  # trial run 70 stopped on a register's SI pin in its second pass, after a clean first one)
   reroute [concat [nets_of $changed] $drc_nets] 1
   set probe $out_dir/7_eco_probe.odb
   set clean 0
