@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68 and 69). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69 and 70). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -111,6 +111,10 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 68     pyr_gather  ECO           +5.2      0           +3.3    0         0      3,981       ``release.rst``, release run, run 60 byte for byte, PASS
 68     pyr_top     ECO           +9.6      0           +5.6    0         0      2,144       ``release.rst``, release run, run 67 byte for byte, OPEN (ir, tool)
 69     pyr_top     ECO           +9.5      0           +1.7    0         0      2,151       ``release.rst``, trial in a scratch checkout, branches split, route and ECO at four threads, not in the flow
+70     pyr_lane    global route  -11.1     -79.1       +9.0    0         --     --          ``clock_plan.rst``, trial, clock plan state A, 76.3 ps clock-path slew on global-route wires
+70     pyr_lane    ECO           -24.6     -24.6       +4.7    0         0      3,759       ``clock_plan.rst``, trial, 71.6 ps clock-path slew, sign-off FAIL (slack at rd_rsp_data[205])
+70     pyr_gather  global route  +10.5     0           +7.9    0         --     --          ``clock_plan.rst``, trial, state B, 69.9 ps clock-path slew on global-route wires
+70     pyr_top     global route  +10.2     0           +10.1   0         --     --          ``clock_plan.rst``, trial on release 1.0's partitions, state C, 59.3 ps clock-path slew on global-route wires
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
