@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69 and 70). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69, 70 and 71). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -115,6 +115,10 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 70     pyr_lane    ECO           -24.6     -24.6       +4.7    0         0      3,759       ``clock_plan.rst``, trial, 71.6 ps clock-path slew, sign-off FAIL (slack at rd_rsp_data[205])
 70     pyr_gather  global route  +10.5     0           +7.9    0         --     --          ``clock_plan.rst``, trial, state B, 69.9 ps clock-path slew on global-route wires
 70     pyr_top     global route  +10.2     0           +10.1   0         --     --          ``clock_plan.rst``, trial on release 1.0's partitions, state C, 59.3 ps clock-path slew on global-route wires
+71     pyr_lane    global route  -5.6      -34.1       +9.7    0         --     --          ``release_candidate.rst``, make signoff on a clean clone of ef80699, 84.2 ps clock-path slew on global-route wires
+71     pyr_lane    ECO           +3.8      0           +3.9    0         0      3,765       ``release_candidate.rst``, 72.2 ps clock-path slew, signed off from the clone, PASS
+71     pyr_gather  global route  -15.8     -46.5       +2.7    0         --     --          ``release_candidate.rst``, 96.5 ps clock-path slew on global-route wires, 4,511 hold buffers at the tree
+71     pyr_gather  route         --        --          --      0         1,840  --          ``release_candidate.rst``, 12 passes in 2 h 18 min, stopped, top not built
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
@@ -124,7 +128,7 @@ was not kept for that run.
 The layout pictures ``pyr_lane_route.png``, ``pyr_gather_route.png`` and
 ``pyr_top_route.png`` are the final stage's own pictures (``build/<level>/reports/final.png``, written
 by ``save_image``), reduced with ImageMagick (``convert -resize 800x -colors
-64``, ``-resize x800`` for the gather): the lane's from run 48, the gather's
+64``, ``-resize x800`` for the gather): the lane's from run 71, the gather's
 from run 60 and the top's from run 67.
 
 ``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 67's final GDS
