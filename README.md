@@ -17,6 +17,14 @@ fault of the sign-off command, and flat timing across the levels is met. Two
 of the project's own targets stay open in `signoff/pending`, the clock-path
 slew at every level and the top's utilization.
 
+Since release 1.0 the clock trees are sized from the clock plan (`doc/plan.rst`,
+Clock tree sizing) and the partitions' port budgets are those that the top
+gives them (`doc/integration.rst`). Run 71, `make signoff` on a clean checkout
+of commit ef80699, signed off the lane with both (72.2 ps of clock-path slew,
+no pin over the 80 ps) and was stopped in the gather's detailed route, which
+the gather's new hold budgets had crowded, so release 1.1 is not declared and
+the table below is release 1.0's (`runs/release_candidate.rst`).
+
 ![pyr_top, the whole die](runs/pyr_top_die.png)
 
 *The die of `pyr_top` from run 67's final GDS, without the power grid and fill
