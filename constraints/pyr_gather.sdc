@@ -54,27 +54,6 @@ set_input_delay {*}$outside -min $hold_budget $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min [expr {-$hold_budget}] [all_outputs]
 
-# lane responses
-# the top's read-data stations are clocked up to 16 ps ahead of what 30 ps of hold allows for at the
-# fast corner, so the responses count on 10 ps
-set_input_delay {*}$outside -min 10.0 [get_ports lane_rsp_*]
-
-# warp requests
-# the top passes these on buffers alone, so they arrive up to 13 ps sooner than 30 ps of hold
-# allows for at the fast corner, and they count on 14 ps
-set warp_requests [delete_from_list [get_ports warp*_req_*] [get_ports warp*_req_ready]]
-set_input_delay {*}$outside -min 14.0 $warp_requests
-
-# scan inputs
-# the top's scan flops change these pins up to 11 ps before the mean clock arrival at the
-# gather's registers, so the chains count on -15 ps
-set_input_delay {*}$outside -min -15.0 [get_ports scan_in*]
-
-# lane requests
-# the top's request stations hold their capture registers up to 35 ps later than these outputs
-# allow for at the slow corner, so the requests keep 70 ps
-set_output_delay {*}$outside -min -70.0 [get_ports lane_req_*]
-
 # test pins in the flow's own timing, where neither is held
 if {$mode eq "flow"} {
   set test_pins [get_ports {scan_en test_mode}]

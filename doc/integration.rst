@@ -275,10 +275,17 @@ and late.
 Budgets against the flat run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ports below have budgets of their own, in the partition's SDC and in
+The lane's ports below have budgets of their own, in the lane's SDC and in
 named ``[[timing.port]]`` entries of its sign-off configuration, in every
 mode. Each was set from the flat run of run 68 with a few ps to spare, and
-only ever tightens the uniform budget.
+only ever tightens the uniform budget. The gather's rows give what the top
+gives those ports in the same run. The gather keeps the uniform 30 ps there,
+since a gather built against these four (run 71) took 4,511 hold buffers at
+its tree against 2,551 and its detailed route did not converge, while the
+top keeps more than 400 ps of setup margin on its side of ``lane_rsp_*`` and
+``lane_req_*``. That hold delay belongs at the top, which the flow does not
+build yet, so these groups fail ``checks/budgets.sh`` (``signoff/pending``,
+budgets).
 
 ==============  ===================================================  ==========  ===========
 Partition       Ports                                                Side        Budget
@@ -289,10 +296,10 @@ pyr_lane        ``bist_l0_addr*``, ``bist_l0_op*``,                  input min  
                 ``bist_up_addr*``, ``bist_up_op*``, ``pix_data*``,
                 ``rd_req_*``
 pyr_lane        ``rd_rsp_*``                                         output min  -45 ps
-pyr_gather      ``lane_rsp_*``                                       input min   10 ps
-pyr_gather      ``warpN_req_*`` but ``warpN_req_ready``              input min   14 ps
-pyr_gather      ``scan_in*``                                         input min   -15 ps
-pyr_gather      ``lane_req_*``                                       output min  -70 ps
+pyr_gather      ``lane_rsp_*`` (top gives, not set)                  input min   10 ps
+pyr_gather      ``warpN_req_*`` but ``warpN_req_ready`` (not set)    input min   14 ps
+pyr_gather      ``scan_in*`` (top gives, not set)                    input min   -15 ps
+pyr_gather      ``lane_req_*`` (top needs, not set)                  output min  -70 ps
 ==============  ===================================================  ==========  ===========
 
 The table compares the budget of each port group in ``func`` and ``bist`` with
@@ -302,7 +309,8 @@ the budget files: ``max_dly`` and ``min_dly`` of the worst copy, and the
 margin between them and the budget. Groups of one kind are joined in a row
 under their worst member. In ``shift`` every group keeps at least 801.4 ps of
 the 3.5 ns (``warp0_req_x`` of the gather). With these budgets
-``checks/budgets.sh`` passes on run 68.
+``checks/budgets.sh`` fails on run 68 at the gather's ``lane_rsp_*``,
+``warpN_req_*`` and ``scan_in`` alone.
 
 =========================  ===  ======  ======  ======  ======  ======  ======  ===
 Group                      Dir  Setup   Flat    Margin  Hold    Flat    Margin  Run
@@ -327,13 +335,13 @@ other ``bist_*``           in   622.2   347.8   274.4   30.0    34.2    4.2     
 ``scan_in``                in   622.2   511.6   110.6   30.0    55.7    25.7    68
 ``rst_core_n``             in   622.2   379.2   243.0   30.0    170.5   140.5   68
 ``pyr_gather``
-``lane_req_*``             out  622.2   191.1   431.1   -70.0   -25.9   44.1    68
+``lane_req_*``             out  622.2   191.1   431.1   -30.0   -25.9   4.1     68
 ``warpN_rsp_*``,           out  622.2   367.6   254.6   -30.0   62.9    92.9    68
 ``warpN_req_ready``
 ``scan_out``               out  622.2   365.1   257.1   -30.0   62.6    92.6    68
-``lane_rsp_*``             in   622.2   179.7   442.5   10.0    24.5    14.5    68
-``warpN_req_*``            in   622.2   553.6   68.6    14.0    27.1    13.1    68
-``scan_in``                in   622.2   525.0   97.2    -15.0   -11.0   4.0     68
+``lane_rsp_*``             in   622.2   179.7   442.5   30.0    24.5    -5.5    68
+``warpN_req_*``            in   622.2   553.6   68.6    30.0    27.1    -2.9    68
+``scan_in``                in   622.2   525.0   97.2    30.0    -11.0   -41.0   68
 ``rst_core_n``             in   622.2   266.7   355.5   30.0    166.3   136.3   68
 =========================  ===  ======  ======  ======  ======  ======  ======  ===
 
@@ -368,11 +376,10 @@ the flat slack. Each budget below takes the stricter of the two views.
   so the top needs -65.0 ps. At the fast corner the same outputs fall only
   3.7 ps short, but one budget serves every corner.
 
-With the new budgets the partitions of run 68 keep the following slack alone
-(worst bit of each group, ``func``, run 68 netlist and SPEF). Run 68's
-partitions were not built against these budgets, so the negative figures are
-expected. The next build of each partition must meet them in its own
-sign-off, and ``checks/budgets.sh`` must pass on the assembled block.
+With the budgets of the first table the partitions of run 68 keep the
+following slack alone (worst bit of each group, ``func``, run 68 netlist and
+SPEF). Run 68's partitions were not built against them. The lane of run 71
+was, and meets them in its own sign-off (``pix_ready`` +12.4 ps).
 
 ==============  ==================  ======  ========  ======  ======  ========
 Partition       Ports               Side    Slow      Typ.    Fast    Worst bit
@@ -389,10 +396,9 @@ pyr_gather      ``lane_req_*``      hold    7.7       -16.5   -34.5   ``lane_req
 The gather keeps its setup slack at every port, since its setup budgets are
 unchanged. Its least own setup slack on these groups is 10.7 ps at the slow
 corner (``scan_in[0]``). The lane was timed alone at the slow and the fast
-corner only, and the worst bit is that of the fast corner. Note that the
-gather's ``lane_req_*`` budget is about 31 ps stricter than the flat run at
-the fast corner, so the rebuilt gather will add hold delay there that the
-top alone would not need.
+corner only, and the worst bit is that of the fast corner. The gather's
+``lane_req_*`` figure is also about 31 ps stricter than the flat run at the
+fast corner, since one budget serves every corner.
 
 Pins
 ----

@@ -81,6 +81,16 @@ flat run), so the delay that the budgets ask for costs the gather part of its
 delay for these ports belongs on the top's side, and the flow does not build
 it there yet.
 
+The tree and the global route were run again on run 71's gather placement
+with the gather's release 1.0 SDC (30 ps of hold at every port) and the
+committed tree script at eight threads: 2,649 hold buffers at the tree,
++10.5 ps setup and +7.9 ps hold at global route with no overflow, and a
+clock-path slew of 69.9 ps with no pin over on global-route wires, the figures
+of trial run 70. Only the SDC differs, so run 71's slew came with the 1,960
+further hold buffers that the new budgets asked for at the tree. The gather
+therefore keeps the uniform hold budget (``doc/integration.rst``, Budgets
+against the flat run), and the four groups stay open in ``signoff/pending``.
+
 Two changes to the tree script were tried on run 71's gather placement and
 not taken:
 

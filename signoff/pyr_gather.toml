@@ -36,47 +36,6 @@ output_ns = [-0.030, 3.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# ports whose hold budget follows the top's own timing, as in the gather's SDC
-[[timing.port]]
-name = "lane_rsp_*"
-modes = ["func", "bist"]
-input_ns = [0.010, 0.6222]
-
-[[timing.port]]
-name = "lane_rsp_*"
-modes = ["shift"]
-input_ns = [0.010, 3.5]
-
-[[timing.port]]
-name = "warp*_req_*"
-modes = ["func", "bist"]
-input_ns = [0.014, 0.6222]
-
-[[timing.port]]
-name = "warp*_req_*"
-modes = ["shift"]
-input_ns = [0.014, 3.5]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func", "bist"]
-input_ns = [-0.015, 0.6222]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [-0.015, 3.5]
-
-[[timing.port]]
-name = "lane_req_*"
-modes = ["func", "bist"]
-output_ns = [-0.070, 0.6222]
-
-[[timing.port]]
-name = "lane_req_*"
-modes = ["shift"]
-output_ns = [-0.070, 3.5]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
