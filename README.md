@@ -18,12 +18,14 @@ of the project's own targets stay open in `signoff/pending`, the clock-path
 slew at every level and the top's utilization.
 
 Since release 1.0 the clock trees are sized from the clock plan (`doc/plan.rst`,
-Clock tree sizing) and the partitions' port budgets are those that the top
-gives them (`doc/integration.rst`). Run 71, `make signoff` on a clean checkout
-of commit ef80699, signed off the lane with both (72.2 ps of clock-path slew,
-no pin over the 80 ps) and was stopped in the gather's detailed route, which
-the gather's new hold budgets had crowded, so release 1.1 is not declared and
-the table below is release 1.0's (`runs/release_candidate.rst`).
+Clock tree sizing) and the lane's port budgets are those that the top gives
+it (`doc/integration.rst`). Run 71, `make signoff` on a clean checkout of
+commit ef80699, signed off the lane with both (72.2 ps of clock-path slew, no
+pin over the 80 ps) and was stopped in the gather's detailed route, which the
+gather's new hold budgets had crowded. The gather has kept its uniform hold
+budget since, and the delay that the top's side of those ports needs is not
+built yet. Release 1.1 is not declared, and the table below is release 1.0's
+(`runs/release_candidate.rst`).
 
 ![pyr_top, the whole die](runs/pyr_top_die.png)
 
