@@ -97,6 +97,15 @@ if {[llength $inserted]} {
       lappend drivers [$driver getInst]
     }
   }
+  set given_way_nets {}
+  foreach inst $inserted {
+    foreach pin {A Y} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        lappend given_way_nets [$net getName]
+      }
+    }
+  }
   remove_buffers {*}[lmap inst $inserted {$inst getName}]
   foreach inst [lsort -unique $drivers] {
     set master [[$inst getMaster] getName]
@@ -132,6 +141,17 @@ puts $eco_report "changed_cells [llength $changed]"
 puts $eco_report "slew_buffers_given_way [llength $inserted] slew_misses_left [sta::max_slew_violation_count]"
 
 puts $eco_report "route_violation_nets [llength $drc_nets]"
+
+# the nets of the given-way buffers are routed again, since the incremental route took them as
+# changed and the top of trial run 70 kept a nine-pin net, whose driver was no buffer, without wires
+if {[llength $inserted]} {
+  foreach name $given_way_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend drc_nets $net
+    }
+  }
+}
 
 if {[llength $changed] || [llength $drc_nets]} {
   # unchanged cells stay where they are while the changed ones are legalized
