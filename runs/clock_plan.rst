@@ -89,6 +89,45 @@ moved more than 2 um took back its old size and place, which left the miss. The 
 corner is inside the 80 ps of the SDC; sign-off's typical-corner bound of
 60 ps holds the registers' clock pins, which passed.
 
-Not run in this trial: the gather's and the top's detailed route with the new
-tree, and flat timing. The stream-input setup of run 69 is judged on the
-rebuilt levels.
+The top routed (state C)
+------------------------
+
+The top of state C, on release 1.0's partitions, was routed at eight threads
+and taken through the ECO and final stages: +9.0 ps setup and +3.1 ps hold in
+the flow's own timing, no route violation.
+
+.. code-block:: text
+
+   PASS pyr_top clock_slew/slow/func: worst 76.5 ps at u_status_bridge.hold[18]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L), 0 pins over the limit, 3391 pins of clk_core (limit 80.0 ps), 438 pins of clk_ring (limit 80.0 ps)
+   PASS pyr_top clock_slew/typical/func: worst 71.5 ps at u_status_bridge.hold[18]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L), 0 pins over the limit
+   PASS pyr_top clock_slew/fast/func: worst 69.5 ps at u_status_bridge.hold[18]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L), 0 pins over the limit
+
+``shift`` and ``bist`` gave the same figures. Release 1.0's top read 125.3 ps
+at the slow corner and 129.7 ps at the fast corner with 64 pins over.
+
+The first flat timing of this top could not run: one loaded driver,
+``_14001_`` of the top, had no parasitics. Its nine-pin net ``_06509_`` had
+wires after the route stage and none after the ECO. The ECO's slew repair had
+put a buffer on it, the buffer gave way, no cell was changed, and the closing
+incremental global route took the net as changed and left it without wires.
+``flow/scripts/eco_apply.tcl`` now routes the nets of given-way buffers again,
+and with it the net is routed and flat timing runs:
+
+.. code-block:: text
+
+   mode   corner setup_wns   setup_tns   viol  hold_wns    hold_tns   viol bnd_setup  bnd_hold   wall  status
+   func   slow        5.2         0.0      0      17.4         0.0      0      33.7      30.6   130s  PASS
+   func   fast      236.7         0.0      0       0.5         0.0      0     318.3       0.5   131s  PASS
+   shift  slow      182.7         0.0      0      17.4         0.0      0    2110.2      30.6   154s  PASS
+   bist   slow        5.2         0.0      0      17.4         0.0      0      33.7      30.6   117s  PASS
+   flat timing PASS
+
+The partitions' registers are clocked 16.6 to 19.5 ps after the top's mean at
+the slow corner (18.6 to 21.9 ps in run 69). The worst flat setup path runs
+from ``rst_local_n`` to the ring reset synchronizer of the top (+5.2 ps), and
+the stream input (``tile_data`` into ``u_splitter.slot_data``), which missed
+by 4.0 ps in run 69, is not among the 30 paths of the report. Flat hold keeps +0.5 ps at
+the fast corner, against +2.7 ps in release 1.0.
+
+Not run in this trial: the gather's detailed route with the new tree, the
+top's sign-off, and flat timing with rebuilt partitions.

@@ -115,6 +115,7 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 70     pyr_lane    ECO           -24.6     -24.6       +4.7    0         0      3,759       ``clock_plan.rst``, trial, 71.6 ps clock-path slew, sign-off FAIL (slack at rd_rsp_data[205])
 70     pyr_gather  global route  +10.5     0           +7.9    0         --     --          ``clock_plan.rst``, trial, state B, 69.9 ps clock-path slew on global-route wires
 70     pyr_top     global route  +10.2     0           +10.1   0         --     --          ``clock_plan.rst``, trial on release 1.0's partitions, state C, 59.3 ps clock-path slew on global-route wires
+70     pyr_top     ECO           +9.0      0           +3.1    0         0      --          ``clock_plan.rst``, trial on release 1.0's partitions, state C routed, 76.5 ps clock-path slew, flat +5.2 / +0.5 ps
 71     pyr_lane    global route  -5.6      -34.1       +9.7    0         --     --          ``release_candidate.rst``, make signoff on a clean clone of ef80699, 84.2 ps clock-path slew on global-route wires
 71     pyr_lane    ECO           +3.8      0           +3.9    0         0      3,765       ``release_candidate.rst``, 72.2 ps clock-path slew, signed off from the clone, PASS
 71     pyr_gather  global route  -15.8     -46.5       +2.7    0         --     --          ``release_candidate.rst``, 96.5 ps clock-path slew on global-route wires, 4,511 hold buffers at the tree
