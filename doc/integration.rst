@@ -278,14 +278,28 @@ Budgets against the flat run
 The lane's ports below have budgets of their own, in the lane's SDC and in
 named ``[[timing.port]]`` entries of its sign-off configuration, in every
 mode. Each was set from the flat run of run 68 with a few ps to spare, and
-only ever tightens the uniform budget. The gather's rows give what the top
-gives those ports in the same run. The gather keeps the uniform 30 ps there,
-since a gather built against these four (run 71) took 4,511 hold buffers at
-its tree against 2,551 and its detailed route did not converge, while the
-top keeps more than 400 ps of setup margin on its side of ``lane_rsp_*`` and
-``lane_req_*``. That hold delay belongs at the top, which the flow does not
-build yet, so these groups fail ``checks/budgets.sh`` (``signoff/pending``,
-budgets).
+only ever tightens the uniform budget. The gather keeps the uniform budget at
+every port, and the top gives it: the top's stages after placement time each
+partition against a slow view in which every input's hold requirement is
+raised to the mean clock latency of the partition's registers plus the early
+input budget of the partition's sign-off configuration, less the top's own
+hold uncertainty, and every input's setup requirement to the core period less
+the top's setup uncertainty, that latency and the late input budget
+(``flow/scripts/budget_view.py``, which writes
+``build/pyr_top/views/<partition>_slow_budget.lib``). The top's hold repair
+then builds the delay that the early budget assumes, and the top's setup
+checks show where that delay would take an input past its late budget. The partitions' own views ask only what
+their paths need, which in release 1.0's gather view lies 66 to 232 ps below
+the early budget, and a top repaired against them gave the gather's
+``lane_rsp_*``, ``warpN_req_*`` and ``scan_in`` 5.5, 2.9 and 41.0 ps less
+than its 30 ps (run 68). With the hold side alone (trial run 73) the top met
+every early budget but took ``warp1_req_y`` 15.1 ps past its late one, which
+the setup side is there for. The budget views reach the top's flow only:
+sign-off, flat timing and the hand-off read the partitions' own views. The
+gather's rows below give what the top gave those ports in run 68, and what a
+gather built against them would have needed; a gather built against these
+four (run 71) took 4,511 hold buffers at its tree against 2,551 and its
+detailed route did not converge.
 
 ==============  ===================================================  ==========  ===========
 Partition       Ports                                                Side        Budget

@@ -51,3 +51,16 @@ set grt_adjustment 0.1
 # slow corner in run 51's global route), whose share of the delay grows at the fast corner, so that
 # hold repair put five HB2 cells on a tile input (-19.8 ps setup at global route, run 57's first try)
 set cts_twin_pull 0.5
+
+# the stages after placement time each partition against a slow view with its inputs held to the
+# partition's own early and late input budgets (flow/scripts/budget_view.py), since the partitions'
+# own views ask less than their budgets and the top then gave the gather's lane_rsp_*, warpN_req_*
+# and scan_in 5 to 41 ps less than the gather is built and signed off with (run 68), and with the
+# early side alone took warp1_req_y 15.1 ps past its late budget (trial run 73); a view takes the
+# place of the first only when read ahead of the design, so scripts with a design loaded keep
+# the partitions' own views
+if {[ord::get_db_block] eq "NULL" && "slow" in $corners} {
+  foreach partition $partition_modules {
+    read_liberty -corner slow build/pyr_top/views/${partition}_slow_budget.lib
+  }
+}
