@@ -116,10 +116,13 @@ build/%/7_route.odb: build/%/7_route.hash
 	$(call run2,$*,route,7_route)
 
 build/%/7_eco.hash: FORCE | build/%/7_route.odb
-	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/rename_nets.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
+	@$(call stamp,build/$*/7_route.odb $($*_VIEWS) constraints/$*.sdc flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_apply.tcl flow/scripts/rename_nets.tcl $(COMMON) $(SETTINGS) $(BACKEND),$($*_THREADS))
 
+# the clock pins are judged at the typical corner, in a session of its own
 build/%/7_eco.odb: build/%/7_eco.hash
 	$(call run2,$*,eco,7_eco)
+	LEVEL=$* THREADS=$($*_THREADS) CORNERS=typical $(OPENROAD) flow/scripts/eco_clock.tcl > build/$*/logs/7_eco_clock.log 2>&1 \
+	  || { tail -20 build/$*/logs/7_eco_clock.log; exit 1; }
 	$(call run2,$*,eco_apply,7_eco_apply)
 
 build/%/8_final.hash: FORCE | build/%/7_eco.odb $$($$*_GDS)

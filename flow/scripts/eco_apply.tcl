@@ -71,6 +71,23 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# the dummy loads that eco_clock.tcl stepped down for the registers' clock pins at the typical
+# corner; they count as changed cells below, so they are legalized and their nets routed again
+set file [open $out_dir/7_eco_clock.txt]
+set clock_sizes 0
+foreach line [split [string trim [read $file]] \n] {
+  if {$line eq ""} continue
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$db findMaster $master] eq "NULL"} {
+    error "7_eco_clock.txt names $name as $master, which this database lacks"
+  }
+  $inst swapMaster [$db findMaster $master]
+  incr clock_sizes
+}
+close $file
+
 set_routing_layers -signal M2-$max_routing_layer -clock [expr {[info exists clock_bottom_layer] ? $clock_bottom_layer : "M4"}]-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $grt_adjustment
 # the incremental route listens from here on, since nets that the repair made before it were
@@ -137,7 +154,7 @@ foreach inst [$block getInsts] {
   }
 }
 set eco_report [open $report_dir/eco_route.txt w]
-puts $eco_report "changed_cells [llength $changed]"
+puts $eco_report "changed_cells [llength $changed] clock_dummy_loads_resized $clock_sizes"
 puts $eco_report "slew_buffers_given_way [llength $inserted] slew_misses_left [sta::max_slew_violation_count]"
 
 puts $eco_report "route_violation_nets [llength $drc_nets]"
