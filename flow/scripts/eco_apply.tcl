@@ -99,21 +99,31 @@ global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 # a buffer that the repair put on a long net gives way to a stronger driver of that net, since
 # on the top it put an HB1xp67 delay cell 35 um along a 232 um net, which left a new 175 um net
-# across the north band whose reroute shorted against its neighbours 76 times (run 61)
+# across the north band whose reroute shorted against its neighbours 76 times (run 61); a buffer
+# whose driver is no buffer, and so has no stronger size of its footprint here, stays and is routed
+# as a new cell, since the gather's buffer on a register's 62 um QN net gave way and left its far
+# pin at 327 ps of slew at the slow corner, over the kit's 320 ps (run 72)
 set inserted {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend inserted $inst
   }
 }
+set kept_buffers {}
 if {[llength $inserted]} {
   set drivers {}
+  set giving_way {}
   foreach inst $inserted {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [dict exists $before [[$driver getInst] getName]]} {
+    if {$driver ne "NULL" && [dict exists $before [[$driver getInst] getName]]
+        && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
       lappend drivers [$driver getInst]
+      lappend giving_way $inst
+    } else {
+      lappend kept_buffers [$inst getName]
     }
   }
+  set inserted $giving_way
   set given_way_nets {}
   foreach inst $inserted {
     foreach pin {A Y} {
@@ -123,11 +133,13 @@ if {[llength $inserted]} {
       }
     }
   }
-  remove_buffers {*}[lmap inst $inserted {$inst getName}]
+  if {[llength $inserted]} {
+    remove_buffers {*}[lmap inst $inserted {$inst getName}]
+  }
   foreach inst [lsort -unique $drivers] {
     set master [[$inst getMaster] getName]
     set stronger [regsub {^BUFx[0-9]+f?_} $master BUFx12f_]
-    if {$stronger ne $master && [regexp {^BUFx} $master] && [$db findMaster $stronger] ne "NULL"} {
+    if {$stronger ne $master && [$db findMaster $stronger] ne "NULL"} {
       $inst swapMaster [$db findMaster $stronger]
     }
   }
@@ -155,7 +167,7 @@ foreach inst [$block getInsts] {
 }
 set eco_report [open $report_dir/eco_route.txt w]
 puts $eco_report "changed_cells [llength $changed] clock_dummy_loads_resized $clock_sizes"
-puts $eco_report "slew_buffers_given_way [llength $inserted] slew_misses_left [sta::max_slew_violation_count]"
+puts $eco_report "slew_buffers_given_way [llength $inserted] slew_buffers_kept [llength $kept_buffers] slew_misses_left [sta::max_slew_violation_count]"
 
 puts $eco_report "route_violation_nets [llength $drc_nets]"
 
