@@ -178,10 +178,19 @@ The tree follows from these lengths:
   buffers (14 fF of inputs), or else on the leaf's own buffer.
 - A branch net whose buffers spread more than 75 um gets one more level of
   group buffers, each group within half of that, so that no branch wire is
-  longer than the 65 um that a BUFx12 drives to the next buffer. A clock
-  gate's tree is built again from its registers in the same way, and a level
-  of it whose buffers stand more than 50 um from their driver gets repeaters,
-  the same number on every branch.
+  longer than the 65 um that a BUFx12 drives to the next buffer. The group
+  buffers hang on the branch net, which therefore still spans their centres;
+  where those spread more than 75 um with the driver, a group buffer stands
+  no further than 37.5 um from the driver, on the line to its group's centre,
+  and its own net covers the rest, so that the tree keeps its depth. Feeding
+  such groups through repeaters instead (one every 50 um, as below) was tried
+  on run 72's placement of the top and spread its registers' arrivals from 71
+  to 98 ps. A clock gate's tree is built again from its registers in the same
+  way, and a level of it whose buffers stand more than 50 um from their driver
+  gets repeaters, the same number on every branch.
+- No group, leaf or balancing move hangs on a net on the far side of a
+  partition, since the partitions take every clock layer: at the top a west
+  channel leaf on an east channel branch was routed round the gather.
 - The trunk from a clock port repeats every 45 um in the partitions. At the
   top, the trunk to the partitions' clock pins repeats every 30 um.
 - Every macro clock pin has its own BUFx24 beside it, since one buffer
@@ -194,6 +203,15 @@ the few hundred registers of a clock gate unclustered (their leaves spread up
 to 113 um in the gather), so the bounds above are applied to its result in
 ``flow/scripts/cts.tcl``, and the balancing moves that follow keep a leaf
 within 35 um and 32 registers.
+
+The registers' clock pins must also stay within 60 ps at the typical corner.
+Where half of a leaf's load is the tree builder's dummy loads, the far end of
+its wire slews more at the typical corner than at the slow one: the gather's
+leaf ``clksplit4814`` read 64.3 ps at the typical corner and under 70 ps at the
+slow one in run 72. After routing, ``flow/scripts/eco_clock.tcl`` times the
+extracted wires at the typical corner and steps such a leaf's dummy loads down
+in size, the largest first, until its pins are within 57 ps; the ECO then
+legalizes them and routes their nets again.
 
 Latency
 -------

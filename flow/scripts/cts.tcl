@@ -147,6 +147,33 @@ proc new_group_buffer {group input {place {}}} {
 }
 
 # the net above a chain of clock buffers: a clock gate's output, or the port
+# a partition stands in the way of a clock wire between two points when it spans the gap between
+# them across the whole of their other extent, so that every shortest route crosses it; the
+# partitions take every layer that the clock uses, and at the top a leaf in the west channel that
+# hung on a branch in the east one went round the gather through the south band and read 88.7 ps
+# at its buffer's input on global-route wires (trial of the branch split on run 72's placement)
+proc partition_between {x1 y1 x2 y2} {
+  global block partition_modules partition_boxes
+  if {![info exists partition_boxes]} {
+    set partition_boxes {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $partition_modules [[$inst getMaster] getName]] < 0} continue
+      set box [$inst getBBox]
+      lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach box $partition_boxes {
+    lassign $box left bottom right top
+    if {min($x1, $x2) < $left && max($x1, $x2) > $right && min($y1, $y2) >= $bottom && max($y1, $y2) <= $top} {
+      return 1
+    }
+    if {min($y1, $y2) < $bottom && max($y1, $y2) > $top && min($x1, $x2) >= $left && max($x1, $x2) <= $right} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc tree_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -306,6 +333,7 @@ proc bound_tree {} {
         if {[llength [net_loads $candidate]] >= $cts_branch_size} continue
         set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
         if {[ord::dbu_to_microns $distance] > $cts_feed_length} continue
+        if {[partition_between [lindex $place 0] [lindex $place 1] $x $y]} continue
         if {$best eq "" || $distance < $best_distance} {
           set best $candidate
           set best_distance $distance
@@ -350,10 +378,33 @@ proc bound_tree {} {
     if {[span_of $places] <= $cts_branch_span} continue
     set groups [load_groups $loads [expr {$cts_branch_span / 2.0}]]
     if {[llength $groups] < 2 || [llength $groups] == [llength $loads]} continue
-    foreach group $groups {
-      new_group_buffer $group $net
+    # the group buffers hang on the branch net itself, which therefore spans their centres; where
+    # that is still wider than the branch span, a group buffer stands no further than half the
+    # branch span from the driver, on the line to its group's centre, and its own net takes the rest
+    # of the way, so the tree keeps its depth: the top's 153 um branch split into five groups left
+    # its net 136 um wide and a group buffer's input at 84.3 ps of slew at the slow corner (run 72),
+    # and feeding the groups through repeaters in place of this took the top's registers from 71 to
+    # 98 ps of spread and its hold buffers from 1,323 to 2,137 at the tree
+    lassign [[$driver getInst] getLocation] from_x from_y
+    set centres [lmap group $groups {centre_of [lmap iterm $group {pin_place $iterm}]}]
+    set pulled 0
+    if {[span_of [concat [list [list $from_x $from_y]] $centres]] > $cts_branch_span} {
+      set reach [expr {$cts_branch_span / 2.0}]
+      set centres [lmap place $centres {
+        lassign $place x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $from_x) + abs($y - $from_y)}]]
+        if {$distance <= $reach} {
+          set place
+        } else {
+          incr pulled
+          list [expr {int($from_x + ($x - $from_x) * $reach / $distance)}] [expr {int($from_y + ($y - $from_y) * $reach / $distance)}]
+        }
+      }]
     }
-    puts $balance "[$net getName] (branch of [llength $loads], span [format %.1f [span_of $places]] um) split into [llength $groups] groups"
+    foreach group $groups place $centres {
+      new_group_buffer $group $net $place
+    }
+    puts $balance "[$net getName] (branch of [llength $loads], span [format %.1f [span_of $places]] um) split into [llength $groups] groups, $pulled of them buffered within [format %.1f [expr {$cts_branch_span / 2.0}]] um of the driver"
     incr split
   }
   return [list $regrouped $split]
@@ -554,6 +605,7 @@ foreach port $clock_ports {
       lassign $candidate net time cx cy
       set distance [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]]
       if {!$buffered && $distance > $cts_move_distance} continue
+      if {[partition_between $cx $cy $x $y]} continue
       if {!$buffered && [info exists cts_leaf_limit] && [llength [$net getITerms]] > $cts_leaf_limit} continue
 
       # a macro's buffer far from the net is fed through repeaters later, which it waits for; a feed
