@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69, 70 and 71). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69, 70, 71, 72 and 76). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -120,6 +120,22 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 71     pyr_lane    ECO           +3.8      0           +3.9    0         0      3,765       ``release_candidate.rst``, 72.2 ps clock-path slew, signed off from the clone, PASS
 71     pyr_gather  global route  -15.8     -46.5       +2.7    0         --     --          ``release_candidate.rst``, 96.5 ps clock-path slew on global-route wires, 4,511 hold buffers at the tree
 71     pyr_gather  route         --        --          --      0         1,840  --          ``release_candidate.rst``, 12 passes in 2 h 18 min, stopped, top not built
+72     pyr_lane    global route  -5.6      -34.1       +9.7    0         --     --          ``release_candidate2.rst``, make signoff on a clean clone of aaa1506
+72     pyr_lane    ECO           +3.8      0           +3.9    0         0      --          ``release_candidate2.rst``, 72.2 ps clock-path slew, PASS
+72     pyr_gather  global route  +10.5     0           +7.9    0         --     --          ``release_candidate2.rst``, uniform hold budget
+72     pyr_gather  ECO           +8.9      0           +2.5    0         0      --          ``release_candidate2.rst``, FAIL (clocks 64.3 ps at the typical corner, electrical 327 ps)
+72     pyr_top     global route  +11.1     0           +10.0   0         --     --          ``release_candidate2.rst``, restarted on 720665f, budget views, 94.6 ps on global-route wires
+72     pyr_top     ECO           +10.4     0           +0.3    0         0      --          ``release_candidate2.rst``, 84.3 ps clock-path slew, FAIL (levels), open (ir, tool)
+73     pyr_top     ECO           +7.4      0           +6.3    0         0      --          ``release_candidate2.rst``, trial on release 1.0's partitions, hold budget views, four late budgets missed
+74     pyr_top     global route  +9.8      0           +10.1   0         --     --          ``release_candidate2.rst``, trial, hold and setup budget views
+74     pyr_top     ECO           +13.0     0           +7.0    0         0      --          ``release_candidate2.rst``, trial, flat timing and budgets not run
+75     pyr_gather  ECO           --        --          --      0         0      --          ``release_candidate2.rst``, run 72's gather with the typical-corner dummy-load step, clocks PASS (58.2 ps)
+76     pyr_gather  ECO           +6.0      0           +2.5    0         0      --          ``release_candidate2.rst``, as 75 with the slew buffer kept, electrical PASS
+77     pyr_top     global route  --        --          --      0         --     --          ``release_candidate2.rst``, trial on run 72's placement, repeaters on split branches, 97.7 ps, 46 pins
+78     pyr_top     global route  --        --          --      0         --     --          ``release_candidate2.rst``, trial, group buffers pulled in, 88.7 ps, 1 pin
+79     pyr_top     global route  +10.1     0           +10.1   0         --     --          ``release_candidate2.rst``, trial, and nothing hung across a partition, 56.5 ps
+79     pyr_top     ECO           +6.6      0           +0.9    0         0      --          ``release_candidate2.rst``, trial routed on run 72's partitions, 53.9 ps clock-path slew, flat +0.5 / +2.5 ps, budgets met
+81     pyr_top     ECO           +6.8      0           +3.7    0         0      --          ``release_candidate2.rst``, trial, nearest steps at global route, flat +0.6 / +2.1 ps, lane_req_y budget -19.3 ps, not taken
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
