@@ -96,7 +96,14 @@ global_route -start_incremental
 
 # only real slew and load misses, since the flow's 15% margin buffered four lane nets whose reroute
 # left 62 spacing misses
+# and with buffers alone, since where the kit's hold cells serve hold repair (the top) it put an
+# HB1xp67 on a net into a tile FIFO's registers, 210 ps at the slow corner, which took the top from
+# +6.9 ps to -3.3 ps of setup once the buffer was kept (run 80); the level's own list returns after it
+set delay_cells [get_lib_cells HB*]
+set_dont_use $delay_cells
 repair_design -slew_margin 0 -cap_margin 0
+unset_dont_use $delay_cells
+set_dont_use $::dont_use_cells
 # a buffer that the repair put on a long net gives way to a stronger driver of that net, since
 # on the top it put an HB1xp67 delay cell 35 um along a 232 um net, which left a new 175 um net
 # across the north band whose reroute shorted against its neighbours 76 times (run 61); a buffer
