@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69, 70, 71, 72 and 76). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69, 70, 71, 72, 76 and 80 for the partitions). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -135,6 +135,9 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 78     pyr_top     global route  --        --          --      0         --     --          ``release_candidate2.rst``, trial, group buffers pulled in, 88.7 ps, 1 pin
 79     pyr_top     global route  +10.1     0           +10.1   0         --     --          ``release_candidate2.rst``, trial, and nothing hung across a partition, 56.5 ps
 79     pyr_top     ECO           +6.6      0           +0.9    0         0      --          ``release_candidate2.rst``, trial routed on run 72's partitions, 53.9 ps clock-path slew, flat +0.5 / +2.5 ps, budgets met
+80     pyr_lane    ECO           +1.9      0           +5.0    0         0      --          ``release_candidate2.rst``, make signoff on a clean clone of 620f891, PASS from the clone
+80     pyr_gather  ECO           +6.0      0           +2.5    0         0      --          ``release_candidate2.rst``, every group but record passed from the clone
+80     pyr_top     ECO           -3.3      -3.3        +4.0    0         0      --          ``release_candidate2.rst``, an HB1xp67 slew buffer kept by the ECO, stopped
 81     pyr_top     ECO           +6.8      0           +3.7    0         0      --          ``release_candidate2.rst``, trial, nearest steps at global route, flat +0.6 / +2.1 ps, lane_req_y budget -19.3 ps, not taken
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 

@@ -157,3 +157,32 @@ hold, but the gather's ``lane_req_y`` then held -49.3 ps in the flat run
 against its -30 ps budget, which the budget check failed (run 79: -25.4 ps,
 +4.6 ps of margin). The flow keeps whole steps, and the release is built as
 run 79.
+
+Run 80
+------
+
+Run 80 is ``make signoff`` on a clean clone of commit 620f891, placed beside
+the locked limits, started at 02:26. The partitions and the top were built
+to GDS in 3 h 01 min. The gather's ECO stepped the same four dummy loads as
+run 75 (64.3 to 56.7 ps) and kept one slew buffer (a BUFx2), the lane's kept
+two. The lane's ``eco_clock.tcl`` report names the upper register file's
+clock net at 69.1 ps, since it counts the macros' clock pins with the
+registers'; it has no dummy load and nothing was changed there.
+
+The top's tree came out as in run 79 (partitions 18.6 to 21.2 ps after the
+top's mean on global-route wires, +10.6 ps setup and +10.0 ps hold at global
+route with no overflow), but its ECO's slew repair put an HB1xp67 delay cell
+on a net into ``u_splitter.g_lane[3].u_feed.entry_tag[0][2]``, 210 ps at the
+slow corner, and the rule of run 76 kept it: the top ended at -3.3 ps of
+setup. The top takes the kit's HB1 and HB2 cells for hold repair, which the
+partitions bar. The run was stopped while the partitions were being signed
+off. Signed off from the clone in folders of their own, the lane gave
+``SIGNOFF PASS`` (29 passed) and the gather passed every group but
+``record``, whose power figure (17.753 mW) differs from the one recorded for
+release 1.0 (16.334 mW) by more than 2%; ``make signoff`` records the new
+figures instead of comparing them.
+
+With delay cells barred in that repair alone (commit c0abece), the ECO on
+run 80's routed top gave +6.9 ps setup and +4.0 ps hold with no slew or load
+miss on its extracted wires. The release run continued in the same clone on
+that commit (``doc/plan.rst``, Release 1.1).
