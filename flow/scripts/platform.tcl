@@ -20,7 +20,7 @@ foreach macro $macro_names {
   lappend macro_libs $lib_dir/$macro.lib
 }
 
-# slow is SS 0.63 V 100 C, typical TT 0.70 V 0 C, fast FF 0.77 V 25 C
+# slow is SS 0.63 V 100 C, typical TT 0.70 V 25 C, fast FF 0.77 V 0 C
 set corner_tag(slow) SS
 set corner_tag(typical) TT
 set corner_tag(fast) FF
