@@ -50,7 +50,7 @@ Port                Dir    Bits  Description
 A beat is transferred on a ``clk_core`` edge where ``tile_valid`` and
 ``tile_ready`` are both 1. ``tile_ready`` is driven by a register. The source
 must hold ``tile_data`` stable while ``tile_valid`` is 1 and the beat has not
-been taken.
+been taken. ``tile_valid`` may fall before the beat is taken.
 
 ===============  ==============================================================
 Bits             Content
@@ -70,8 +70,9 @@ of a tile correspond to image pixels 31t to 31t+31.
 
 Each lane has a two-beat FIFO behind the stream register. A beat whose lane
 FIFO is full holds the stream, so beats of other cameras behind it wait too. To
-keep all four lanes at their full rate the source interleaves cameras. A lane
-takes one pixel pair a cycle, so one beat lasts a lane four cycles.
+keep all four lanes at their full rate the source interleaves cameras and
+starts a camera's next tile after its previous tile is ``READY``. A lane takes
+one pixel pair a cycle, so one beat lasts a lane four cycles.
 
 The splitter discards a beat, and takes it from the stream at once, in these
 cases:
@@ -83,9 +84,13 @@ cases:
 
 Each discarded beat sets the lane's bit in the ring register ``ERROR``. A beat
 with bit 82 set always starts a new build, and a build in progress on that lane
-is abandoned. The lane counts its pixel pairs and ends the input of a build
-after 648 pairs; bit 83 is carried to the lane but does not change this count.
-A beat that is neither first nor part of a build in progress is discarded.
+is abandoned. A lane takes no pair after the edge that takes the 648th pair of
+a build until it turns ``READY``, 22 cycles later. A first beat that reaches
+the lane in that time waits, and that build completes. Further beats of the
+same camera then fill its FIFO and hold the stream. The lane counts its pixel
+pairs and ends the input of a build after 648 pairs; bit 83 is carried to the
+lane but does not change this count. A beat that is neither first nor part of
+a build in progress is discarded.
 
 Warp-engine ports
 -----------------
@@ -255,8 +260,10 @@ Port                  Dir    Bits  Description
 A frame is three beats on consecutive ``clk_ring`` cycles with
 ``ring_in_valid`` high: a header, then the low and the high half of a 32-bit
 value. A cycle with ``ring_in_valid`` low between frames is allowed and needed
-by nothing. Both ring ports are registered in the top, and every beat leaves
-exactly two ``clk_ring`` cycles after it arrived.
+by nothing. A frame cut short by a cycle without a beat changes nothing, and
+its beats leave as they would in a whole frame. Both ring ports are registered
+in the top, and every beat leaves exactly two ``clk_ring`` cycles after it
+arrived.
 
 =============  ================================================================
 Header bits    Content
@@ -284,17 +291,23 @@ Address  Register             Access   Fields
 0x08+n   ``BIST_STATUS_n``    R        [9:0] done, [25:16] fail, [31] running
 =======  ===================  =======  =========================================
 
+Bits outside the listed fields read 0.
+
 Lane states are 0 ``EMPTY``, 1 ``BUILDING``, 2 ``READY`` and 3 ``BIST``. The
-resident tile tag is the tag of the tile that the lane holds or is building,
-and 0 after reset. Macro index m of a lane is: 0 to 3 the level-0 banks 0 to 3,
-4 to 7 the upper-level banks 0 to 3, 8 and 9 the line-buffer register files 0
-and 1.
+resident tile tag is the tag of the tile that the lane holds or is building.
+BIST leaves the resident tag unchanged, so ``TILE_TAG`` and the ``rsp_tile`` of
+status 2 keep the tag of the aborted tile. A core reset sets it to 0. Macro
+index m of a lane is: 0 to 3 the level-0 banks 0 to 3, 4 to 7 the upper-level
+banks 0 to 3, 8 and 9 the line-buffer register files 0 and 1.
 
 Status registers are sampled in the core domain and passed to the ring domain
 by a handshake. A read of ``LANE_STATE``, ``TILE_TAG`` or ``BIST_STATUS_n``
-returns the values that the core presented on one ``clk_core`` edge between 13
+returns the values that the core presented on one ``clk_core`` edge (the state
+and tag that a request checked in the cycle after that edge sees) between 13
 and 2 ``clk_ring`` cycles before the edge that samples the header. A discarded
-beat sets its bit in ``ERROR`` within 14 ``clk_ring`` cycles. A write to
+beat sets its bit in ``ERROR`` within 14 ``clk_ring`` cycles of the edge on
+which it leaves the stream register. That is the edge after the one that takes
+it, unless an earlier beat is waiting there for a full lane FIFO. A write to
 ``ERROR`` clears the bits written as 1, except a bit whose discard is reported
 in the same cycle.
 
@@ -307,7 +320,8 @@ running, or whose previous start is still crossing to the core, is ignored.
 On a start the lane's done and fail bits clear, its build
 is aborted (its tile is lost), ``running`` is set, and ``bist_mode`` rises at
 the lane. From then on requests to the lane return status 2 and its beats are
-discarded. After the read pipeline has drained, each selected macro is tested
+discarded. Beats already in the lane's FIFO are dropped without setting
+``ERROR``. After the read pipeline has drained, each selected macro is tested
 by March C- with a solid background (10 operations per word). All sequencers
 of a lane run in parallel. When a macro's test ends, its done bit is set, and
 its fail bit is set if any read returned a wrong value. When all selected

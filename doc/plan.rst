@@ -262,7 +262,8 @@ The tile time is counted from the edge that accepts the first beat of a tile at
 ``tile_ready`` to the edge on which the lane turns ``READY``. Let S be the
 number of edges from that first beat to build cycle 0 (the skid buffer,
 the lane's FIFO, the pair serializer and the lane's input register). With an
-unbroken flow of pairs the tile time is
+unbroken flow of pairs, and a first beat taken after the lane's previous tile
+is ``READY``, the tile time is
 
 ::
 
@@ -270,13 +271,17 @@ unbroken flow of pairs the tile time is
 
 With D at its limit of 24 the splitter may take up to 31 edges, several times
 what its registers need. Each cycle in which the lane has no pair adds one
-cycle to T, because the build enable is off.
+cycle to T, because the build enable is off. The lane takes no pair after the
+edge that takes pair 647 until it turns ``READY``, so a first beat that reaches
+the lane sooner waits for that ``READY``, and the wait adds to T as well.
 
 One beat carries four pairs, so a lane runs without gaps when it gets one of
 its beats every four cycles. The stream carries at most one beat a cycle, 8
 pixels, which is exactly four lanes at 2 pixels a cycle. A beat whose lane FIFO
-is full holds the stream, so the source interleaves cameras to keep all four
-lanes at full rate.
+is full holds the stream, and the FIFO fills while a first beat waits for the
+previous ``READY`` of its lane. To keep all four lanes at full rate the source
+therefore interleaves cameras and starts a camera's next tile after its
+previous tile is ``READY``.
 
 At ``PIXELS_PER_CYCLE = 1``, which the statement of work accepts if trial
 synthesis calls for it, the input alone takes 1,296 cycles and a tile takes
@@ -895,7 +900,11 @@ beat taken on edge E is in the FIFO after edge E+1 and its first pair is at
 the lane after edge E+2. A lane at full rate takes a pair every cycle and a
 beat every four cycles, so it never starves when each beat is taken at least
 two cycles before its first pair is due. Four cameras interleaved beat by beat
-keep every lane at full rate and the stream at a beat every cycle.
+keep every lane at full rate, and the stream at a beat every cycle while all
+four are sending, when each camera starts its next tile after its previous tile
+is ``READY``. A first beat that reaches the lane sooner waits there until that
+``READY``, and the beats of its camera behind it fill the FIFO and hold the
+stream.
 
 A lane waits for a first beat after reset and while and after BIST. A first
 beat starts a build, and the build's input ends with its 162nd beat, after
