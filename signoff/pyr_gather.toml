@@ -84,3 +84,9 @@ names = [
   "lane_rsp_data[959]", "lane_rsp_data[1017]", "lane_rsp_data[1018]", "lane_rsp_data[1019]", "lane_rsp_data[1020]", "lane_rsp_data[1021]", "lane_rsp_data[1022]", "lane_rsp_data[1023]",
 ]
 reason = "a lane word holds 57 bits of a pixel in each 64-bit bank, and the gather reads those alone"
+
+# power at the stated throughput: the workload's window in which every lane takes a tile every 700 cycles
+[power]
+workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

@@ -153,3 +153,9 @@ reason = "the lane ends a tile on its own count of 648 pairs, so the stream's la
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane has no test-mode logic of its own; the pin keeps the test pins of every partition alike"
+
+# power at the stated throughput: the workload's window in which every lane takes a tile every 700 cycles
+[power]
+workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

@@ -91,6 +91,11 @@ to = ["command"]
 reason = "the command word is held from its launch until the acknowledge returns, and command loads it only on the synchronized request"
 
 [power]
+# power at the stated throughput: the workload's window in which every lane takes a tile every 700 cycles
+workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 # bump pads as the plan of the pyramid and gradient unit places them (Power), a point on each M9 strap of
 # the rail under a 16 um pad; the points sit on the top's straps, so regenerate them when those move
 sources.VDD = [

@@ -110,24 +110,32 @@
   // sustained traffic on all cameras and both ports
 
   task automatic test_workload();
-    localparam int ROUNDS = 3;
-    localparam int PERIOD = 820;
+    localparam int ROUNDS = 4;
+    localparam int PERIOD = 700;
+    localparam int STATED_CYCLES = 700;
+    localparam int READY_AFTER_ANSWER = 4;
     int tags [$];
+    int lane_tags [4][$];
     int last_tag [4];
     int waiting [$];
     int start_edge;
     int finish_edge;
     int tile_cycles;
+    int tile_interval;
     int deadline;
+    realtime window_from;
+    realtime window_to;
     logic [9:0] selected [4];
     logic [9:0] failing [4];
 
-    // four lanes a quarter period apart, each beat four cycles after the last of its camera
+    // each lane a tile every PERIOD cycles, the lanes a quarter period apart and each beat four
+    // cycles after the last of its camera, so the stream carries a beat in 648 of every 700 cycles
     start_edge = cycle + 10;
     for (int round = 0; round < ROUNDS; round++)
       for (int lane = 0; lane < 4; lane++) begin
-        last_tag[lane] = queue_tile(lane, pyramid_reference::any_tile(), 4, start_edge + lane * 205 + round * PERIOD);
+        last_tag[lane] = queue_tile(lane, pyramid_reference::any_tile(), 4, start_edge + lane * PERIOD / 4 + round * PERIOD);
         tags.push_back(last_tag[lane]);
+        lane_tags[lane].push_back(last_tag[lane]);
       end
 
     for (int port = 0; port < 2; port++) begin
@@ -137,9 +145,16 @@
     end
     random_range_pct = 10;
 
+    // the power window: every lane busy, from the last lane's first tile to its last
+    window_from = -1.0;
+    window_to = -1.0;
     deadline = cycle + ROUNDS * PERIOD + 1500;
     forever begin
       @(core_step_done);
+      if (window_from < 0.0 && tiles[lane_tags[3][0]].first_edge >= 0)
+        window_from = $realtime;
+      if (window_to < 0.0 && tiles[lane_tags[3][ROUNDS - 1]].first_edge >= 0)
+        window_to = $realtime;
       waiting.delete();
       foreach (tags[index])
         if (tiles[tags[index]].streamed && tiles[tags[index]].first_ok_accept < 0)
@@ -162,6 +177,19 @@
         fail($sformatf("workload tile %0d never answered OK", tags[index]));
       else if (tiles[tags[index]].first_ok_accept - tiles[tags[index]].first_edge > tile_cycles)
         tile_cycles = tiles[tags[index]].first_ok_accept - tiles[tags[index]].first_edge;
+    if (tile_cycles + READY_AFTER_ANSWER > STATED_CYCLES)
+      fail($sformatf("a workload tile took %0d cycles to READY", tile_cycles + READY_AFTER_ANSWER));
+
+    // cycles per tile that each lane sustains, between the edges that take consecutive first beats
+    tile_interval = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int round = 1; round < ROUNDS; round++)
+        if (tiles[lane_tags[lane][round]].first_edge - tiles[lane_tags[lane][round - 1]].first_edge > tile_interval)
+          tile_interval = tiles[lane_tags[lane][round]].first_edge - tiles[lane_tags[lane][round - 1]].first_edge;
+    if (tile_interval > STATED_CYCLES)
+      fail($sformatf("a lane took a tile only every %0d cycles", tile_interval));
+    if (window_from < 0.0 || window_to <= window_from)
+      fail("the workload's power window did not open and close");
 
     expect_register(REG_LANE_STATE, 32'hff, 32'haa, "LANE_STATE");
     expect_register(REG_TILE_TAG, 32'hffffffff,
@@ -182,6 +210,9 @@
     expect_register(REG_LANE_STATE, 32'hff, 32'h00, "LANE_STATE");
 
     $display("FIGURE tile_cycles %0d", tile_cycles);
+    $display("FIGURE tile_interval %0d", tile_interval);
+    $display("FIGURE sustained_from_ns %0d", $rtoi(window_from));
+    $display("FIGURE sustained_to_ns %0d", $rtoi(window_to) + 1);
     $display("FIGURE gather_latency %0d", uncontended_latency);
     $display("FIGURE bist_cycles %0d", finish_edge - start_edge);
   endtask
