@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69, 70, 71, 72, 76 and 80 for the partitions). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69, 70, 71, 72, 76, 80 and 83 for the partitions, and 83 for the top). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -139,6 +139,10 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 80     pyr_gather  ECO           +6.0      0           +2.5    0         0      --          ``release_candidate2.rst``, every group but record passed from the clone
 80     pyr_top     ECO           -3.3      -3.3        +4.0    0         0      --          ``release_candidate2.rst``, an HB1xp67 slew buffer kept by the ECO, stopped
 81     pyr_top     ECO           +6.8      0           +3.7    0         0      --          ``release_candidate2.rst``, trial, nearest steps at global route, flat +0.6 / +2.1 ps, lane_req_y budget -19.3 ps, not taken
+82     pyr_top     ECO           --        --          --      --        --     --          ``sustained_workload.rst``, make signoff continued on c0abece, ended with the session, no figures
+83     pyr_lane    ECO           +1.9      0           +5.0    0         0      --          ``sustained_workload.rst``, make signoff on a clean clone, workload at 700 cycles a tile, PASS, 75.41 mW
+83     pyr_gather  ECO           +6.0      0           +2.5    0         0      --          ``sustained_workload.rst``, PASS, 18.14 mW, warp0_req_x budget -10.3 ps in the flat run
+83     pyr_top     ECO           +6.9      0           +7.0    0         0      --          ``sustained_workload.rst``, OPEN (ir, tool), 328.7 mW, flat setup -12.6 ps at tile_data[78]
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
@@ -148,10 +152,9 @@ was not kept for that run.
 The layout pictures ``pyr_lane_route.png``, ``pyr_gather_route.png`` and
 ``pyr_top_route.png`` are the final stage's own pictures (``build/<level>/reports/final.png``, written
 by ``save_image``), reduced with ImageMagick (``convert -resize 800x -colors
-64``, ``-resize x800`` for the gather): the lane's from run 71, the gather's
-from run 60 and the top's from run 67.
+64``, ``-resize x800`` for the gather), all three from run 83.
 
-``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 67's final GDS
+``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 83's final GDS
 (``build/pyr_top/8_final.gds``; the signal layers M2 to M4 and the instances'
 frames, without the power grid and fill), reduced the same way (``convert
 -resize 800x -colors 64``).

@@ -185,4 +185,4 @@ figures instead of comparing them.
 With delay cells barred in that repair alone (commit c0abece), the ECO on
 run 80's routed top gave +6.9 ps setup and +4.0 ps hold with no slew or load
 miss on its extracted wires. The release run continued in the same clone on
-that commit (``doc/plan.rst``, Release 1.1).
+that commit as run 82 (``runs/sustained_workload.rst``).

@@ -8,28 +8,20 @@ the partition `pyr_gather`, which serves the two warp-engine ports, and the top
 with the tile splitter, bus stations, register ring, BIST controllers and clock
 distribution.
 
-**Release 1.0 is not signed off.** It is commit d6a88d7, and its figures come
-from run 68, `make signoff` on a clean checkout of that commit, which rebuilt
-runs 62 (`pyr_lane`), 60 (`pyr_gather`) and 67 (`pyr_top`) byte for byte
-(`runs/release.rst`). The lane and the gather give `SIGNOFF PASS`. The top
-gives `SIGNOFF OPEN` on its IR drop alone, a pending item marked `tool:` as a
-fault of the sign-off command, and flat timing across the levels is met. Two
-of the project's own targets stay open in `signoff/pending`, the clock-path
-slew at every level and the top's utilization.
-
-Since release 1.0 the clock trees are sized from the clock plan (`doc/plan.rst`,
-Clock tree sizing) and the lane's port budgets are those that the top gives
-it (`doc/integration.rst`). Run 71, `make signoff` on a clean checkout of
-commit ef80699, signed off the lane with both (72.2 ps of clock-path slew, no
-pin over the 80 ps) and was stopped in the gather's detailed route, which the
-gather's new hold budgets had crowded. The gather has kept its uniform hold
-budget since, and the delay that the top's side of those ports needs is not
-built yet. Release 1.1 is not declared, and the table below is release 1.0's
-(`runs/release_candidate.rst`).
+**The unit is not signed off.** Its present layout is that of run 83,
+`make signoff` on a clean checkout of commit 0c0b672 with an empty build
+folder (`runs/sustained_workload.rst`). The lane and the gather give
+`SIGNOFF PASS`. The top gives `SIGNOFF OPEN` on its IR drop alone, a pending
+item marked `tool:` as a fault of the sign-off command. Four of the project's
+own targets stay open in `signoff/pending`: flat timing across the levels
+(-12.6 ps of setup at the tile inputs), the gather's `warp0_req_*` budgets in
+the flat run (-10.3 ps at worst), the top's utilization and the top's IR drop.
+Release 1.0 (commit d6a88d7, run 68, `runs/release.rst`) is the last declared
+release.
 
 ![pyr_top, the whole die](runs/pyr_top_die.png)
 
-*The die of `pyr_top` from run 67's final GDS, without the power grid and fill
+*The die of `pyr_top` from run 83's final GDS, without the power grid and fill
 (M2 blue, M3 green, M4 red). The four lanes fill the corners with their macros
 at the north and south edges, the gather stands in the centre column, and the
 top's own cells lie in the two channels beside it and in the north and south
@@ -37,35 +29,43 @@ bands.*
 
 ## Targets
 
-| Target | Specification | Release 1.0 | Source |
+Figures are from run 83 unless a row names another run. Timing is at the slow
+corner for setup and at every corner for hold, in ps of slack.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Tile build time | at most 700 cycles | 668 cycles (run 68) | bench `+test=workload` |
-| Gather latency without contention | 16 cycles | 16 cycles (run 68) | bench `+test=workload` |
-| BIST of all 40 macros | at most 6,000 cycles | 2,939 cycles in the bench, 2,934 on the final netlists, each injected fault flagged on its own macro (run 68) | `checks/bist_results.sh`, `runs/bist.rst` |
-| Coverage | 90% of lines and branches | at least 99.1% of lines, 100% of branches (run 68) | `signoff run`, coverage |
-| Gate-level simulation | every bench run | 24 of 24 at every level (run 68) | `signoff run`, gatesim |
-| Lane size | about 22,000 cells | 21,162 synthesized, 24,585 routed (run 62) | synthesis, layout |
-| Gather size | about 22,000 cells | 19,463 synthesized, 25,697 routed (run 60) | synthesis, layout |
-| Top's own cells | about 10,000 | 10,451 synthesized, 13,242 routed (run 67) | synthesis, layout |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +2.7 ps, gather +5.2 ps, top +9.6 ps (runs 62, 60, 67) | `signoff run`, slack |
-| Hold, every corner | met | lane +3.8 ps, gather +3.3 ps, top +5.6 ps (runs 62, 60, 67) | `signoff run`, slack |
-| Flat timing across the levels | met | +3.4 ps setup, +2.7 ps hold (runs 62, 60, 67) | `checks/flat_timing.sh` |
-| Routing | clean | clean at every level (runs 62, 60, 67) | `signoff run`, routing |
-| DRC (KLayout deck) | no class beyond a stock block's | pass at every level (runs 62, 60, 67) | `signoff run`, drc |
-| LVS (pins traced through the GDS) | clean | pass at every level (runs 62, 60, 67) | `signoff run`, lvs |
+| Tile rate | a tile per lane in at most 700 cycles | a tile every 700 cycles on every lane, sustained (tile_interval 700) | bench `+test=workload` |
+| Tile build time | at most 700 cycles | 672 cycles from the first beat to `READY` (tile_cycles 668 to the first answered request, `READY` 4 edges later) | bench `+test=workload` |
+| Gather latency without contention | 16 cycles | 16 cycles | bench `+test=workload` |
+| BIST of all 40 macros | at most 6,000 cycles | 2,883 cycles in the bench, 2,934 on the final netlists, each injected fault flagged on its own macro | `checks/bist_results.sh`, `runs/bist.rst` |
+| Coverage | 90% of lines and branches | at least 99.1% of lines, 100% of branches | `signoff run`, coverage |
+| Gate-level simulation | every bench run | 24 of 24 at every level | `signoff run`, gatesim |
+| Lane size | about 22,000 cells | 21,162 synthesized, 25,066 placed | synthesis, layout |
+| Gather size | about 22,000 cells | 19,463 synthesized, 26,008 placed | synthesis, layout |
+| Top's own cells | about 10,000 | 10,451 synthesized, 14,450 placed | synthesis, layout |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +1.9, gather +6.0, top +6.9 | `signoff run`, slack |
+| Hold, every corner | met | lane +5.0, gather +2.5, top +7.0 | `signoff run`, slack |
+| Flat timing across the levels | met | **missed**: setup -12.6 at `tile_data[78]`, three paths; hold +2.5 | `checks/flat_timing.sh` |
+| Partition budgets in the flat run | met | **missed** at the gather's `warp0_req_*`: -10.3 (x), -8.8 (y), -4.2 (valid), -1.7 (tag); all others met | `checks/budgets.sh` |
+| Routing | clean | clean at every level | `signoff run`, routing |
+| DRC (KLayout deck) | no class beyond a stock block's | pass at every level | `signoff run`, drc |
+| LVS (pins traced through the GDS) | clean | pass at every level | `signoff run`, lvs |
 | Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um | `checks/layout_targets.tcl` |
-| Utilization | 54% | lane 56.8% (run 62), gather 63.8% (run 60), top's own cells 32.5% (run 67) | `checks/layout_targets.tcl` |
-| SLVT share | at most 35% of cells | lane 0.4%, gather 0.2%, top 0.4% (runs 62, 60, 67) | `checks/layout_targets.tcl` |
-| Clock-path slew (SDC limit) | 80 ps | lane 108.4 ps (run 48), gather 156.8 ps (run 60), top 125.3 ps (run 67) | `checks/clock_slew.tcl` |
-| Clock-pin slew at the typical corner | 60 ps | met at every level, top 46.2 ps (runs 62, 60, 67) | `signoff run`, clocks |
-| Clock at the top's port registers | within 44.4 ps of their mean | 26.6 ps (run 67) | `signoff run`, clocks |
-| Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.285%, gather 0.217%, top 1.35% (run 68) | `checks/ir_floorplan.sh` |
-| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane and gather met (runs 62, 60), top 4.17% on VDD and 3.78% on VSS (run 67, `tool:` item) | `signoff run`, ir |
-| Workload power | reported | lane 73.2 mW, gather 16.3 mW, whole unit 318.0 mW at the typical corner (runs 62, 60, 67) | `signoff run`, power |
-| Scan chains | at most 800 flops | longest 577 in the lane, 699 in the gather, 711 at the top, every chain shifts (run 68) | `checks/scan_shift.sh`, `runs/scan.rst` |
-| Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known (run 68) | `checks/four_state.sh` |
-| Memory paths with the test logic | meet the core clock | +176.2 ps setup, +15.1 ps hold at worst (estimates, run 62) | `checks/macro_paths.sh`, `runs/macro_paths.rst` |
-| Mutants | caught by the benches | lane 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 (run 67); the earlier draw's top survivor 29 is now killed by `reset_sweep` | `signoff run`, mutants; `runs/mutants.rst` |
+| Utilization | 54% | lane 57.1%, gather 64.8%, top's own cells **33.7%** | `checks/layout_targets.tcl` |
+| SLVT share | at most 35% of cells | lane 0.4%, gather 0.3%, top 0.3% | `checks/layout_targets.tcl` |
+| Clock-path slew (SDC limit) | 80 ps | lane 72.5, gather 74.4, top 60.4 at the slow corner, no pin over at any corner | `checks/clock_slew.tcl` |
+| Clock-pin slew at the typical corner | 60 ps | lane 38.2, gather 58.2, top 43.3 | `signoff run`, clocks |
+| Clock at the top's port registers | within 44.4 ps of their mean | 31.4 ps | `signoff run`, clocks |
+| Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.285%, gather 0.250%, top 1.386% | `checks/ir_floorplan.sh` |
+| Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane 0.383%, gather 0.460%, top **4.29%** on VDD and 3.90% on VSS (`tool:` item) | `signoff run`, ir |
+| Workload power at the stated throughput | reported | lane 75.41 mW, gather 18.14 mW, whole unit 328.7 mW at the typical corner | `signoff run`, power |
+| Scan chains | at most 800 flops | longest 577 in the lane, 699 in the gather, 711 at the top, every chain shifts | `checks/scan_shift.sh`, `runs/scan.rst` |
+| Control outputs after reset (four-state simulation) | never unknown | 10 of 10 outputs known | `checks/four_state.sh` |
+| Memory paths with the test logic | meet the core clock | every pin group met | `checks/macro_paths.sh`, `runs/macro_paths.rst` |
+| Mutants | caught by the benches | lane 28 of 30 and 20 of 20, gather 30 of 30 and 20 of 20, top 28 of 30 and 19 of 20 | `signoff run`, mutants; `runs/mutants.rst` |
+
+Power is read over the workload's window in which every lane takes a tile
+every 700 cycles (`tb/README.rst`), at the typical corner.
 
 ## Building and testing
 
@@ -87,8 +87,8 @@ level (the partitions side by side, then the top), which writes the figures to
 floorplan targets, layout targets and clock-path slew, IR drop at the
 floorplan, scan shift and March C- of every macro on the final netlists, flat
 timing, the macro paths with the test logic, the partition budgets and the
-timing excerpts in `runs/timing/`. It took about four and a half hours in
-run 68, most of it the gather's detailed route.
+timing excerpts in `runs/timing/`. In run 83 the layout build took 2 h 58 min
+and sign-off with the checks 1 h 13 min.
 
 `make handoff` writes each level's views from its final database to
 `build/handoff/<level>/`: GDS, LEF abstract, Liberty at the slow, typical and
@@ -99,9 +99,11 @@ picture above from the top's final GDS (`build/pyr_top/reports/die.png`).
 Stage targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`,
 `grt`, `route`, `eco`, `final` (all levels), or one stage of one level such as
 `make pyr_lane-route`. The ECO stage swaps cell flavours on the routed
-database, then sizes and repairs hold where the extracted wires still miss
-(a buffer that its slew repair inserts gives way to a stronger driver of that
-net, and a sized cell that the legalizer moves more than 2 um, or that stands
+database, sizes down the tree builder's dummy loads on a leaf net whose register
+clock pins read over 57 ps at the typical corner (`flow/scripts/eco_clock.tcl`), then sizes and repairs
+hold where the extracted wires still miss (the slew repair uses buffers alone,
+a buffer that it inserts gives way to a stronger driver of that net unless the
+driver is no buffer, and a sized cell that the legalizer moves more than 2 um, or that stands
 beside a pin the router cannot reach, takes back its old size and place), and
 routes again the nets of the changed cells. The final stage
 fills and streams its result. The top holds each bus station bit at the partition pin
@@ -124,7 +126,7 @@ Where the `signoff` command cannot serve the design, the item stays open in
 `signoff/pending` with a reason that starts with `tool:`, and the project's own
 smallest check stands in. One such item is open: the top's static IR drop,
 which sign-off reads at the lanes' centres, where it draws each lane's whole
-current (runs 58, 64, 67 and 68, with sign-off 1.6d); `checks/ir_floorplan.sh`, which loads each partition's own
+current (runs 58, 64, 67, 68 and 83, with sign-off 1.6d); `checks/ir_floorplan.sh`, which loads each partition's own
 grid with its workload power per area, stands in for it.
 
 ## Layout of the repository
