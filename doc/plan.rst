@@ -267,9 +267,11 @@ is ``READY``, the tile time is
 
 ::
 
-   T = S + 645 + D  <=  700 cycles,  so  S + D <= 55
+   T = S + 647 + D  <=  700 cycles,  so  S + D <= 53
 
-With D at its limit of 24 the splitter may take up to 31 edges, several times
+The two edges after build cycle 645 + D are the write register's, at the end
+of that cycle, and the macro's write edge, on which the lane turns ``READY``.
+With D at its limit of 24 the splitter may take up to 29 edges, several times
 what its registers need. Each cycle in which the lane has no pair adds one
 cycle to T, because the build enable is off. The lane takes no pair after the
 edge that takes pair 647 until it turns ``READY``, so a first beat that reaches
@@ -573,7 +575,7 @@ IR drop                3% per rail, 0.5% in a partition and 2.5%   3.5 mV and 17
 macro power            3 mW per 256x64, 2 mW per smaller macro     96 mW for 40 macros, an estimate
 scan                   at most 800 flops a chain
 BIST                   all 40 macros within 6,000 cycles           about 2,600 cycles
-build                  700 cycles a tile at                        S + 645 + D
+build                  700 cycles a tile at                        S + 647 + D
                        ``PIXELS_PER_CYCLE = 2``
 gather latency         16 cycles without contention                17 registers
 =====================  ==========================================  ==================================
