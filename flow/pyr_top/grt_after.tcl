@@ -84,6 +84,23 @@ proc partition_latency {partition port} {
   return $latency
 }
 
+# the number of registers behind a partition's clock pin, from its view's latency file
+proc partition_registers {partition port} {
+  global corners
+  set file [open build/$partition/views/${partition}_[lindex $corners 0]_latency.txt]
+  set count ""
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq $port} {
+      set count [lindex $line 2]
+    }
+  }
+  close $file
+  if {![string is integer -strict $count] || $count <= 0} {
+    error "the view of $partition gives no register count behind $port"
+  }
+  return $count
+}
+
 # per partition master, the mean of (pin arrival plus the partition's latency) less the top's mean
 proc clock_errors {port clock_report} {
   global block partition_modules
@@ -160,12 +177,21 @@ foreach port $clock_ports {
       lappend gather_pins [$inst findITerm $port]
     }
   }
-  # only whole steps, so that the partitions keep the side of the mean that the tree stage left
-  # them on and whose hold cells it placed: in run 51 one rounded step turned the lanes from 15 to
-  # 17 ps late to 6 to 13 ps early, and hold repair then put about 1,500 cells on the lanes'
-  # response data, most of them in the east channel, beside the tree stage's cells on their inputs
-  set common [expr {-max($lane_error, $gather_error)}]
-  set steps [expr {int(abs($common) / $cts_buffer_delay)}]
+  # the nearest number of steps to the partitions' register-weighted mean, since flat timing counts
+  # every port budget from the mean of all registers, which the partitions' hold: a top whose
+  # registers are clocked ahead of them loses that difference on each input path in flat timing
+  set weighted 0.0
+  set weights 0
+  foreach partition [dict keys $errors] {
+    set count [partition_registers $partition $port]
+    foreach error [dict get $errors $partition] {
+      set weighted [expr {$weighted + $count * $error}]
+      incr weights $count
+    }
+  }
+  set common [expr {-$weighted / $weights}]
+  set steps [expr {int(round(abs($common) / $cts_buffer_delay))}]
+  puts $clock_report "$port partitions' weighted error [format %+.1f [expr {-$common}]] ps, [expr {$common > 0 ? "partitions wait" : "the top's tree waits"}] $steps steps"
   if {$steps > 0 && $common > 0} {
     foreach iterm [concat $lane_pins $gather_pins] {
       insert_delay $iterm $steps
@@ -205,3 +231,44 @@ foreach port $clock_ports {
   clock_errors $port $clock_report
 }
 close $clock_report
+
+# each partition output's clock-to-output arc, for the early paths at the slow corner, at the floor
+# that the partition's early output budget allows (flow/scripts/budget_view.py), so that the hold
+# repair of this stage builds on the top's side the delay that the budget leaves to the top: the
+# views' own arcs are longer than the budget, and with the top's registers clocked with the
+# partitions' (above) the gather's lane_req_* would otherwise stay under their early budget
+if {"slow" in $corners} {
+  set floored 0
+  foreach inst [$block getInsts] {
+    set partition [[$inst getMaster] getName]
+    if {[lsearch -exact $partition_modules $partition] < 0} continue
+    set file [open build/pyr_top/views/${partition}_slow_floors.txt]
+    set lines [split [read $file] \n]
+    close $file
+    set clock_pin [get_pins "[$inst getName]/clk_core"]
+    foreach line $lines {
+      if {$line eq "" || [string match "#*" $line]} continue
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        error "unparsed floor line of $partition: $line"
+      }
+      lassign $line name floor
+      set pin [get_pins -quiet "[$inst getName]/$name"]
+      if {$pin eq ""} {
+        error "$partition has no output $name that its floors name"
+      }
+      set_assigned_delay -cell -min -rise -fall -corner slow -from $clock_pin -to $pin $floor
+      incr floored
+    }
+  }
+  puts "partition outputs held to their early budgets at the slow corner: $floored"
+  set floored_pins {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $partition_modules [[$inst getMaster] getName]] < 0} continue
+    lappend floored_pins {*}[get_pins -quiet "[$inst getName]/lane_req_*"]
+  }
+  report_checks -through $floored_pins -path_delay min -corner slow -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/grt_floors.txt
+  if {!$floored} {
+    error "no partition output was held to its early budget"
+  }
+}
