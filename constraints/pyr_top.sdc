@@ -133,4 +133,12 @@ if {$mode eq "flow"} {
   set_false_path -hold -from $test_pins
   # into the ring domain the crossing limit would also count the pins' port budget, so they get the same two periods there
   set_max_delay [expr {2 * $core_period}] -from $test_pins -to [get_clocks clk_ring]
+
+  # the flow times the tile inputs 8 ps harder than sign-off does, and the partitions' clock-to-output
+  # arcs 2% slower: flat timing counts the tile budget from a partition register's clock and times
+  # the partitions' own netlists, and it read tile_data[78] 4.1 ps and lane 0's pix_ready paths
+  # 7.4 ps below what the top's own sign-off read with the partitions' views (run 84), so a top
+  # repaired to its own margin of 5 ps alone can miss flat timing there
+  set_input_delay {*}$core_outside -max [expr {$tile_budget + 8.0}] [get_ports {tile_valid tile_data*}]
+  set_timing_derate -late -cell_delay 1.07 [get_cells {g_lane*u_lane u_gather}]
 }
