@@ -138,7 +138,12 @@ if {$mode eq "flow"} {
   # arcs 2% slower: flat timing counts the tile budget from a partition register's clock and times
   # the partitions' own netlists, and it read tile_data[78] 4.1 ps and lane 0's pix_ready paths
   # 7.4 ps below what the top's own sign-off read with the partitions' views (run 84), so a top
-  # repaired to its own margin of 5 ps alone can miss flat timing there
-  set_input_delay {*}$core_outside -max [expr {$tile_budget + 8.0}] [get_ports {tile_valid tile_data*}]
-  set_timing_derate -late -cell_delay 1.07 [get_cells {g_lane*u_lane u_gather}]
+  # repaired to its own margin of 5 ps alone can miss flat timing there; both hold from the tree
+  # stage on, so that placement, and the tree that the trunk's correction depends on, stay as they
+  # were, since with them in placement the trunk came out 13 ps off, a whole step of 24 ps left the
+  # partitions 11 ps early, and hold repair put 615 cells on their ports (run 85)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay {*}$core_outside -max [expr {$tile_budget + 8.0}] [get_ports {tile_valid tile_data*}]
+    set_timing_derate -late -cell_delay 1.07 [get_cells {g_lane*u_lane u_gather}]
+  }
 }
