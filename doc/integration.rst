@@ -288,7 +288,16 @@ the top's setup uncertainty, that latency and the late input budget
 (``flow/scripts/budget_view.py``, which writes
 ``build/pyr_top/views/<partition>_slow_budget.lib``). The top's hold repair
 then builds the delay that the early budget assumes, and the top's setup
-checks show where that delay would take an input past its late budget. The partitions' own views ask only what
+checks show where that delay would take an input past its late budget. An
+output's early budget cannot go into the view, since a timing arc holds one
+delay for early and late paths, so the top's global-route stage gives each
+partition output's clock-to-output arc, for early paths at the slow corner
+alone, the delay that the budget allows, the mean register latency inside
+(from the latency file, less its late derate) plus the top's hold uncertainty
+less the early output budget, over the early derate, wherever the view's arc
+is longer (``flow/scripts/budget_view.py --floors``,
+``flow/pyr_top/grt_after.tcl``). Its hold repair then builds on the top's
+side the delay that the budget leaves to the top. The partitions' own views ask only what
 their paths need, which in release 1.0's gather view lies 66 to 232 ps below
 the early budget, and a top repaired against them gave the gather's
 ``lane_rsp_*``, ``warpN_req_*`` and ``scan_in`` 5.5, 2.9 and 41.0 ps less

@@ -108,7 +108,16 @@ beside a pin the router cannot reach, takes back its old size and place), and
 routes again the nets of the changed cells. The final stage
 fills and streams its result. The top holds each bus station bit at the partition pin
 that drives it through global placement, and its tree stage buffers long
-signal wires on the placement's straight wires. Databases are written to
+signal wires on the placement's straight wires. Its global-route stage moves
+its own registers' clock by the nearest whole number of buffer steps to the
+partitions' mean register arrival, against which flat timing counts every
+port budget, and holds each partition output, for early paths at the slow
+corner, to the delay that the partition's early output budget allows, so that
+its hold repair builds the rest (`flow/pyr_top/grt_after.tcl`). From its tree
+stage on, the top's flow times the tile inputs 8 ps harder than sign-off and
+the partitions' clock-to-output arcs 2% slower, since flat timing read those
+paths up to 7.4 ps below the top's own view (`constraints/pyr_top.sdc`, mode
+`flow`). Databases are written to
 `build/<level>/`, one a stage, and a stage is run again when the content of
 its inputs changes. Placement and earlier stages use `THREADS` (default 4)
 threads, later stages the count pinned in `flow/<level>/backend.mk`, so runs
