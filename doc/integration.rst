@@ -175,7 +175,7 @@ lane copy on its own rows. It runs two sessions at a time and takes about
 five minutes. It reads ``build/signoff/<level>/`` by default and fails when a
 netlist or SPEF there is missing or older than the level's final database
 (``--source flow`` reads the final stage's netlist and SPEF instead). The
-committed files come from the sign-off layouts of run 83, with the budgets of
+committed files come from the sign-off layouts of run 86, with the budgets of
 that time in their budget column. The top's
 tree and bus stations set every figure in them, so they are generated again
 after every rebuild of the top.
@@ -333,10 +333,11 @@ margin between them and the budget. Groups of one kind are joined in a row
 under their worst member. In ``shift`` every group keeps at least 801.4 ps of
 the 3.5 ns (``warp0_req_x`` of the gather). With these budgets
 ``checks/budgets.sh`` fails on run 68 at the gather's ``lane_rsp_*``,
-``warpN_req_*`` and ``scan_in`` alone. On run 83, whose top was built against
-the budget views, it fails at the gather's ``warp0_req_*`` alone, by 10.3 ps
-(``x``), 8.8 ps (``y``), 4.2 ps (``valid``) and 1.7 ps (``tag``) of setup
-margin (``doc/budgets/pyr_gather.txt``).
+``warpN_req_*`` and ``scan_in`` alone. On run 86, whose top was built
+against the budget views and the output floors, it fails at two of the
+gather's inputs alone, ``warp1_req_x`` by 0.3 ps and ``warp0_req_cam`` by
+under 0.05 ps of setup margin, and the least early margin is 29.4 ps
+(``lane_req_x``) (``doc/budgets/pyr_gather.txt``).
 
 =========================  ===  ======  ======  ======  ======  ======  ======  ===
 Group                      Dir  Setup   Flat    Margin  Hold    Flat    Margin  Run

@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets and 25 ps of
 setup uncertainty: with ideal clocks on wires estimated from placement up to
 placement, with the built tree after it, on global-route wires at global
 route, and from the sign-off command's own extraction for a routed level
-(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69, 70, 71, 72, 76, 80 and 83 for the partitions, and 83 for the top). Hold is the worst hold slack in ps, or "met" from sign-off.
+(rows 20, 21, 27, 28, 34, 36 to 38, 41, 44, 45, 48, 49, 54, 56, and the ECO rows of 58, 60, 62, 64, 67, 68, 69, 70, 71, 72, 76, 80, 83 and 86 for the partitions, and 83, 84 and 86 for the top). Hold is the worst hold slack in ps, or "met" from sign-off.
 DRC counts the detailed router's remaining violations. Area is
 the standard-cell area; the lane adds 4,458 um2 of macros.
 
@@ -143,6 +143,13 @@ Run    Level       Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC    
 83     pyr_lane    ECO           +1.9      0           +5.0    0         0      --          ``sustained_workload.rst``, make signoff on a clean clone, workload at 700 cycles a tile, PASS, 75.41 mW
 83     pyr_gather  ECO           +6.0      0           +2.5    0         0      --          ``sustained_workload.rst``, PASS, 18.14 mW, warp0_req_x budget -10.3 ps in the flat run
 83     pyr_top     ECO           +6.9      0           +7.0    0         0      --          ``sustained_workload.rst``, OPEN (ir, tool), 328.7 mW, flat setup -12.6 ps at tile_data[78]
+84     pyr_top     global route  +9.7      0           +10.0   0         --     --          ``flat_timing.rst``, trial on run 83's tree, nearest step, output floors, 60 hold cells
+84     pyr_top     ECO           +5.1      0           +6.8    0         0      --          ``flat_timing.rst``, trial, OPEN (ir, tool), flat -2.3 ps at lane 0's pix_ready, budgets met
+85     pyr_top     global route  +3.9      0           +10.0   0         --     --          ``flat_timing.rst``, trial, flow margins from placement, 615 hold cells, route stopped at 63
+86     pyr_top     global route  +10.3     0           +10.0   0         --     --          ``flat_timing.rst``, margins from the tree stage, tree as run 83, 60 hold cells
+86     pyr_lane    ECO           +1.9      0           +5.0    0         0      --          ``flat_timing.rst``, make signoff on a clean clone of 05b80ab, PASS, run 83's lane
+86     pyr_gather  ECO           +6.0      0           +2.5    0         0      --          ``flat_timing.rst``, PASS, run 83's gather
+86     pyr_top     ECO           +10.9     0           +8.1    0         0      --          ``flat_timing.rst``, OPEN (ir, tool), 328.7 mW, flat timing met
 =====  ==========  ============  ========  ==========  ======  ========  =====  ==========  =========================================
 
 The area column is the synthesized cell area of the run's netlist where it was
@@ -152,9 +159,9 @@ was not kept for that run.
 The layout pictures ``pyr_lane_route.png``, ``pyr_gather_route.png`` and
 ``pyr_top_route.png`` are the final stage's own pictures (``build/<level>/reports/final.png``, written
 by ``save_image``), reduced with ImageMagick (``convert -resize 800x -colors
-64``, ``-resize x800`` for the gather), all three from run 83.
+64``, ``-resize x800`` for the gather), the lane's and the gather's from run 83 and the top's from run 86.
 
-``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 83's final GDS
+``pyr_top_die.png`` is ``flow/scripts/picture.py`` run on run 86's final GDS
 (``build/pyr_top/8_final.gds``; the signal layers M2 to M4 and the instances'
 frames, without the power grid and fill), reduced the same way (``convert
 -resize 800x -colors 64``).

@@ -41,16 +41,16 @@ pyr_top,bench_sustained_from_ns,585
 pyr_top,bench_sustained_to_ns,2450
 pyr_top,bench_tile_cycles,668
 pyr_top,bench_tile_interval,700
-pyr_top,cell_area_um2,2227.28
+pyr_top,cell_area_um2,2229.5
 pyr_top,core_area_um2,73367.7
 pyr_top,die_area_um2,73986.4
 pyr_top,excepted_endpoints,2456
 pyr_top,exceptions,10
-pyr_top,hold_slack_ns,0.006974
+pyr_top,hold_slack_ns,0.008086
 pyr_top,max_delays_ns,0.8889
 pyr_top,period_ns,0.8889
-pyr_top,power_mw,328.703
-pyr_top,setup_slack_ns,0.006858
+pyr_top,power_mw,328.725
+pyr_top,setup_slack_ns,0.010893
 pyr_top,synth_cells,10451
 pyr_top,timed_endpoints,24160
-pyr_top,wire_length_um,140914
+pyr_top,wire_length_um,141192

@@ -8,20 +8,22 @@ the partition `pyr_gather`, which serves the two warp-engine ports, and the top
 with the tile splitter, bus stations, register ring, BIST controllers and clock
 distribution.
 
-**The unit is not signed off.** Its present layout is that of run 83,
-`make signoff` on a clean checkout of commit 0c0b672 with an empty build
-folder (`runs/sustained_workload.rst`). The lane and the gather give
-`SIGNOFF PASS`. The top gives `SIGNOFF OPEN` on its IR drop alone, a pending
-item marked `tool:` as a fault of the sign-off command. Four of the project's
-own targets stay open in `signoff/pending`: flat timing across the levels
-(-12.6 ps of setup at the tile inputs), the gather's `warp0_req_*` budgets in
-the flat run (-10.3 ps at worst), the top's utilization and the top's IR drop.
+**The unit is not signed off.** Its present layout is that of run 86
+(`runs/flat_timing.rst`): the partitions of run 83, and the top built from
+placement on with the flow of commit ab91b2d, then `make signoff` on a clean
+clone of commit 05b80ab, in which every stage of the layout was current. The
+lane and the gather give `SIGNOFF PASS`. The top gives `SIGNOFF OPEN` on its
+IR drop alone, a pending item marked `tool:` as a fault of the sign-off
+command. Flat timing across the levels is met (+6.1 ps of setup, +2.5 ps of
+hold). Three of the project's own targets stay open in `signoff/pending`: the
+gather's budgets in the flat run at `warp1_req_x` (-0.3 ps) and
+`warp0_req_cam` (under 0.05 ps), the top's utilization and the top's IR drop.
 Release 1.0 (commit d6a88d7, run 68, `runs/release.rst`) is the last declared
 release.
 
 ![pyr_top, the whole die](runs/pyr_top_die.png)
 
-*The die of `pyr_top` from run 83's final GDS, without the power grid and fill
+*The die of `pyr_top` from run 86's final GDS, without the power grid and fill
 (M2 blue, M3 green, M4 red). The four lanes fill the corners with their macros
 at the north and south edges, the gather stands in the centre column, and the
 top's own cells lie in the two channels beside it and in the north and south
@@ -29,7 +31,7 @@ bands.*
 
 ## Targets
 
-Figures are from run 83 unless a row names another run. Timing is at the slow
+Figures are from run 86 unless a row names another run. Timing is at the slow
 corner for setup and at every corner for hold, in ps of slack.
 
 | Target | Specification | Measured | Source |
@@ -43,19 +45,19 @@ corner for setup and at every corner for hold, in ps of slack.
 | Lane size | about 22,000 cells | 21,162 synthesized, 25,066 placed | synthesis, layout |
 | Gather size | about 22,000 cells | 19,463 synthesized, 26,008 placed | synthesis, layout |
 | Top's own cells | about 10,000 | 10,451 synthesized, 14,450 placed | synthesis, layout |
-| Setup, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +1.9, gather +6.0, top +6.9 | `signoff run`, slack |
-| Hold, every corner | met | lane +5.0, gather +2.5, top +7.0 | `signoff run`, slack |
-| Flat timing across the levels | met | **missed**: setup -12.6 at `tile_data[78]`, three paths; hold +2.5 | `checks/flat_timing.sh` |
-| Partition budgets in the flat run | met | **missed** at the gather's `warp0_req_*`: -10.3 (x), -8.8 (y), -4.2 (valid), -1.7 (tag); all others met | `checks/budgets.sh` |
+| Setup, slow corner, 5% OCV, 25 ps uncertainty | 888.9 ps with extracted parasitics | lane +1.9, gather +6.0, top +10.9 | `signoff run`, slack |
+| Hold, every corner | met | lane +5.0, gather +2.5, top +8.1 | `signoff run`, slack |
+| Flat timing across the levels | met | met: setup +6.1 (inside the gather; +7.9 at lane 0's `pix_ready`, the worst path across a boundary), hold +2.5 | `checks/flat_timing.sh` |
+| Partition budgets in the flat run | met | **missed** at two of the gather's inputs: `warp1_req_x` -0.3, `warp0_req_cam` under 0.05 (setup); all others met | `checks/budgets.sh` |
 | Routing | clean | clean at every level | `signoff run`, routing |
 | DRC (KLayout deck) | no class beyond a stock block's | pass at every level | `signoff run`, drc |
 | LVS (pins traced through the GDS) | clean | pass at every level | `signoff run`, lvs |
 | Outline | about 2:1, channels at most 12 um | 378.486 x 195.480 um (1.94:1), channels 10.10 um | `checks/layout_targets.tcl` |
-| Utilization | 54% | lane 57.1%, gather 64.8%, top's own cells **33.7%** | `checks/layout_targets.tcl` |
+| Utilization | 54% | lane 57.1%, gather 64.8%, top's own cells **33.8%** | `checks/layout_targets.tcl` |
 | SLVT share | at most 35% of cells | lane 0.4%, gather 0.3%, top 0.3% | `checks/layout_targets.tcl` |
-| Clock-path slew (SDC limit) | 80 ps | lane 72.5, gather 74.4, top 60.4 at the slow corner, no pin over at any corner | `checks/clock_slew.tcl` |
-| Clock-pin slew at the typical corner | 60 ps | lane 38.2, gather 58.2, top 43.3 | `signoff run`, clocks |
-| Clock at the top's port registers | within 44.4 ps of their mean | 31.4 ps | `signoff run`, clocks |
+| Clock-path slew (SDC limit) | 80 ps | lane 72.5, gather 74.4, top 57.5 at the slow corner, no pin over at any corner | `checks/clock_slew.tcl` |
+| Clock-pin slew at the typical corner | 60 ps | lane 38.2, gather 58.2, top 41.4 | `signoff run`, clocks |
+| Clock at the top's port registers | within 44.4 ps of their mean | 28.9 ps | `signoff run`, clocks |
 | Static IR drop at the floorplan, workload's power | 0.5% in a partition, 2.5% at the top | lane 0.285%, gather 0.250%, top 1.386% | `checks/ir_floorplan.sh` |
 | Static IR drop at the workload's power | 0.5% in a partition, 2.5% at the top | lane 0.383%, gather 0.460%, top **4.29%** on VDD and 3.90% on VSS (`tool:` item) | `signoff run`, ir |
 | Workload power at the stated throughput | reported | lane 75.41 mW, gather 18.14 mW, whole unit 328.7 mW at the typical corner | `signoff run`, power |
@@ -87,8 +89,10 @@ level (the partitions side by side, then the top), which writes the figures to
 floorplan targets, layout targets and clock-path slew, IR drop at the
 floorplan, scan shift and March C- of every macro on the final netlists, flat
 timing, the macro paths with the test logic, the partition budgets and the
-timing excerpts in `runs/timing/`. In run 83 the layout build took 2 h 58 min
-and sign-off with the checks 1 h 13 min.
+timing excerpts in `runs/timing/`. In run 83 the layout build from an empty
+build folder took 2 h 58 min and sign-off with the checks 1 h 13 min; in
+run 86 the top's layout from placement on took 35 min and `make signoff`,
+with the build step, 1 h 32 min.
 
 `make handoff` writes each level's views from its final database to
 `build/handoff/<level>/`: GDS, LEF abstract, Liberty at the slow, typical and
@@ -135,7 +139,7 @@ Where the `signoff` command cannot serve the design, the item stays open in
 `signoff/pending` with a reason that starts with `tool:`, and the project's own
 smallest check stands in. One such item is open: the top's static IR drop,
 which sign-off reads at the lanes' centres, where it draws each lane's whole
-current (runs 58, 64, 67, 68 and 83, with sign-off 1.6d); `checks/ir_floorplan.sh`, which loads each partition's own
+current (runs 58, 64, 67, 68, 83 and 86, with sign-off 1.6d); `checks/ir_floorplan.sh`, which loads each partition's own
 grid with its workload power per area, stands in for it.
 
 ## Layout of the repository
